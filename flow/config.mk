@@ -55,9 +55,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
 export TREE_SDC_FILE = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+# hold repair margin: sign-off asks for no negative hold slack at either corner; 6 ps covers the 4 to 6 ps by which
+# flat timing of a block inside a top read worse than the block alone. Run cts_2, at 15 ps, spent 7,875 buffers.
+export HOLD_SLACK_MARGIN = 6
 
-# routing: signals to M7, supply to M9
+# routing: signals to M7, supply to M9; the global router reserves more of M2 and M3
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/grt.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
