@@ -4,6 +4,9 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/llc_bank/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/llc_bank/base
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(FLOW_WORK)) VERILOG_FILES="$(abspath $(FLOW_RTL))"
+# detailed routing runs alone on the machine and takes most of the flow's time, so it gets its own thread count;
+# fixed, so that a rerun repeats
+ROUTE_CORES = 14
 FLOW_SDC = flow/flow.sdc $(wildcard constraints/llc_bank_*.sdc)
 
 # what each stage reads besides the stage before it
@@ -79,7 +82,7 @@ $(FLOW_WORK)/grt.odb: $(FLOW_WORK)/grt.sha
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@
 
 $(FLOW_WORK)/route.odb: $(FLOW_WORK)/route.sha
-	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_WORK)/route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
