@@ -36,6 +36,10 @@ Open:
 
 The trace-array depth T is 8. The placed count after the clock tree is 54,405 cells, about 9% over the plan, and the excess is the hold buffers above; T of 6 or 10 would move the count by about 2,000 cells.
 
+## RTL freeze
+
+The RTL is frozen at commit a9b45c9 (the last commit that changed `rtl/`), with the bench, mutants and coverage over their bars on it. From here on, a change to `rtl/` needs a reason from a report, a review finding or a failing test, written in its commit message.
+
 ## Known weaknesses
 
 - A core reset too short to be seen in the `pclk` domain can let an APB read of a core register return stale data without `pslverr`.
