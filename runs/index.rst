@@ -68,3 +68,13 @@ before the clock tree and estimated parasitics before routing.
      - 0
      - 21,741 after the first pass
      - not recorded
+   * - `cts_3 <cts_3.rst>`_
+     - a9b45c9, flow of 2ec0b9c
+     - clock tree, repair, global route
+     - 50,383
+     - -153.4
+     - -51,581
+     - -3.0 after 7,904 hold buffers
+     - 0
+     - not routed
+     - 32,223 before the tree
