@@ -16,7 +16,7 @@ FLOW_INPUTS_place = $(FLOW_WORK)/floorplan.sha $(FLOW_SDC) flow/scan_stitch.tcl
 FLOW_INPUTS_cts = $(FLOW_WORK)/place.sha $(FLOW_SDC) flow/clock_tree.tcl flow/post_cts.tcl
 FLOW_INPUTS_grt = $(FLOW_WORK)/cts.sha flow/grt.tcl
 FLOW_INPUTS_route = $(FLOW_WORK)/grt.sha
-FLOW_INPUTS_final = $(FLOW_WORK)/route.sha
+FLOW_INPUTS_final = $(FLOW_WORK)/route.sha flow/final.tcl
 FLOW_INPUTS_gds = $(FLOW_WORK)/final.sha
 
 # settings that no stage before the clock tree reads; every other line of config.mk belongs to synthesis

@@ -74,14 +74,16 @@ $(VIEWS_WORK)/llc_bank.gds: $(VIEWS_WORK)/gds.sha
 
 # full sign-off: every step runs, each failure is recorded, and the target fails at the end if any step did
 SIGNOFF_SUMMARY = build/signoff_summary.txt
+# extra options of the signoff command, such as --record to renew runs/signoff.csv after a change that moves its figures
+SIGNOFF_RUN_ARGS ?=
 define signoff_step
 	@echo "signoff step: $1"; if $2; then status=pass; else status=fail; fi; printf '%-16s %s\n' $1 $$status >> $(SIGNOFF_SUMMARY)
 endef
 
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_SUMMARY)); printf '%-16s %s\n' step status > $(SIGNOFF_SUMMARY)
-	$(call signoff_step,flow,$(MAKE) synth floorplan place cts route final gds)
-	$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/llc_bank -j 8)
+	$(call signoff_step,flow,$(MAKE) synth floorplan place cts grt route final gds)
+	$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/llc_bank -j 8 $(SIGNOFF_RUN_ARGS))
 	$(call signoff_step,reset-sim,$(MAKE) reset-sim)
 	$(call signoff_step,scan-shift,$(MAKE) scan-shift)
 	$(call signoff_step,macro-power,$(MAKE) macro-power)
