@@ -43,6 +43,14 @@ was run once on a deliberately bad input to see it fail.
      - placed cells, utilization, SLVT share (at most 35%), flops behind
        clock gates (at least 92%)
      - a copy of the placed database with every cell swapped to SLVT
+   * - ``scripts/clock_report.tcl``
+     - ``clock-report``
+     - reports, at SS and at FF, the clock tree and hold buffers, the mean
+       insertion delay of ``clk`` at the registers, their spread, the offset
+       from that mean of the registers on the mesh-stop and home-agent ports
+       and of the macro clock pins; it has no bar of its own, since the
+       ``clocks`` check of sign-off judges the port registers
+     - the placed database, before the clock tree
    * - ``scripts/macro_rates.py``
      - ``macro-power``
      - macro access rates of the workload, macro power for IR, and no macro

@@ -89,6 +89,7 @@ signoff:
 	$(call signoff_step,macro-power,$(MAKE) macro-power)
 	$(call signoff_step,ir-grid,$(MAKE) ir-grid)
 	$(call signoff_step,power-ratio,$(MAKE) power-ratio ACTIVITY_DB=$(FLOW_WORK)/final.odb)
+	$(call signoff_step,clock-report,$(MAKE) clock-report)
 	$(call signoff_step,design-figures,DB=$(FLOW_WORK)/final.odb OUT=build/design_figures.txt $(VIEWS_OPENROAD) scripts/design_figures.tcl)
 	$(call signoff_step,views,$(MAKE) views)
 	@cat $(SIGNOFF_SUMMARY)
