@@ -21,7 +21,11 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if {[regexp {^(TAPCELL|FILLER|DECAP|FILLERxp5)} $name]} {
+  # fillers and decaps fill what the cells leave free after routing, so they count in neither figure
+  if {[regexp {^(FILLER|DECAP)} $name]} {
+    continue
+  }
+  if {[regexp {^TAPCELL} $name]} {
     set std_area [expr {$std_area + $area}]
     continue
   }

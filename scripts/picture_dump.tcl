@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
       set h [$inst getHalo]; set b [$inst getBBox]
       puts $out "halo [expr {[$b xMin]-[$h xMin]}] [expr {[$b yMin]-[$h yMin]}] [expr {[$b xMax]+[$h xMax]}] [expr {[$b yMax]+[$h yMax]}]"
     }
-  } elseif {[$inst isPlaced] && $::env(IMG_CELLS)} {
+  } elseif {[$inst isPlaced] && $::env(IMG_CELLS) && ![regexp {^(FILLER|DECAP)} [$m getName]]} {
     box $out cell [$inst getBBox]
   }
 }
