@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow that decided something. Timing is at the
 slow corner with 5% derates and 30 ps setup uncertainty, with ideal clocks
-before the clock tree and estimated parasitics before routing.
+before the clock tree and estimated parasitics before routing; run full_1 gives
+sign-off's figures on the extracted layout.
 
 .. list-table::
    :header-rows: 1
@@ -77,4 +78,14 @@ before the clock tree and estimated parasitics before routing.
      - -3.0 after 7,904 hold buffers
      - 0
      - not routed
+     - 32,223 before the tree
+   * - `full_1 <full_1.rst>`_
+     - a9b45c9, flow of c22c056
+     - GDS and a whole sign-off run
+     - 50,383
+     - -221.4 (sign-off, SS)
+     - -95,360 (sign-off, func SS)
+     - -62.1 at SS, -41.4 at FF (sign-off)
+     - 0
+     - 0 after detailed routing; sign-off drc passes
      - 32,223 before the tree

@@ -2,39 +2,45 @@
 
 `llc_bank` is one 64 KB bank of a shared last-level cache: 1,024 lines of 64 bytes in 128 sets of eight ways, with one lookup per clock at 1.0 GHz and a fill insertion position that adapts to each requester's access pattern. It is implemented flat in ASAP7 with 14 SRAM macros (four tag, one recency, eight data, one monitor counter memory). The bank answers hit or miss on a valid/ready request channel, accepts fills from the home agent and returns victims to it, and has an APB register port, full scan, memory BIST and an IEEE 1149.1 test access port.
 
-![llc_bank after the clock tree, run cts_2](runs/cts_2.png)
+![llc_bank after routing, run full_1](runs/full_1.png)
 
-The design is **not signed off**. No whole sign-off run has completed yet. The table gives each target and the figure measured so far, with the run and commit that produced it.
+The design is **not signed off**. The first whole sign-off run, on the routed GDS of run [full_1](runs/full_1.rst) (RTL of a9b45c9), ended SIGNOFF FAIL: 24 checks passed, `slack` was open on its row in `signoff/pending`, and `ir`, `clocks` and `electrical` failed. Each miss now has a row in `signoff/pending`. The table gives each target and the figure measured, with the run and commit that produced it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| read lines per cycle, four banks | at least 0.99 | 1.0 | bench `+test=workload`, 74647f3 |
-| hit latency, no contention | at most 7 cycles | 5 | bench `+test=workload`, 74647f3 |
-| setup, all modes, SS | slack at least 0 | -144.6 ps after the clock tree, estimated wires | [cts_2](runs/cts_2.rst), RTL of 004ea1a |
-| hold, SS and FF | slack at least 0 | +8.2 ps after repair (7,875 hold buffers), estimated wires | [cts_2](runs/cts_2.rst), RTL of 004ea1a |
-| SLVT share | at most 35% of cells | 7.6% of 54,405 placed cells | `scripts/design_figures.tcl` on cts_2 |
-| flops behind clock gates | at least 92% | 99.0% of 12,456 flops | `scripts/design_figures.tcl` on cts_2 |
-| idle power / full load | at most 15% | 1.17% (TT, placed netlist, estimated parasitics, no clock tree) | `make power-ratio`, RTL of e4b03d3 |
-| quarter-rate power / full load | at most 40% | 33.77% (same conditions) | `make power-ratio`, RTL of e4b03d3 |
-| idle macro enables | none | 0 enabled cycles in 3,256 idle cycles | `make macro-power`, RTL of e4b03d3 |
-| static IR drop per rail | at most 2.4% at the workload's power | 1.70% VDD, 1.79% VSS, grid only on the floorplan | `make ir-grid`, 04f3d9c |
-| static IR drop per BIST group | at most 2.4% | 1.27% worst | `make ir-grid`, 04f3d9c |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 (80%) | `make ci` on a clean clone of 49eb388 |
-| coverage | 90% of lines and of branches | 99.4% (882 of 887) and 98.5% (457 of 464) | `make coverage`, b902a10 |
-| scan shift through every chain | all 16 chains | 16 chains, 945 shifts, no wrong bit, on the netlist after the clock tree | `make scan-shift` on cts_2 |
-| gate-level bench, equivalence, structure, crossings | pass | gatesim 24 of 24, equiv 6 of 6, structure 7 of 7, crossings 14 of 14, on the globally routed netlist | `signoff run --only size,structure,crossings,equiv,gatesim` on cts_2 |
+| read lines per cycle, four banks | at least 0.99 | 1.0 | sign-off `bench` in full_1, a9b45c9 |
+| hit latency, no contention | at most 7 cycles | 5 | sign-off `bench` in full_1, a9b45c9 |
+| setup, all modes, SS | slack at least 0 | -221.4 ps (2,068 endpoints), output setup -68.5 ps | sign-off `slack`, full_1 |
+| hold, SS and FF | slack at least 0 | -62.1 ps at SS, -41.4 ps at FF (184 and 219 endpoints, `fill_data` into the fill skid) | sign-off `slack`, full_1 |
+| slew | at most 320 ps | 777 ps worst, 75 pins over at SS | sign-off `electrical`, full_1 |
+| static IR drop per rail | at most 2.4% at the workload's power | 2.90% VDD, 3.07% VSS | sign-off `ir`, full_1 |
+| DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing`, full_1 |
+| SLVT share | at most 35% of cells | 7.9% of 50,383 placed cells | `scripts/design_figures.tcl` on full_1 |
+| flops behind clock gates | at least 92% | 99.0% of 12,450 flops | `scripts/design_figures.tcl` on full_1 |
+| idle power / full load | at most 15% | 3.76% (TT) | `make power-ratio` on the final netlist of full_1 |
+| quarter-rate power / full load | at most 40% | 44.05% (TT), over the limit | `make power-ratio` on the final netlist of full_1 |
+| idle macro enables | none | 0 enabled cycles in 3,257 idle cycles | `make macro-power`, RTL of a9b45c9 |
+| static IR drop per BIST group | at most 2.4% | 1.27% worst, grid only | `make ir-grid`, 04f3d9c |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 (80%) | sign-off `mutants`, full_1 |
+| coverage | 90% of lines and of branches | 99.4% (900 of 905) and 98.6% (476 of 483) | sign-off `coverage`, full_1 |
+| scan shift through every chain | all 16 chains | 16 chains, 944 shifts, no wrong bit, on the final netlist | `make scan-shift` on full_1 |
+| gate-level bench, equivalence, structure, crossings | pass | gatesim 24 of 24, equiv 6 of 6, structure 7 of 7, crossings 14 of 14 | sign-off, full_1 |
 
 ## Closed and open
 
-Closed: the specification, the interface and the review table; the Murphi models of the messages and the pipeline; the RTL at full size with its reference model and twelve-run bench, which passes, with mutants and coverage over their bars; the four-state reset simulation; constraints by mode; synthesis, floorplan, power grid, scan insertion with 16 chains, placement, clock tree, hold repair and global routing with no overflow.
+Closed: the specification, the interface and the review table; the Murphi models of the messages and the pipeline; the RTL at full size with its reference model and twelve-run bench, which passes, with mutants and coverage over their bars; the four-state reset simulation; constraints by mode; synthesis, floorplan, power grid, scan with 16 chains, placement, clock tree, hold repair, routing with no DRC violation, GDS, and a whole sign-off run.
 
-Open:
+Open, each with its row in `signoff/pending`:
 
-- Setup timing after the clock tree misses by up to 145 ps on port paths ([cts_2](runs/cts_2.rst), RTL of 004ea1a): the fill skid clock-gate enables and counters from `fill_valid`, the ring select into `rsp_data` and `vict_data`, and the bank read select into the response ring. Commit a9b45c9 drives both output ports from two output slots, which brought the response-side paths to -25 and -27 ps at the resized placement of [place_4](runs/place_4.rst); the victim and fill paths, which cross the 290 um height of the block, are still open, and that run's south-band placement region failed detailed placement.
-- 7,875 hold buffers, most on scan links between differently gated clock branches, bring the cell count to 54,405 against the planned 50,000.
-- Detailed routing of cts_2 left 21,741 violations after its first pass, mostly on M2 and M3 in the dense channels, and did not finish ([route_1](runs/route_1.rst)), so there is no GDS and no whole sign-off run yet. The power ratios on the final netlist and the hand-off views from a final database have not been run either. `make signoff` runs them all.
+- Setup misses by up to 221 ps at SS, from the bank read select into the response output slots, and the victim outputs miss their budget by up to 69 ps.
+- Hold misses by up to 62 ps on `fill_data` into the fill skid entries. The clock tree's latency balancing spreads the registers' clock arrival over about 190 ps, with chains of up to 13 delay cells ahead of some clock gates ([cts_3](runs/cts_3.rst)), so port registers arrive up to 98 ps from the mean that the port budgets count from, and 7,904 hold buffers are needed. A tree whose gated branches are balanced by script is the next step.
+- 75 pins over the slew limit, because no slew repair runs after the clock tree, and two scan inputs whose port buffers were removed by repair after the tree. `flow/eco.tcl`, an ECO on the routed database for port buffers, slew and hold, has been written but has not yet completed a run, and is not part of `make`.
+- Static IR drop of 2.9% and 3.1% at the recency register file, against 2.4%.
+- Port registers lie up to 98 ps from the mean clock arrival against 50 ps, and six register clock pins have 199 ps of slew at TT against 60 ps (sign-off `clocks`), from the same tree.
+- Standard-cell power at a quarter of the request rate is 44.05% of full load against 40% on the final netlist, with 3.6 of its 8.7 mW in repair and hold buffers. It was 33.77% on the placed netlist before the tree.
+- `make signoff` has not yet been run as one command from a clean checkout. For run full_1 its steps ran one by one on the same build: the flow, the signoff command, scan shift, power ratios, clock report and design figures on the final database, the macro rates on the RTL, and the grid IR run on the floorplan; the four-state reset simulation runs in CI.
 
-The trace-array depth T is 8. The placed count after the clock tree is 54,405 cells, about 9% over the plan, and the excess is the hold buffers above; T of 6 or 10 would move the count by about 2,000 cells.
+The placed count after the clock tree is 50,383 cells, of which 7,904 are hold buffers. The trace-array depth T is 8.
 
 ## RTL freeze
 
@@ -71,5 +77,6 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
     make model         # Murphi models of the messages and the pipeline (outside CI, about five minutes)
     make gds           # synthesis through routing and GDS under build/flow
     make signoff       # the whole flow, the signoff command, the project's scripts and the hand-off views
+    make clock-report  # insertion delay, skew, port registers and macro clock pins of the final database
 
 `build/` holds every result and is rebuilt from the committed files.
