@@ -178,3 +178,10 @@ Not run
 ran one by one on this build. The flow's thread count for detailed routing
 changed from 8 to 14 while the run waited at global routing, so this run's
 routing used 14 threads, as ``flow/flow.mk`` now fixes.
+
+``make views`` then wrote the hand-off views from the final database, the
+Liberty of each corner in a session of its own with sign-off's parasitics.
+``make macro-power`` on the RTL found no macro enabled in 3,257 idle cycles,
+and ``make ir-grid`` on this floorplan read 1.86% on VDD and 1.95% on VSS at
+the workload, with 5 mW of standard cells assumed, and at most 1.27% for a
+BIST group.

@@ -20,7 +20,7 @@ The design is **not signed off**. The first whole sign-off run, on the routed GD
 | idle power / full load | at most 15% | 3.76% (TT) | `make power-ratio` on the final netlist of full_1 |
 | quarter-rate power / full load | at most 40% | 44.05% (TT), over the limit | `make power-ratio` on the final netlist of full_1 |
 | idle macro enables | none | 0 enabled cycles in 3,257 idle cycles | `make macro-power`, RTL of a9b45c9 |
-| static IR drop per BIST group | at most 2.4% | 1.27% worst, grid only | `make ir-grid`, 04f3d9c |
+| static IR drop per BIST group | at most 2.4% | 1.27% worst, grid only, with 5 mW of standard cells assumed | `make ir-grid` on the floorplan of full_1 |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 (80%) | sign-off `mutants`, full_1 |
 | coverage | 90% of lines and of branches | 99.4% (900 of 905) and 98.6% (476 of 483) | sign-off `coverage`, full_1 |
 | scan shift through every chain | all 16 chains | 16 chains, 944 shifts, no wrong bit, on the final netlist | `make scan-shift` on full_1 |
@@ -56,6 +56,8 @@ The RTL is frozen at commit a9b45c9 (the last commit that changed `rtl/`), with 
 - Sign-off takes one macro power per macro type, so every data macro is given bank 0's figure (4.1 mW), the busiest in the workload.
 - In the power-ratio script, logic fed only by macro outputs (about 4,100 cell outputs) takes no activity from the trace and counts at zero power.
 - The flops of `llc_sync` have no reset, so their outputs are unknown for two cycles after power-up.
+- The grid-only IR script assumes 5 mW of standard-cell power, while sign-off's power check measured 60.2 mW of cell power (internal, switching and leakage) on the workload of full_1, so the grid-only run reads 1.86% and 1.95% where sign-off reads 2.90% and 3.07%.
+- The power-ratio script gives 19.7 mW of standard-cell power at full load on the final netlist, a third of sign-off's 60.2 mW on the same workload. The two use different trace windows and activity sources, and the difference has not been traced, so the ratios may be off too.
 
 ## Documents
 
