@@ -27,9 +27,9 @@ pin access rather than a shortage of tracks across the block.
 Outcome
 -------
 
-The run was still in its later passes when this session ended, so it gave
+The run was stopped in its later passes, so it gave
 no routed database, GDS or sign-off run. The next run should start from
-fewer hold buffers (the clock work on branch wip/clock-balancing), keep the
+fewer hold buffers (a clock tree balanced by script), keep the
 placer out of the channel mouths, and raise the global router's layer
 adjustments on M2 and M3 so that it spreads the wiring before detailed
 routing.
