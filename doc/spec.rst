@@ -438,6 +438,25 @@ Gate test pins
    and the APB control, estimated at about 3% of all flops against the 8%
    that the target of 92% leaves.
 
+Clock tree
+   The tree is built from ``BUFx12`` buffers with wires estimated on M5. The
+   root gate is placed next to the ``clk`` pin, and every gate is an ``x4``
+   gate (``x8`` at the root) so that the first buffer behind it can sit some
+   distance away. Before the tree is built, a group gate with more than 120
+   registers is copied, one copy for each compact group of about 96 of its
+   registers, each copy placed at the centre of its group and sharing the
+   enable and test pin. A gate over 500 registers spread across the block
+   otherwise gets a subtree of four to six levels with up to 100 ps of
+   spread below it.
+
+   After the tree, every gate whose registers arrive early at the slow
+   corner gets a chain of buffers ahead of its clock pin, about 18 ps each,
+   up to the arrival that 90% of the gated registers reach. A macro's
+   collar gate is set 50 ps earlier than that, so that a macro is clocked
+   ahead of the registers that drive it and its 50 ps hold is covered.
+   Port budgets count from the mean register arrival, so the constraints
+   are read again once the tree is balanced and before timing repair.
+
 Crossings
    .. list-table::
       :header-rows: 1

@@ -27,3 +27,84 @@ foreach inst [$block getInsts] {
 }
 $root_gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 
+
+# wide gated branches: a clock gate with far more registers than a leaf cluster is copied, one copy per compact group
+# of its registers, so that every gated branch hangs the same shallow subtree below the group gates; a single gate
+# over 500 registers across the block gave subtrees of four to six levels and 200 to 280 ps of spread
+set branch_size 96
+proc split_sinks {sinks parts} {
+  if {$parts <= 1} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set low_parts [expr {$parts / 2}]
+  set cut [expr {round(double([llength $sinks]) * $low_parts / $parts)}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $low_parts] \
+    [split_sinks [lrange $sorted $cut end] [expr {$parts - $low_parts}]]]
+}
+
+set cloned 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || $gate eq $root_gate} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set parts [expr {int(ceil(double([llength $sinks]) / $branch_size))}]
+  if {[llength $sinks] <= 1.25 * $branch_size} {
+    continue
+  }
+
+  set index 0
+  foreach group [split_sinks $sinks $parts] {
+    set xs {}
+    set ys {}
+    foreach sink $group {
+      lappend xs [lindex $sink 1]
+      lappend ys [lindex $sink 2]
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set copy_net [odb::dbNet_create $block "[$gated_net getName]_$index"]
+      $copy_net setSigType [$gated_net getSigType]
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr cloned
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "clock: $cloned clock gate copies for branches over [expr {round(1.25 * $branch_size)}] registers"

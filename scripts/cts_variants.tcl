@@ -1,8 +1,9 @@
 # Clock-tree variants on the placed database, without repair, to compare builder options at placement:
 #   CTS_DB=build/flow/place.odb CTS_EXTRA="-sink_clustering_size 40" openroad -exit -threads 1 scripts/cts_variants.tcl
 # Run from the project's root. It sources the flow's pre-tree hook flow/clock_tree.tcl, calls the builder as the flow does, adds
-# CTS_EXTRA to the builder's options, reads the constraints again against the tree, and prints the clock arrival at
-# the registers (slow corner, by unit), slack at both corners and the clock buffer count. Nothing is written.
+# CTS_EXTRA to the builder's options, balances the gated branches with flow/clock_balance.tcl unless CTS_NO_BALANCE is
+# set, reads the constraints again against the tree, and prints the clock arrival at the registers (slow corner, by
+# unit), slack at both corners and the clock buffer count. With CTS_OUT it writes the database there.
 set L $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
@@ -19,6 +20,9 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/clock_tree.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 eval clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L $::env(CTS_EXTRA)
+if {![info exists ::env(CTS_NO_BALANCE)]} {
+  source flow/clock_balance.tcl
+}
 set ::clock_tree_built 1
 
 source flow/flow.sdc
@@ -47,3 +51,6 @@ puts "setup violating endpoints: [sta::endpoint_violation_count max]"
 set cnt 0
 foreach inst [$block getInsts] { if {[string match "delaybuf*" [$inst getName]] || [string match "clkbuf*" [$inst getName]]} { incr cnt } }
 puts "clock buffers: $cnt"
+if {[info exists ::env(CTS_OUT)]} {
+  write_db $::env(CTS_OUT)
+}
