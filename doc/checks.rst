@@ -51,6 +51,12 @@ was run once on a deliberately bad input to see it fail.
        and of the macro clock pins; it has no bar of its own, since the
        ``clocks`` check of sign-off judges the port registers
      - the placed database, before the clock tree
+   * - ``scripts/clock_branches.tcl``
+     - 
+     - reports, for every clock gate, the mean and range of its registers'
+       clock arrival at SS and FF with estimated wires; a diagnostic with no
+       bar of its own
+     - the placed database, before the clock tree
    * - ``scripts/macro_rates.py``
      - ``macro-power``
      - macro access rates of the workload, macro power for IR, and no macro
