@@ -65,8 +65,11 @@ was run once on a deliberately bad input to see it fail.
    * - ``scripts/ir_grid.tcl``
      - ``ir-grid``
      - grid-only static IR drop per rail on the floorplan, at the workload
-       and for each BIST group, at most 2.4%
-     - the floorplan of the first power grid (3.02% on VSS)
+       and for each BIST group, at most 2.4%, with sign-off's standard-cell
+       and liberty macro power and the project's macro figures
+     - the floorplan of the first power grid (3.02% on VSS); a macro power
+       file that adds the whole rated power to the liberty power (2.94% on
+       VSS)
    * - ``scripts/power_ratio.tcl``
      - ``power-ratio``
      - standard-cell power at idle and at a quarter of the request rate as

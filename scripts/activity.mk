@@ -99,14 +99,17 @@ $(ACTIVITY_GATES)/%.vcd: $(ACTIVITY_GATES)/trace
 # macro access rates and the idle check
 macro-power: $(ACTIVITY_WORK)/rtl_workload.vcd $(ACTIVITY_WORK)/rtl_idle.vcd scripts/macro_rates.py
 	$(PYTHON) scripts/macro_rates.py --workload $(ACTIVITY_WORK)/rtl_workload.vcd --idle $(ACTIVITY_WORK)/rtl_idle.vcd \
-	  --json $(ACTIVITY_WORK)/macro_power.json --table doc/generated/macro_power.rst
+	  --json $(ACTIVITY_WORK)/macro_power.json --table doc/generated/macro_power.rst \
+	  --liberty $(SIGNOFF_OUT)/llc_bank/power/instances.tsv
 
 # grid-only static drop on the floorplan, and the standard-cell power ratios on the netlist
 POWER_WORK ?= build/power
 .PHONY: ir-grid power-ratio
 ir-grid: $(FLOW_WORK)/floorplan.odb scripts/ir_grid.tcl
 	@mkdir -p $(POWER_WORK)
-	IR_DB=$< IR_WORK=$(POWER_WORK)/ir openroad -no_init -no_splash -exit -threads 4 scripts/ir_grid.tcl \
+	IR_DB=$< IR_WORK=$(POWER_WORK)/ir IR_MACRO_POWER=$(ACTIVITY_WORK)/macro_power.json \
+	  IR_INSTANCE_POWER=$(SIGNOFF_OUT)/llc_bank/power/instances.tsv \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/ir_grid.tcl \
 	  > $(POWER_WORK)/ir_grid.log 2>&1; status=$$?; grep -v "^\[WARNING PSM" $(POWER_WORK)/ir_grid.log | tail -15; exit $$status
 
 # a placed netlist is judged on its database, for the wire load; the synthesized one on its own, with pin loads only

@@ -14,9 +14,11 @@ proc fail {message} {
 
 set db_file [setting IR_DB build/flow/floorplan.odb]
 set macro_file [setting IR_MACRO_POWER build/activity/macro_power.json]
-set power_file [setting IR_CELL_POWER build/power/power_ratio.json]
+set instance_file [setting IR_INSTANCE_POWER build/signoff/llc_bank/power/instances.tsv]
 set limit_pct [setting IR_LIMIT_PCT 2.4]
-set supply [setting IR_SUPPLY 0.63]
+
+# sign-off takes its power at the typical corner and solves the rails at that corner's 0.7 V
+set supply [setting IR_SUPPLY 0.7]
 set work [setting IR_WORK build/power/ir]
 file mkdir $work
 
@@ -44,10 +46,12 @@ if {[llength $macros] != 14 || [llength $taps] == 0} {
   fail "expected 14 placed macros and the tap cells, found [llength $macros] and [llength $taps]"
 }
 
-# the platform gives m8 and m9 no resistance; values are the kit's extraction rules in ohm per metre,
-# since no liberty is read to set the units
-set_layer_rc -layer M8 -resistance 8.4e6
-set_layer_rc -layer M9 -resistance 8.9e6
+# the platform gives m8 and m9 no resistance; sign-off gives both m7's 0.401 ohm a square, above the
+# extraction rules' 0.336 and 0.356, and its figure is the one to match
+set tech [ord::get_db_tech]
+foreach layer {M8 M9} {
+  [$tech findLayer $layer] setResistance 0.401
+}
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
@@ -77,48 +81,51 @@ close $vdd_loc
 close $vss_loc
 puts "bumps: [dict get $bumps VDD] VDD, [dict get $bumps VSS] VSS on a ${die_width} x ${die_height} um die"
 
-# macro power of the workload, else the rated figure at the planned rate
+# macro and standard-cell power of the workload: sign-off adds [power] macro_mw, the rated power at the busiest
+# copy's rate less its liberty power, to each macro's liberty power
 set rated [dict create fakeram7_256x256 12.0 fakeram7_128x64 4.0 fakeregfile_128x64 4.0 fakeregfile_64x64 4.0]
-set planned_rate [dict create fakeram7_256x256 0.25 fakeram7_128x64 1.0 fakeregfile_128x64 2.0 fakeregfile_64x64 0.25]
-set workload_mw [dict create]
-set measured_rates [file exists $macro_file]
-if {$measured_rates} {
-  set channel [open $macro_file]
-  set measured [json::json2dict [read $channel]]
-  close $channel
-  foreach row [dict get $measured macros] {
-    dict set workload_mw [dict get $row instance] [dict get $row power_mw]
+foreach file [list $macro_file $instance_file] {
+  if {![file exists $file]} {
+    fail "missing power input $file"
   }
-  puts "macro power: measured rates of [dict get $measured run] ($macro_file)"
-} else {
-  puts "macro power: $macro_file is absent, so rated power at the planned rates is used"
 }
+set channel [open $macro_file]
+set measured [json::json2dict [read $channel]]
+close $channel
+if {![dict exists $measured macro_mw]} {
+  fail "$macro_file has no macro_mw figures"
+}
+set added_mw [dict get $measured macro_mw]
+puts "macro power: measured rates of [dict get $measured run] ($macro_file)"
+
+set liberty_mw [dict create]
+set cell_mw 0.0
+set channel [open $instance_file]
+gets $channel
+while {[gets $channel row] >= 0} {
+  lassign [split $row \t] name cell internal switching leakage total
+  if {[dict exists $rated $cell]} {
+    dict set liberty_mw $name [expr {$total * 1e3}]
+  } else {
+    set cell_mw [expr {$cell_mw + $total * 1e3}]
+  }
+}
+close $channel
+set cell_mw [setting IR_CELL_MW [format %.2f $cell_mw]]
+puts "standard cells: $cell_mw mW, from $instance_file unless given"
+
 set macro_names [dict create]
+set workload_mw [dict create]
 foreach inst $macros {
   set name [string map {\\ {}} [$inst getName]]
+  set cell [[$inst getMaster] getName]
   dict set macro_names $inst $name
-  if {!$measured_rates} {
-    set cell [[$inst getMaster] getName]
-    dict set workload_mw $name [expr {[dict get $rated $cell] * [dict get $planned_rate $cell]}]
-  } elseif {![dict exists $workload_mw $name]} {
-    fail "macro $name is not in $macro_file"
+  if {![dict exists $liberty_mw $name]} {
+    fail "macro $name is not in $instance_file"
   }
+  dict set workload_mw $name [expr {[dict get $liberty_mw $name] + [dict get $added_mw $cell]}]
 }
 
-# standard-cell power from the power report of the workload, else the estimate; 5 mW is four times the
-# vectorless figure of the synthesized netlist (1.2 mW at 10% input activity), to cover the clock tree
-set cell_mw [setting IR_CELL_MW ""]
-if {$cell_mw ne ""} {
-  puts "standard cells: $cell_mw mW as given"
-} elseif {[file exists $power_file]} {
-  set channel [open $power_file]
-  set cell_mw [dict get [json::json2dict [read $channel]] workload cell_mw]
-  close $channel
-  puts "standard cells: $cell_mw mW from the workload power in $power_file"
-} else {
-  set cell_mw 5.0
-  puts "standard cells: $cell_mw mW, estimate"
-}
 set tap_w [expr {$cell_mw * 1e-3 / [llength $taps]}]
 foreach inst $taps {
   set_pdnsim_inst_power -inst [$inst getName] -power $tap_w
@@ -140,7 +147,7 @@ dict for {group patterns} $groups {
     set power 0.0
     foreach pattern $patterns {
       if {[regexp "^$pattern" $name]} {
-        set power [dict get $rated [[$inst getMaster] getName]]
+        set power [expr {max([dict get $rated [[$inst getMaster] getName]], [dict get $liberty_mw $name])}]
         incr members
       }
     }
