@@ -10,7 +10,7 @@ is no routed result and no figure after extraction.
 Why the first trial disagreed with sign-off
 -------------------------------------------
 
-The trial of session full_1 reported 11 setup and 3,907 hold endpoints where
+The first trial, on the same database, reported 11 setup and 3,907 hold endpoints where
 sign-off saw 2,635 and 219. No parasitics had been annotated: all 52,943
 loaded nets were without them, and the same figures came back from a session
 with no parasitics read. Two more faults would each have moved the figures on
