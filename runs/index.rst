@@ -89,3 +89,33 @@ sign-off's figures on the extracted layout.
      - 0
      - 0 after detailed routing; sign-off drc passes
      - 32,223 before the tree
+   * - `cts_4 <cts_4.rst>`_
+     - a9b45c9, flow of 0583ba1
+     - clock tree with gate copies and balancing, repair, global route
+     - 49,576
+     - -182.5 after the tree; -213.1 at global route
+     - -35,874 after the tree; -6,893 at global route
+     - -3.9 after 6,485 hold buffers
+     - 0
+     - not routed
+     - 32,756 after the tree, before repair
+   * - `ir_1 <ir_1.rst>`_
+     - a9b45c9, flow of c22c056, macro power of c6ae694
+     - sign-off ``ir`` alone on the database of full_1
+     - 50,383
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - as full_1
+     - 32,223 before the tree
+   * - `eco_1 <eco_1.rst>`_
+     - a9b45c9, flow of c22c056, ECO of 8c3f92f
+     - ECO repair and incremental global route on full_1; detailed routing stopped
+     - 51,654
+     - -69.5 (estimated wires on changed nets)
+     - not recorded
+     - -1.5 at FF
+     - not recorded
+     - not routed
+     - not recorded

@@ -56,8 +56,8 @@ The RTL is frozen at commit a9b45c9 (the last commit that changed `rtl/`), with 
 - Sign-off takes one macro power per macro type, so every data macro is given bank 0's figure (4.1 mW), the busiest in the workload.
 - In the power-ratio script, logic fed only by macro outputs (about 4,100 cell outputs) takes no activity from the trace and counts at zero power.
 - The flops of `llc_sync` have no reset, so their outputs are unknown for two cycles after power-up.
-- The grid-only IR script assumes 5 mW of standard-cell power, while sign-off's power check measured 60.2 mW of cell power (internal, switching and leakage) on the workload of full_1, so the grid-only run reads 1.86% and 1.95% where sign-off reads 2.90% and 3.07%.
-- The power-ratio script gives 19.7 mW of standard-cell power at full load on the final netlist, a third of sign-off's 60.2 mW on the same workload. The two use different trace windows and activity sources, and the difference has not been traced, so the ratios may be off too.
+- The power-ratio script gives 19.7 mW of standard-cell power at full load on the final netlist of full_1, against 17.3 mW for the standard cells in sign-off's power report of the same workload. The two use different trace windows and activity sources; the difference of 14% has not been traced further.
+- Sign-off adds a macro's liberty power (about 2.7 mW for an SRAM and 5.2 mW for a register file, almost the same at any access rate) to the macro power that it is given. The 64x64 counter file's liberty power alone exceeds its rated power at its rate (5.23 against 0.91 mW), so the IR analysis overstates that macro ([ir_1](runs/ir_1.rst)).
 
 ## Documents
 
