@@ -164,3 +164,18 @@ the extracted layout.
 The hold endpoints went up and the buffers down. Most of the remaining hold
 endpoints are scan links between registers of different gates, whose
 non-common clock path of about 450 ps carries 5% derate on each side.
+
+Found after the run
+-------------------
+
+The global route report of this tree shows two faults of the balancing
+script. It treats the 49 registers directly behind the root gate as one more
+branch, and put two buffers ahead of the root gate, which delays every gated
+branch with them; a gate that drives other gates should be left out. And the
+50 ps lead of the macros costs setup into them: the worst path into a data
+macro at global route is ``u_core.u_lookup.stage2_bypass_q[1]`` into
+``g_data[2].u_high_mem.u_ram/ce_in`` at -104 ps, launched at 779 ps and
+captured at 574 ps. The stage 2 gate got five buffers from estimates made on
+placement, and at global route its registers arrive about 100 ps after the
+mean, so the balance also moves between the placement estimate and routed
+wires.
