@@ -62,7 +62,6 @@ export HOLD_SLACK_MARGIN = 6
 # routing: signals to M7, supply to M9; the global router reserves more of M2 and M3
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/grt.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final.tcl
-export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
