@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the flow that decided something. Timing is at the
 slow corner with 5% derates and 30 ps setup uncertainty, with ideal clocks
-before the clock tree and estimated parasitics before routing; run full_1 gives
-sign-off's figures on the extracted layout.
+before the clock tree and estimated parasitics before routing; runs full_1 and
+full_2 give sign-off's figures on the extracted layout.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +119,13 @@ sign-off's figures on the extracted layout.
      - not recorded
      - not routed
      - not recorded
+   * - `full_2 <full_2.rst>`_
+     - a9b45c9, flow of 643fbe5
+     - GDS and a whole sign-off run
+     - 49,576
+     - -167.7 (sign-off, SS)
+     - -4,717 (sign-off, func SS)
+     - -24.4 at SS, -39.1 at FF (sign-off)
+     - 0
+     - 0 after detailed routing; sign-off drc passes
+     - 32,756 after the tree, before repair
