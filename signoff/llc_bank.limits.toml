@@ -88,3 +88,9 @@ min = 0.99
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 7
+
+# outline at RTL freeze: 54% starting utilization of the frozen netlist in a 1.5:1 core,
+# core 193.59 x 290.25 um, die 197.645 x 294.468 um
+[[goal]]
+figure = "die_area_um2"
+max = 58201
