@@ -1,5 +1,7 @@
 `timescale 1ns/1ps
 
+`include "llc_reset_probes.svh"
+
 module llc_reset_sim;
 
   localparam int          READY_LIMIT    = 134;
@@ -113,22 +115,21 @@ module llc_reset_sim;
   logic [27:0] macro_pins;
   logic [13:0] macro_enable;
 
-  for (genvar k = 0; k < 4; k++) begin : g_tag_pins
-    assign macro_pins[2 * k +: 2] = {dut.g_tag[k].u_tag_mem.u_ram.ce_in, dut.g_tag[k].u_tag_mem.u_ram.we_in};
-    assign macro_enable[k]        = dut.g_tag[k].u_tag_mem.u_ram.ce_in;
-  end
+  // the probes name each macro apart, since a netlist keeps no generate scopes to index
+  assign macro_pins[7:0]   = {`RAM_TAG3 .ce_in, `RAM_TAG3 .we_in, `RAM_TAG2 .ce_in, `RAM_TAG2 .we_in,
+                              `RAM_TAG1 .ce_in, `RAM_TAG1 .we_in, `RAM_TAG0 .ce_in, `RAM_TAG0 .we_in};
+  assign macro_enable[3:0] = {`RAM_TAG3 .ce_in, `RAM_TAG2 .ce_in, `RAM_TAG1 .ce_in, `RAM_TAG0 .ce_in};
 
-  for (genvar b = 0; b < 4; b++) begin : g_data_pins
-    assign macro_pins[8 + 4 * b +: 4] = {dut.g_data[b].u_low_mem.u_ram.ce_in,  dut.g_data[b].u_low_mem.u_ram.we_in,
-                                         dut.g_data[b].u_high_mem.u_ram.ce_in, dut.g_data[b].u_high_mem.u_ram.we_in};
-    assign macro_enable[6 + 2 * b]    = dut.g_data[b].u_low_mem.u_ram.ce_in;
-    assign macro_enable[7 + 2 * b]    = dut.g_data[b].u_high_mem.u_ram.ce_in;
-  end
+  assign macro_pins[11:8]  = {`RAM_LOW0 .ce_in, `RAM_LOW0 .we_in, `RAM_HIGH0 .ce_in, `RAM_HIGH0 .we_in};
+  assign macro_pins[15:12] = {`RAM_LOW1 .ce_in, `RAM_LOW1 .we_in, `RAM_HIGH1 .ce_in, `RAM_HIGH1 .we_in};
+  assign macro_pins[19:16] = {`RAM_LOW2 .ce_in, `RAM_LOW2 .we_in, `RAM_HIGH2 .ce_in, `RAM_HIGH2 .we_in};
+  assign macro_pins[23:20] = {`RAM_LOW3 .ce_in, `RAM_LOW3 .we_in, `RAM_HIGH3 .ce_in, `RAM_HIGH3 .we_in};
+  assign macro_enable[13:6] = {`RAM_HIGH3 .ce_in, `RAM_LOW3 .ce_in, `RAM_HIGH2 .ce_in, `RAM_LOW2 .ce_in,
+                               `RAM_HIGH1 .ce_in, `RAM_LOW1 .ce_in, `RAM_HIGH0 .ce_in, `RAM_LOW0 .ce_in};
 
-  assign macro_pins[27:24] = {dut.u_recency_mem.u_regfile.ren_in, dut.u_recency_mem.u_regfile.wen_in,
-                              dut.u_count_mem.u_regfile.ren_in,   dut.u_count_mem.u_regfile.wen_in};
-  assign macro_enable[4]   = dut.u_recency_mem.u_regfile.ren_in | dut.u_recency_mem.u_regfile.wen_in;
-  assign macro_enable[5]   = dut.u_count_mem.u_regfile.ren_in | dut.u_count_mem.u_regfile.wen_in;
+  assign macro_pins[27:24] = {`RAM_RECENCY .ren_in, `RAM_RECENCY .wen_in, `RAM_COUNT .ren_in, `RAM_COUNT .wen_in};
+  assign macro_enable[4]   = `RAM_RECENCY .ren_in | `RAM_RECENCY .wen_in;
+  assign macro_enable[5]   = `RAM_COUNT .ren_in | `RAM_COUNT .wen_in;
 
   // error log
   int    current_case;
@@ -180,26 +181,26 @@ module llc_reset_sim;
 
   // an unknown gate enable would clock the flops behind it with x edges
   always @(posedge clk) begin
-    if (core_watch && ^{dut.root_enable, dut.u_mbist.clock_en, dut.u_apb.u_core.u_gate.en} === 1'bx)
-      fail($sformatf("core clock-gate enable unknown: root %b mbist %b apb crossing %b", dut.root_enable,
-                     dut.u_mbist.clock_en, dut.u_apb.u_core.u_gate.en));
+    if (core_watch && ^{`ROOT_ENABLE, `MBIST_GATE_ENABLE, `APB_CORE_GATE_ENABLE} === 1'bx)
+      fail($sformatf("core clock-gate enable unknown: root %b mbist %b apb crossing %b", `ROOT_ENABLE,
+                     `MBIST_GATE_ENABLE, `APB_CORE_GATE_ENABLE));
   end
 
   always @(posedge pclk) begin
-    if (apb_watch && dut.u_apb.u_gate.en === 1'bx)
+    if (apb_watch && `APB_GATE_ENABLE === 1'bx)
       fail("apb clock-gate enable unknown");
   end
 
   // BIST must stay off while trst_n is low
   always @(negedge clk) begin
     if ($realtime > 0.0 && trst_n !== 1'b1) begin
-      if (dut.bist_run !== 1'b0)
-        fail($sformatf("bist run request %b while trst_n is low", dut.bist_run));
-      if (core_watch && {dut.u_mbist.run_sync, dut.bist_mode, dut.bist_active} !== 3'b000)
+      if (`BIST_RUN !== 1'b0)
+        fail($sformatf("bist run request %b while trst_n is low", `BIST_RUN));
+      if (core_watch && {`BIST_RUN_SYNC, `BIST_MODE, `BIST_ACTIVE} !== 3'b000)
         fail($sformatf("bist control into the core run %b mode %b active %b while trst_n is low",
-                       dut.u_mbist.run_sync, dut.bist_mode, dut.bist_active));
-      if (core_watch && dut.bist_en !== 14'd0)
-        fail($sformatf("macro enabled by bist %b while trst_n is low", dut.bist_en));
+                       `BIST_RUN_SYNC, `BIST_MODE, `BIST_ACTIVE));
+      if (core_watch && `BIST_ENABLES !== '0)
+        fail($sformatf("macro enabled by bist %b while trst_n is low", `BIST_ENABLES));
     end
   end
 
@@ -232,34 +233,36 @@ module llc_reset_sim;
   end
 
   // macro rows after initialization
-  for (genvar k = 0; k < 4; k++) begin : g_tag_rows
-    task automatic unwritten(output int count, output int first_row);
-      logic [63:0] word;
-      count     = 0;
-      first_row = -1;
-      for (int row = 0; row < 128; row++) begin
-        word = dut.g_tag[k].u_tag_mem.u_ram.mem[row];
-        // invalid state and even parity in both entries
-        if (^word[31:0] !== 1'b0 || word[30:29] !== 2'd0 || ^word[63:32] !== 1'b0 || word[62:61] !== 2'd0) begin
-          if (count == 0)
-            first_row = row;
-          count++;
-        end
-      end
-    endtask
+  function automatic logic [63:0] tag_word(input int k, input int row);
+    case (k)
+      0: return `RAM_TAG0 .mem[row];
+      1: return `RAM_TAG1 .mem[row];
+      2: return `RAM_TAG2 .mem[row];
+      default: return `RAM_TAG3 .mem[row];
+    endcase
+  endfunction
 
-    task automatic poison();
-      for (int row = 0; row < 128; row++)
-        dut.g_tag[k].u_tag_mem.u_ram.mem[row] = 'x;
-    endtask
-  end
+  task automatic tag_unwritten(input int k, output int count, output int first_row);
+    logic [63:0] word;
+    count     = 0;
+    first_row = -1;
+    for (int row = 0; row < 128; row++) begin
+      word = tag_word(k, row);
+      // invalid state and even parity in both entries
+      if (^word[31:0] !== 1'b0 || word[30:29] !== 2'd0 || ^word[63:32] !== 1'b0 || word[62:61] !== 2'd0) begin
+        if (count == 0)
+          first_row = row;
+        count++;
+      end
+    end
+  endtask
 
   task automatic recency_unwritten(output int count, output int first_row);
     logic [63:0] word;
     count     = 0;
     first_row = -1;
     for (int row = 0; row < 128; row++) begin
-      word = dut.u_recency_mem.u_regfile.mem[row];
+      word = `RAM_RECENCY .mem[row];
       if (^word === 1'bx || word[23:0] !== POSITIONS) begin
         if (count == 0)
           first_row = row;
@@ -272,7 +275,7 @@ module llc_reset_sim;
     count     = 0;
     first_row = -1;
     for (int row = 0; row < 64; row++) begin
-      if (dut.u_count_mem.u_regfile.mem[row] !== 64'd0) begin
+      if (`RAM_COUNT .mem[row] !== 64'd0) begin
         if (count == 0)
           first_row = row;
         count++;
@@ -281,32 +284,26 @@ module llc_reset_sim;
   endtask
 
   task automatic poison_macros();
-    g_tag_rows[0].poison();
-    g_tag_rows[1].poison();
-    g_tag_rows[2].poison();
-    g_tag_rows[3].poison();
-    for (int row = 0; row < 128; row++)
-      dut.u_recency_mem.u_regfile.mem[row] = 'x;
+    for (int row = 0; row < 128; row++) begin
+      `RAM_TAG0 .mem[row] = 'x;
+      `RAM_TAG1 .mem[row] = 'x;
+      `RAM_TAG2 .mem[row] = 'x;
+      `RAM_TAG3 .mem[row] = 'x;
+      `RAM_RECENCY .mem[row] = 'x;
+    end
     for (int row = 0; row < 64; row++)
-      dut.u_count_mem.u_regfile.mem[row] = 'x;
+      `RAM_COUNT .mem[row] = 'x;
   endtask
 
   task automatic check_rows(input string when);
     int count;
     int first_row;
 
-    g_tag_rows[0].unwritten(count, first_row);
-    if (count != 0)
-      fail($sformatf("%s: tag macro 0 has %0d rows not initialized, first %0d", when, count, first_row));
-    g_tag_rows[1].unwritten(count, first_row);
-    if (count != 0)
-      fail($sformatf("%s: tag macro 1 has %0d rows not initialized, first %0d", when, count, first_row));
-    g_tag_rows[2].unwritten(count, first_row);
-    if (count != 0)
-      fail($sformatf("%s: tag macro 2 has %0d rows not initialized, first %0d", when, count, first_row));
-    g_tag_rows[3].unwritten(count, first_row);
-    if (count != 0)
-      fail($sformatf("%s: tag macro 3 has %0d rows not initialized, first %0d", when, count, first_row));
+    for (int k = 0; k < 4; k++) begin
+      tag_unwritten(k, count, first_row);
+      if (count != 0)
+        fail($sformatf("%s: tag macro %0d has %0d rows not initialized, first %0d", when, k, count, first_row));
+    end
 
     recency_unwritten(count, first_row);
     if (count != 0)
@@ -528,12 +525,12 @@ module llc_reset_sim;
   task automatic wait_core_window(input logic [15:0] value, input string when);
     int cycles;
     cycles = 0;
-    while (dut.cfg_window !== value && cycles < 40) begin
+    while (`CORE_WINDOW !== value && cycles < 40) begin
       @(posedge pclk);
       cycles++;
     end
-    if (dut.cfg_window !== value)
-      fail($sformatf("%s: window in the core %h, expected %h", when, dut.cfg_window, value));
+    if (`CORE_WINDOW !== value)
+      fail($sformatf("%s: window in the core %h, expected %h", when, `CORE_WINDOW, value));
   endtask
 
   // tap
@@ -662,11 +659,11 @@ module llc_reset_sim;
 
     // idle reset, root gate closed, with a fill and a read waiting for the first ready edge
     waits = 0;
-    while (dut.root_enable !== 1'b0 && waits < 200) begin
+    while (`ROOT_ENABLE !== 1'b0 && waits < 200) begin
       @(negedge clk);
       waits++;
     end
-    if (dut.root_enable !== 1'b0)
+    if (`ROOT_ENABLE !== 1'b0)
       fail("root gate still open before the idle reset");
     assert_core_reset(10);
     poison_macros();
@@ -758,8 +755,8 @@ module llc_reset_sim;
     tap_step(1'b0, 1'b0, bit_out);
     if (idcode !== IDCODE)
       fail($sformatf("idcode %h, expected %h", idcode, IDCODE));
-    if (dut.bist_run !== 1'b0 || req_ready !== 1'b1)
-      fail($sformatf("after the idcode read: bist run %b, req_ready %b", dut.bist_run, req_ready));
+    if (`BIST_RUN !== 1'b0 || req_ready !== 1'b1)
+      fail($sformatf("after the idcode read: bist run %b, req_ready %b", `BIST_RUN, req_ready));
     repeat (10) @(negedge clk);
     detail[4] = $sformatf("idcode %h", idcode);
 

@@ -7,6 +7,8 @@ rtl_dir=$root/rtl
 model_dir=$root/model/mem
 work_dir=$root/build/reset_sim
 time_limit=120
+netlist=
+cells=()
 
 while [ $# -gt 0 ]; do
   case $1 in
@@ -14,7 +16,9 @@ while [ $# -gt 0 ]; do
     --models) model_dir=$2; shift 2 ;;
     --work) work_dir=$2; shift 2 ;;
     --timeout) time_limit=$2; shift 2 ;;
-    *) echo "usage: $0 [--rtl dir] [--models dir] [--work dir] [--timeout seconds]"; exit 2 ;;
+    --netlist) netlist=$2; shift 2 ;;
+    --cells) cells+=("$2"); shift 2 ;;
+    *) echo "usage: $0 [--rtl dir | --netlist file --cells file ...] [--models dir] [--work dir] [--timeout seconds]"; exit 2 ;;
   esac
 done
 
@@ -34,18 +38,37 @@ cell_lib=$(grep -l "^module ICGx1_ASAP7_75t_R" "$cell_dir"/asap7sc7p5t_SEQ_RVT_*
 
 # sources
 [ -f "$harness" ] || fail "harness not found: $harness"
-ls "$rtl_dir"/*.sv >/dev/null 2>&1 || fail "no RTL in $rtl_dir"
 ls "$model_dir"/*.sv >/dev/null 2>&1 || fail "no macro models in $model_dir"
 mkdir -p "$work_dir" || fail "cannot create $work_dir"
 
 defines=()
 sources=()
-for file in "$rtl_dir"/*.sv; do
-  sources+=("$file")
-done
+libraries=(-l "$cell_lib")
+probes=$root/scripts/reset_sim/rtl
+
+# a netlist brings every cell model along, and its probes are found by name
+if [ -n "$netlist" ]; then
+  [ -s "$netlist" ] || fail "netlist not found: $netlist"
+  [ ${#cells[@]} -gt 0 ] || fail "a netlist needs --cells"
+  for file in "${cells[@]}"; do
+    [ -s "$file" ] || fail "cell models not found: $file"
+    sources+=("$file")
+  done
+  sources+=("$netlist")
+  libraries=()
+  probes=$work_dir
+  python3 "$root/scripts/reset_sim/netlist_probes.py" --netlist "$netlist" --output "$work_dir/llc_reset_probes.svh" \
+    || fail "no probes for $netlist"
+  echo "note: netlist $(basename "$netlist") with the cell models ${cells[*]}"
+else
+  ls "$rtl_dir"/*.sv >/dev/null 2>&1 || fail "no RTL in $rtl_dir"
+  for file in "$rtl_dir"/*.sv; do
+    sources+=("$file")
+  done
+fi
 
 # Icarus has no concurrent assertions, so an empty module of the same ports stands in
-if [ -f "$rtl_dir/llc_checks.sv" ] && ! iverilog -g2012 -t null -o /dev/null "$rtl_dir/llc_checks.sv" >"$work_dir/checks_parse.log" 2>&1; then
+if [ -z "$netlist" ] && [ -f "$rtl_dir/llc_checks.sv" ] && ! iverilog -g2012 -t null -o /dev/null "$rtl_dir/llc_checks.sv" >"$work_dir/checks_parse.log" 2>&1; then
   echo "note: llc_checks.sv does not parse in Icarus; an empty llc_checks with its header stands in, so its assertions are not run"
   kept=()
   for file in "${sources[@]}"; do
@@ -58,7 +81,7 @@ if [ -f "$rtl_dir/llc_checks.sv" ] && ! iverilog -g2012 -t null -o /dev/null "$r
 fi
 
 # compile
-if ! iverilog -g2012 "${defines[@]}" -s llc_reset_sim -o "$work_dir/llc_reset_sim.vvp" -l "$cell_lib" \
+if ! iverilog -g2012 "${defines[@]}" -I "$probes" -s llc_reset_sim -o "$work_dir/llc_reset_sim.vvp" "${libraries[@]}" \
      "$harness" "${sources[@]}" "$model_dir"/*.sv >"$work_dir/compile.log" 2>&1; then
   grep -v "sorry: ifnone\|sorry: constant selects" "$work_dir/compile.log" | head -n 20
   fail "compile error, see $work_dir/compile.log"

@@ -1,0 +1,25 @@
+`define RAM_TAG0 dut.g_tag[0].u_tag_mem.u_ram
+`define RAM_TAG1 dut.g_tag[1].u_tag_mem.u_ram
+`define RAM_TAG2 dut.g_tag[2].u_tag_mem.u_ram
+`define RAM_TAG3 dut.g_tag[3].u_tag_mem.u_ram
+`define RAM_LOW0 dut.g_data[0].u_low_mem.u_ram
+`define RAM_LOW1 dut.g_data[1].u_low_mem.u_ram
+`define RAM_LOW2 dut.g_data[2].u_low_mem.u_ram
+`define RAM_LOW3 dut.g_data[3].u_low_mem.u_ram
+`define RAM_HIGH0 dut.g_data[0].u_high_mem.u_ram
+`define RAM_HIGH1 dut.g_data[1].u_high_mem.u_ram
+`define RAM_HIGH2 dut.g_data[2].u_high_mem.u_ram
+`define RAM_HIGH3 dut.g_data[3].u_high_mem.u_ram
+`define RAM_RECENCY dut.u_recency_mem.u_regfile
+`define RAM_COUNT dut.u_count_mem.u_regfile
+
+`define ROOT_ENABLE dut.root_enable
+`define MBIST_GATE_ENABLE dut.u_mbist.clock_en
+`define APB_CORE_GATE_ENABLE dut.u_apb.u_core.u_gate.en
+`define APB_GATE_ENABLE dut.u_apb.u_gate.en
+`define BIST_RUN dut.bist_run
+`define BIST_RUN_SYNC dut.u_mbist.run_sync
+`define BIST_MODE dut.bist_mode
+`define BIST_ACTIVE dut.bist_active
+`define BIST_ENABLES dut.bist_en
+`define CORE_WINDOW dut.cfg_window
