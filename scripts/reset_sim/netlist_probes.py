@@ -65,9 +65,10 @@ def main():
         else:
             missing.append(f"macro {name}")
     lines.append("")
+    # the parentheses end an escaped name wherever the probe is used
     for define, name in NETS.items():
         if name in wires:
-            lines.append(f"`define {define} {reference(name)}")
+            lines.append(f"`define {define} ({reference(name)})")
         else:
             missing.append(f"net {name}")
 
