@@ -19,10 +19,21 @@ was run once on a deliberately bad input to see it fail.
      - four-state simulation in Icarus from all-X: no control output unknown
        after each reset, every tag, recency and counter row written by the
        initialization, ready within 134 cycles, TAP reset without ``tck``
-       edges, IDCODE on the first ``tck`` edge
+       edges, IDCODE on the first ``tck`` edge; on the RTL, or with
+       ``RESET_SIM_NETLIST`` on a netlist with the cells' Liberty functions
      - nine of ten patched copies of the RTL (initialization one row short,
        a ready flop or the root-gate enable without reset, the TAP reset
-       through a synchronizer and others)
+       through a synchronizer and others); copies of the final netlist with
+       the MBIST clock-gate enable net renamed, and with the core reset
+       synchronizer cut from ``rst_n`` (0 of 4 cases pass)
+   * - ``scripts/bist_netlist``
+     - ``bist-netlist``
+     - the bench's BIST run on the final netlist in Verilator, with the
+       cells' Liberty functions and no delay; every ``MBIST_STATUS`` word is
+       followed at the TAP pins, and both runs must end with done set and
+       all 14 macro fail bits clear, with ``BENCH PASS``
+     - a read bit stuck at 1 in data bank 2 low (``BIST_FAULT``), reported
+       as that macro alone
    * - ``scripts/scan_shift.py``
      - ``scan-shift``
      - a pattern flushed through all 16 chains of a netlist, with each
@@ -57,6 +68,12 @@ was run once on a deliberately bad input to see it fail.
        clock arrival at SS and FF with estimated wires; a diagnostic with no
        bar of its own
      - the placed database, before the clock tree
+   * - ``scripts/port_search_times.tcl``
+     - 
+     - times one path search from each input and to each output port of a
+       routed database, as the audit timing session of sign-off makes them;
+       a diagnostic with no bar of its own
+     - a parasitics file that does not exist
    * - ``scripts/macro_rates.py``
      - ``macro-power``
      - macro access rates of the workload, macro power for IR, and no macro
