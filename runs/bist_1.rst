@@ -119,7 +119,9 @@ with the Liberty cell models, from all-X::
 
 A copy of the netlist whose core reset synchronizer no longer sees ``rst_n``
 failed all four cases (``req_ready`` and the clock-gate enables unknown),
-and one with the MBIST gate-enable net renamed stopped at the probes.
+and one with the MBIST gate-enable net renamed stopped at the probes. On the
+RTL the cases still pass, and still fail on a copy whose initialization
+stops one row short (``tag macro 0 has 1 rows not initialized, first 127``).
 
 Results
 -------
