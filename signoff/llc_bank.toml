@@ -1,5 +1,9 @@
 include = "signoff/llc_bank.limits.toml"
 design = "design.json"
+# the audit timing session searches from each of the 1,188 input ports alone, before and after the exceptions, at
+# 1.4 to 1.9 s a search: 62 to 75 minutes for func at SS, and shift and bist took 58 and 59 minutes in run full_2,
+# against a 60-minute time-out (runs/audit_1.rst)
+patience = 2
 
 [files]
 synth = "build/flow/synth.v"
