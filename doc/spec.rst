@@ -140,8 +140,8 @@ and every later cycle t+k ends at edge e+k+1.
        write of a WRITE hit
    * - t+3
      - e+4
-     - bank data into a response output slot or a ring entry, victim
-       into the victim buffer
+     - bank data into the response output register, its skid slot or a
+       ring entry, victim into the victim buffer
    * - t+4
      - e+5
      - ``rsp_valid`` sampled high at e+5, data write of a FILL
@@ -215,16 +215,22 @@ Write data and fill data
    are also the fill data buffer.
 
 Credits
-   The response queue holds eight responses: two output slots that drive the
-   ``rsp_`` ports through a two-way select, and a ring of six entries behind
-   them. A slot is loaded only when it was empty at the start of the cycle,
-   so ``rsp_ready`` moves only the head select and the slot valids, never a
-   data enable or a wide select. A request takes a response credit at issue
-   and returns it when its response is taken, five cycles later at the
-   earliest, so eight credits sustain one response per cycle. The victim
-   buffer is the same with two slots and no ring. A FILL or INVALIDATE takes
-   a victim credit at issue and returns it at t+2 when it makes no victim,
-   else when the victim is taken.
+   The response queue holds eight responses: the output register (slot A),
+   whose flops drive the ``rsp_`` ports, a skid slot (slot B) behind it, and
+   a ring of six entries behind both. The entry that arrives next is the
+   oldest ring entry, else the one from the lookup pipeline, and it is taken
+   only when one slot was empty at the start of the cycle. Slot A loads when
+   it is empty or is being taken, from slot B when B is full and otherwise
+   with the arriving entry. Slot B loads the arriving entry only when A is
+   full and is not taken, so a stream of responses with ``rsp_ready`` high
+   never clocks it. Every data select into the slots is registered state,
+   and ``rsp_ready``, which arrives late from the port, reaches only the slot
+   valids and the enables of the two slot gates. A request takes a response
+   credit at issue and returns it when its response is taken, five cycles
+   later at the earliest, so eight credits sustain one response per cycle.
+   The victim buffer is the same with its two slots and no ring. A FILL or
+   INVALIDATE takes a victim credit at issue and returns it at t+2 when it
+   makes no victim, else when the victim is taken.
 
 Victim-buffer hold
    A request whose set matches a FILL or INVALIDATE in flight, or a victim not
@@ -418,8 +424,8 @@ Group gates
         - stage 1 holds anything but a LOOKUP
       * - write-data staging
         - a WRITE moves into the stage
-      * - response and victim queue entries, output registers
-        - write of the entry, load of the register
+      * - response and victim ring entries, slots A and B
+        - write of the entry, load of the slot
       * - trace row, window state of one requester
         - sample or window end of that requester
       * - monitor sample stages and sequencer
@@ -892,22 +898,23 @@ Port timing budgets
         - 400 ps
         - 570 ps
         - pin to skid entries and their gate enables, ``root_en_q``, output
-          slot valids
+          slot valids and slot gate enables
       * - ``rsp_*`` outputs, ``req_ready``
         - ``clk``
         - 450 ps
         - 520 ps
-        - output slot select or ready flop to pin
+        - output register or ready flop to pin
       * - ``fill_*`` inputs, ``vict_ready``
         - ``clk``
         - 550 ps
         - 420 ps
         - pin to fill skid entries in the south band, victim slot valids
+          and slot gate enables
       * - ``vict_*`` outputs, ``fill_ready``
         - ``clk``
         - 550 ps
         - 420 ps
-        - victim output slot select or ready flop to pin
+        - victim output register or ready flop to pin
       * - APB
         - ``pclk``
         - 5 ns

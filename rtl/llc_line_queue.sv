@@ -21,46 +21,40 @@ module llc_line_queue #(
   output logic [DEPTH:0][HEADER-1:0]   entry_header
 );
 
-  // two output slots drive the port through a two-way select, and a ring of DEPTH-1 entries sits behind them; a
-  // slot is loaded only when it was empty at the start of the cycle, so out_ready, which arrives late from the
-  // port, moves the head select and the slot valids and never a data enable or a wide select
+  // slot A is the output register and slot B the skid behind it, so every port bit comes from a flop. out_ready
+  // arrives late from the port, so it reaches only the valids and the slot gate enables, and the data selects into
+  // both slots are registered state.
   localparam int Ring = DEPTH - 1;
 
-  logic [1:0] slot_valid_q;
-  logic       head_q;
+  logic a_valid_q;
+  logic b_valid_q;
 
-  assign out_valid = slot_valid_q[head_q] & rst_n;
+  assign out_valid = a_valid_q & rst_n;
   assign dequeue   = out_valid & out_ready;
 
-  // slot to load this cycle, from registered state only
-  logic       slot_free;
-  logic       load_slot;
-  logic       ring_empty;
-  logic       ring_pop;
-  logic       ring_push;
-  logic       load;
+  // incoming entry, from the ring else from enqueue, taken only while a slot was free at the start of the cycle
+  logic slot_free;
+  logic ring_empty;
+  logic ring_pop;
+  logic ring_push;
+  logic incoming;
+  logic load_a;
+  logic load_b;
 
-  assign slot_free = ~&slot_valid_q;
-  assign load_slot = slot_valid_q[head_q] ? ~head_q : head_q;
-  assign load      = slot_free & (enqueue | ~ring_empty);
+  assign slot_free = ~(a_valid_q & b_valid_q);
+  assign incoming  = slot_free & (enqueue | ~ring_empty);
   assign ring_pop  = slot_free & ~ring_empty;
   assign ring_push = enqueue & ~(slot_free & ring_empty);
+  assign load_a    = (~a_valid_q & incoming) | (dequeue & (b_valid_q | incoming));
+  assign load_b    = a_valid_q & ~dequeue & incoming;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid_q <= 2'b00;
-      head_q       <= 1'b0;
+      a_valid_q <= 1'b0;
+      b_valid_q <= 1'b0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (load && load_slot == s[0]) begin
-          slot_valid_q[s] <= 1'b1;
-        end else if (dequeue && head_q == s[0]) begin
-          slot_valid_q[s] <= 1'b0;
-        end
-      end
-      if (dequeue) begin
-        head_q <= ~head_q;
-      end
+      a_valid_q <= incoming | b_valid_q | (a_valid_q & ~dequeue);
+      b_valid_q <= a_valid_q & ~dequeue & (b_valid_q | incoming);
     end
   end
 
@@ -132,35 +126,48 @@ module llc_line_queue #(
   end
 
   // output slots
-  logic [1:0][HEADER-1:0] slot_header;
-  logic [1:0][511:0]      slot_data;
+  logic              take_enqueue;
+  logic              a_clock;
+  logic              b_clock;
+  logic [HEADER-1:0] a_header_q;
+  logic [511:0]      a_data_q;
+  logic [HEADER-1:0] b_header_q;
+  logic [511:0]      b_data_q;
 
-  for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic slot_clock;
+  // the bank data arrives last, so it passes a single select on its way into A
+  assign take_enqueue = ~b_valid_q & ring_empty;
 
-    llc_clock_gate u_gate (
-      .clk     (clk),
-      .en      (load & (load_slot == 1'(s))),
-      .test_en (scan_en),
-      .gclk    (slot_clock)
-    );
+  llc_clock_gate u_a_gate (
+    .clk     (clk),
+    .en      (load_a),
+    .test_en (scan_en),
+    .gclk    (a_clock)
+  );
 
-    logic [HEADER-1:0] header_q;
-    logic [511:0]      data_q;
-
-    always_ff @(posedge slot_clock) begin
-      header_q <= ring_empty ? enqueue_header : ring_header;
-      data_q   <= ring_empty ? enqueue_data : ring_data;
-    end
-
-    assign slot_header[s]  = header_q;
-    assign slot_data[s]    = data_q;
-    assign entry_valid[s]  = slot_valid_q[s];
-    assign entry_header[s] = header_q;
+  always_ff @(posedge a_clock) begin
+    a_header_q <= take_enqueue ? enqueue_header : (b_valid_q ? b_header_q : ring_header);
+    a_data_q   <= take_enqueue ? enqueue_data : (b_valid_q ? b_data_q : ring_data);
   end
 
-  assign busy       = |slot_valid_q | ~ring_empty;
-  assign out_header = head_q ? slot_header[1] : slot_header[0];
-  assign out_data   = head_q ? slot_data[1] : slot_data[0];
+  llc_clock_gate u_b_gate (
+    .clk     (clk),
+    .en      (load_b),
+    .test_en (scan_en),
+    .gclk    (b_clock)
+  );
+
+  always_ff @(posedge b_clock) begin
+    b_header_q <= ring_empty ? enqueue_header : ring_header;
+    b_data_q   <= ring_empty ? enqueue_data : ring_data;
+  end
+
+  assign entry_valid[0]  = a_valid_q;
+  assign entry_header[0] = a_header_q;
+  assign entry_valid[1]  = b_valid_q;
+  assign entry_header[1] = b_header_q;
+
+  assign busy       = a_valid_q | b_valid_q | ~ring_empty;
+  assign out_header = a_header_q;
+  assign out_data   = a_data_q;
 
 endmodule
