@@ -570,7 +570,10 @@ Memory BIST
    *Interface of llc_bank*, section Memory BIST, one group after the other.
    It starts once ``bist_mode`` has stopped the ports and the skid buffers and
    pipeline are empty, and the collars then switch every macro of the group
-   to the BIST side. The data macros set the length of each group.
+   to the BIST side. The data macros set the length of each group. The flag
+   that switches the input multiplexers of a macro wrapper is held in
+   fourteen kept copies, one for each wrapper, so that it is not one register
+   driving the inputs of all the macros.
 
    .. list-table::
       :header-rows: 1

@@ -267,6 +267,7 @@ module llc_bank #(
   // test access port and memory BIST
   logic        bist_run;
   logic        bist_active;
+  logic [13:0] bist_memory_active;
   logic        bist_done;
   logic        bist_fail;
   logic [13:0] bist_macro_fail;
@@ -292,27 +293,28 @@ module llc_bank #(
   );
 
   llc_mbist u_mbist (
-    .clk             (clk_core),
-    .clk_aon         (clk),
-    .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
-    .bist_run_tck    (bist_run),
-    .bist_mode       (bist_mode),
-    .core_drained    (core_drained),
-    .bist_active     (bist_active),
-    .bist_done       (bist_done),
-    .bist_fail       (bist_fail),
-    .bist_macro_fail (bist_macro_fail),
-    .bist_exit       (bist_exit),
-    .wake            (mbist_wake),
-    .bist_en         (bist_en),
-    .bist_we         (bist_we),
-    .bist_addr       (bist_addr),
-    .bist_wbit       (bist_wbit),
-    .bist_cmp        (bist_cmp),
-    .bist_expect     (bist_expect),
-    .bist_clear      (bist_clear),
-    .bist_mem_fail   (bist_mem_fail)
+    .clk                (clk_core),
+    .clk_aon            (clk),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .bist_run_tck       (bist_run),
+    .bist_mode          (bist_mode),
+    .core_drained       (core_drained),
+    .bist_active        (bist_active),
+    .bist_memory_active (bist_memory_active),
+    .bist_done          (bist_done),
+    .bist_fail          (bist_fail),
+    .bist_macro_fail    (bist_macro_fail),
+    .bist_exit          (bist_exit),
+    .wake               (mbist_wake),
+    .bist_en            (bist_en),
+    .bist_we            (bist_we),
+    .bist_addr          (bist_addr),
+    .bist_wbit          (bist_wbit),
+    .bist_cmp           (bist_cmp),
+    .bist_expect        (bist_expect),
+    .bist_clear         (bist_clear),
+    .bist_mem_fail      (bist_mem_fail)
   );
 
   // tag macros, fail bits 3:0
@@ -326,7 +328,7 @@ module llc_bank #(
       .fn_addr     (tag_addr),
       .fn_wdata    (tag_wdata[k]),
       .fn_rdata    (tag_rdata[k]),
-      .bist_active (bist_active),
+      .bist_active (bist_memory_active[k]),
       .bist_en     (bist_en[k]),
       .bist_we     (bist_we),
       .bist_addr   (bist_addr[6:0]),
@@ -350,7 +352,7 @@ module llc_bank #(
     .fn_wr_addr  (recency_wr_addr),
     .fn_wdata    (recency_wdata),
     .fn_wmask    (recency_wmask),
-    .bist_active (bist_active),
+    .bist_active (bist_memory_active[4]),
     .bist_en     (bist_en[4]),
     .bist_we     (bist_we),
     .bist_addr   (bist_addr[6:0]),
@@ -373,7 +375,7 @@ module llc_bank #(
     .fn_wr_addr  (count_wr_addr),
     .fn_wdata    (count_wdata),
     .fn_wmask    (count_wmask),
-    .bist_active (bist_active),
+    .bist_active (bist_memory_active[5]),
     .bist_en     (bist_en[5]),
     .bist_we     (bist_we),
     .bist_addr   (bist_addr[5:0]),
@@ -395,7 +397,7 @@ module llc_bank #(
       .fn_addr     (data_addr),
       .fn_wdata    (data_low_wdata),
       .fn_rdata    (data_low_rdata[b]),
-      .bist_active (bist_active),
+      .bist_active (bist_memory_active[6 + 2 * b]),
       .bist_en     (bist_en[6 + 2 * b]),
       .bist_we     (bist_we),
       .bist_addr   (bist_addr),
@@ -415,7 +417,7 @@ module llc_bank #(
       .fn_addr     (data_addr),
       .fn_wdata    (data_high_wdata),
       .fn_rdata    (data_high_rdata[b]),
-      .bist_active (bist_active),
+      .bist_active (bist_memory_active[7 + 2 * b]),
       .bist_en     (bist_en[7 + 2 * b]),
       .bist_we     (bist_we),
       .bist_addr   (bist_addr),

@@ -8,6 +8,7 @@ module llc_mbist (
   output logic        bist_mode,
   input  logic        core_drained,
   output logic        bist_active,
+  output logic [13:0] bist_memory_active,
   output logic        bist_done,
   output logic        bist_fail,
   output logic [13:0] bist_macro_fail,
@@ -127,7 +128,6 @@ module llc_mbist (
       run_prev_q  <= run_sync;
       state_q     <= IDLE;
       bist_mode   <= 1'b0;
-      bist_active <= 1'b0;
       bist_done   <= 1'b0;
       bist_fail   <= 1'b0;
       bist_clear  <= 1'b0;
@@ -141,7 +141,6 @@ module llc_mbist (
       if (stop) begin
         state_q     <= IDLE;
         bist_mode   <= 1'b0;
-        bist_active <= 1'b0;
         exit_q      <= 1'b1;
       end else begin
         case (state_q)
@@ -156,8 +155,7 @@ module llc_mbist (
           end
           DRAIN: begin
             if (core_drained) begin
-              state_q     <= RUN;
-              bist_active <= 1'b1;
+              state_q <= RUN;
             end
           end
           RUN: begin
@@ -170,10 +168,9 @@ module llc_mbist (
             // the last read reaches its fail flop two edges after it leaves the bus
             tail_q <= tail_q + 2'd1;
             if (tail_q == 2'd2) begin
-              state_q     <= DONE;
-              bist_active <= 1'b0;
-              bist_done   <= 1'b1;
-              bist_fail   <= |bist_mem_fail;
+              state_q   <= DONE;
+              bist_done <= 1'b1;
+              bist_fail <= |bist_mem_fail;
             end
           end
           default: begin
@@ -182,6 +179,30 @@ module llc_mbist (
       end
     end
   end
+
+  // every macro wrapper has its own copy of the active flag, kept from merging in synthesis, so that no register
+  // drives the input selects of all fourteen macros
+  logic active_set;
+  logic active_clear;
+
+  assign active_set   = (state_q == DRAIN) & core_drained;
+  assign active_clear = stop | ((state_q == TAIL) & (tail_q == 2'd2));
+
+  for (genvar m = 0; m < 14; m++) begin : g_active
+    logic active_q;
+
+    (* keep *)
+    always_ff @(posedge gclk) begin
+      if (!rst_n || active_clear)
+        active_q <= 1'b0;
+      else if (active_set)
+        active_q <= 1'b1;
+    end
+
+    assign bist_memory_active[m] = active_q;
+  end
+
+  assign bist_active = bist_memory_active[0];
 
   // march sequencer
   always_ff @(posedge gclk) begin
