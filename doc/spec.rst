@@ -249,6 +249,15 @@ Bank datapath
    south. These four 256-bit buses run north to south in the column's
    channel.
 
+   The column is cut into four slices of 64 bits. Because a macro's pins lie
+   in bit order along its edge, a slice occupies about a quarter of the pin
+   edge of every macro. Each slice has its own registered copy of the bank
+   read select and of the fill-write flag behind the write select, eight
+   copies of each. A further copy of the fill-write flag drives the bank
+   enables and the bank address. The copies carry the ``keep`` attribute,
+   which stops synthesis from merging registers with equal inputs, so no
+   register drives a select over the whole line.
+
 Access-pattern monitor
 ----------------------
 

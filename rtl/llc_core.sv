@@ -214,19 +214,19 @@ module llc_core (
   );
 
   // lookup pipeline
-  logic        inject_consume;
-  logic        error_event;
-  logic [2:0]  error_way;
-  logic [6:0]  error_set;
-  logic [3:0]  write_select;
-  logic        response_enqueue;
-  logic [9:0]  response_header;
-  logic [3:0]  read_select;
-  logic        response_keep;
-  logic        victim_enqueue;
-  logic [37:0] victim_header;
-  logic        victim_keep;
-  logic        pipeline_busy;
+  logic            inject_consume;
+  logic            error_event;
+  logic [2:0]      error_way;
+  logic [6:0]      error_set;
+  logic [7:0][3:0] write_select;
+  logic            response_enqueue;
+  logic [9:0]      response_header;
+  logic [7:0][3:0] read_select;
+  logic            response_keep;
+  logic            victim_enqueue;
+  logic [37:0]     victim_header;
+  logic            victim_keep;
+  logic            pipeline_busy;
 
   llc_lookup u_lookup (
     .clk                (clk_core),
@@ -286,16 +286,16 @@ module llc_core (
     .busy               (pipeline_busy)
   );
 
-  // bank datapath, one per half-line column
+  // bank datapath, one per half-line column, with slices 3:0 of the selects in the low column
   logic [511:0] response_data;
   logic [511:0] victim_data;
 
   llc_datapath u_datapath_low (
     .bank_rdata      (data_low_rdata),
-    .read_select     (read_select),
+    .read_select     (read_select[3:0]),
     .response_keep   (response_keep),
     .victim_keep     (victim_keep),
-    .write_select    (write_select),
+    .write_select    (write_select[3:0]),
     .staged_data     ({staged_data[1][255:0], staged_data[0][255:0]}),
     .fill_data       ({fill_entry_data[1][255:0], fill_entry_data[0][255:0]}),
     .response_data   (response_data[255:0]),
@@ -305,10 +305,10 @@ module llc_core (
 
   llc_datapath u_datapath_high (
     .bank_rdata      (data_high_rdata),
-    .read_select     (read_select),
+    .read_select     (read_select[7:4]),
     .response_keep   (response_keep),
     .victim_keep     (victim_keep),
-    .write_select    (write_select),
+    .write_select    (write_select[7:4]),
     .staged_data     ({staged_data[1][511:256], staged_data[0][511:256]}),
     .fill_data       ({fill_entry_data[1][511:256], fill_entry_data[0][511:256]}),
     .response_data   (response_data[511:256]),

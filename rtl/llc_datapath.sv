@@ -1,9 +1,9 @@
 module llc_datapath (
   input  logic [3:0][255:0] bank_rdata,
-  input  logic [3:0]        read_select,
+  input  logic [3:0][3:0]   read_select,
   input  logic              response_keep,
   input  logic              victim_keep,
-  input  logic [3:0]        write_select,
+  input  logic [3:0][3:0]   write_select,
   input  logic [1:0][255:0] staged_data,
   input  logic [1:0][255:0] fill_data,
   output logic [255:0]      response_data,
@@ -11,20 +11,23 @@ module llc_datapath (
   output logic [255:0]      bank_wdata
 );
 
-  // one bank is read per cycle, so responses and victims share one select
-  logic [255:0] read_data;
+  // one bank is read per cycle, so responses and victims share one select; every 64-bit slice has its own copy of
+  // both selects
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    logic [63:0] read_data;
 
-  assign read_data = (bank_rdata[0] & {256{read_select[0]}})
-                   | (bank_rdata[1] & {256{read_select[1]}})
-                   | (bank_rdata[2] & {256{read_select[2]}})
-                   | (bank_rdata[3] & {256{read_select[3]}});
+    assign read_data = (bank_rdata[0][64 * s +: 64] & {64{read_select[s][0]}})
+                     | (bank_rdata[1][64 * s +: 64] & {64{read_select[s][1]}})
+                     | (bank_rdata[2][64 * s +: 64] & {64{read_select[s][2]}})
+                     | (bank_rdata[3][64 * s +: 64] & {64{read_select[s][3]}});
 
-  assign response_data = read_data & {256{response_keep}};
-  assign victim_data   = read_data & {256{victim_keep}};
+    assign response_data[64 * s +: 64] = read_data & {64{response_keep}};
+    assign victim_data[64 * s +: 64]   = read_data & {64{victim_keep}};
 
-  assign bank_wdata = (staged_data[0] & {256{write_select[0]}})
-                    | (staged_data[1] & {256{write_select[1]}})
-                    | (fill_data[0] & {256{write_select[2]}})
-                    | (fill_data[1] & {256{write_select[3]}});
+    assign bank_wdata[64 * s +: 64] = (staged_data[0][64 * s +: 64] & {64{write_select[s][0]}})
+                                    | (staged_data[1][64 * s +: 64] & {64{write_select[s][1]}})
+                                    | (fill_data[0][64 * s +: 64] & {64{write_select[s][2]}})
+                                    | (fill_data[1][64 * s +: 64] & {64{write_select[s][3]}});
+  end
 
 endmodule

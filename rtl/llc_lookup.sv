@@ -34,11 +34,11 @@ module llc_lookup (
   output logic [3:0]           bank_ce,
   output logic [3:0]           bank_we,
   output logic [7:0]           bank_addr,
-  output logic [3:0]           write_select,
+  output logic [7:0][3:0]      write_select,
 
   output logic                 response_enqueue,
   output logic [9:0]           response_header,
-  output logic [3:0]           read_select,
+  output logic [7:0][3:0]      read_select,
   output logic                 response_keep,
 
   output logic                 victim_enqueue,
@@ -445,7 +445,6 @@ module llc_lookup (
   logic        stage3_hit_q;
   logic [1:0]  stage3_state_q;
   logic        stage3_error_q;
-  logic [3:0]  stage3_read_select_q;
   logic        stage3_response_keep_q;
   logic        stage3_victim_q;
   logic [28:0] stage3_victim_tag_q;
@@ -472,7 +471,6 @@ module llc_lookup (
     stage3_hit_q             <= stage2_hit_q;
     stage3_state_q           <= stage2_hit_state_q;
     stage3_error_q           <= stage2_any_fail_q;
-    stage3_read_select_q     <= bank_vector & {4{bank_access & ~write_hit}};
     stage3_response_keep_q   <= read_hit;
     stage3_victim_q          <= (stage2_fill_q | stage2_invalidate_q) & victim_exists;
     stage3_victim_tag_q      <= victim_tag;
@@ -487,6 +485,19 @@ module llc_lookup (
     stage3_bank_q            <= bank_vector;
     stage3_way_high_q        <= way_high;
     stage3_fill_index_q      <= stage2_fill_index_q;
+  end
+
+  // every 64-bit slice of the datapath has its own copy of the read select, kept from merging in synthesis, so
+  // that no register drives the select of the whole line
+  for (genvar s = 0; s < 8; s++) begin : g_read_slice
+    logic [3:0] read_select_q;
+
+    (* keep *)
+    always_ff @(posedge stage3_clock) begin
+      read_select_q <= bank_vector & {4{bank_access & ~write_hit}};
+    end
+
+    assign read_select[s] = read_select_q;
   end
 
   // stage 4 registers
@@ -509,10 +520,16 @@ module llc_lookup (
     stage4_set_q        <= stage3_set_q;
     stage4_updated_q    <= stage3_updated_q;
     stage4_fill_q       <= stage3_fill_q;
-    stage4_fill_write_q <= stage3_fill_write_q;
     stage4_bank_q       <= stage3_bank_q;
     stage4_way_high_q   <= stage3_way_high_q;
     stage4_fill_index_q <= stage3_fill_index_q;
+  end
+
+  // the fill write flag has one copy for the bank enables and address and one for each 64-bit slice of the write
+  // data select, all kept from merging in synthesis for the same reason
+  (* keep *)
+  always_ff @(posedge stage4_clock) begin
+    stage4_fill_write_q <= stage3_fill_write_q;
   end
 
   // tag macros, for issue read, reserved-slot write or init write
@@ -579,16 +596,27 @@ module llc_lookup (
     assign bank_we[b] = (stage2_valid_q & write_hit & bank_vector[b]) | (fill_write_now & stage4_bank_q[b]);
   end
 
-  assign bank_addr    = fill_write_now ? {stage4_way_high_q, stage4_set_q} : {way_high, stage2_set_q};
-  assign write_select = {fill_write_now & stage4_fill_index_q,
-                         fill_write_now & ~stage4_fill_index_q,
-                         ~fill_write_now & stage2_write_pointer_q,
-                         ~fill_write_now & ~stage2_write_pointer_q};
+  assign bank_addr = fill_write_now ? {stage4_way_high_q, stage4_set_q} : {way_high, stage2_set_q};
+
+  for (genvar s = 0; s < 8; s++) begin : g_write_slice
+    logic fill_write_q;
+    logic slice_fill_write;
+
+    (* keep *)
+    always_ff @(posedge stage4_clock) begin
+      fill_write_q <= stage3_fill_write_q;
+    end
+
+    assign slice_fill_write = stage4_valid_q & fill_write_q;
+    assign write_select[s]  = {slice_fill_write & stage4_fill_index_q,
+                               slice_fill_write & ~stage4_fill_index_q,
+                               ~slice_fill_write & stage2_write_pointer_q,
+                               ~slice_fill_write & ~stage2_write_pointer_q};
+  end
 
   // response and victim at t+3
   assign response_enqueue = stage3_valid_q & stage3_request_q;
   assign response_header  = {stage3_id_q, stage3_opcode_q, stage3_hit_q, stage3_state_q, stage3_error_q};
-  assign read_select      = stage3_read_select_q;
   assign response_keep    = stage3_response_keep_q;
 
   assign victim_enqueue = stage3_valid_q & stage3_victim_q;
