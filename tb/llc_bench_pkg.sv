@@ -820,6 +820,53 @@ package llc_bench_pkg;
       tap_steps(32'b0, 1);
     endtask
 
+    // TAP controller of IEEE 1149.1, states numbered from Test-Logic-Reset 0 to Update-IR 15 (Shift-DR 4, Shift-IR 11)
+    function bit [3:0] tap_next(bit [3:0] state, bit tms_value);
+      case (state)
+        4'd0: return tms_value ? 4'd0 : 4'd1;
+        4'd1: return tms_value ? 4'd2 : 4'd1;
+        4'd2: return tms_value ? 4'd9 : 4'd3;
+        4'd3: return tms_value ? 4'd5 : 4'd4;
+        4'd4: return tms_value ? 4'd5 : 4'd4;
+        4'd5: return tms_value ? 4'd8 : 4'd6;
+        4'd6: return tms_value ? 4'd7 : 4'd6;
+        4'd7: return tms_value ? 4'd8 : 4'd4;
+        4'd8: return tms_value ? 4'd2 : 4'd1;
+        4'd9: return tms_value ? 4'd0 : 4'd10;
+        4'd10: return tms_value ? 4'd12 : 4'd11;
+        4'd11: return tms_value ? 4'd12 : 4'd11;
+        4'd12: return tms_value ? 4'd15 : 4'd13;
+        4'd13: return tms_value ? 4'd14 : 4'd13;
+        4'd14: return tms_value ? 4'd15 : 4'd11;
+        default: return tms_value ? 4'd2 : 4'd1;
+      endcase
+    endfunction
+
+    // Every state is visited from Test-Logic-Reset with ones on tdi, ending in Run-Test/Idle. Outside Shift-DR and
+    // Shift-IR, tdo must be low after each falling edge of tck.
+    task tap_walk_states();
+      string     path;
+      bit [3:0]  state;
+      bit [15:0] seen;
+      bit        tms_value;
+      bit        out;
+      path = "01000100110010111100100101100111";
+      tap_steps(32'b11111, 5);
+      state = 4'd0;
+      seen = '0;
+      for (int i = 0; i < path.len(); i++) begin
+        tms_value = (path[i] == "1");
+        tap_step(tms_value, 1'b1, out);
+        seen[state] = 1'b1;
+        if (state != 4'd4 && state != 4'd11 && out !== 1'b0)
+          fail($sformatf("tdo %b in TAP state %0d, outside the shift states", out, state));
+        state = tap_next(state, tms_value);
+      end
+      if (seen != 16'hffff || state != 4'd0)
+        fail($sformatf("TAP walk left out states %b", ~seen));
+      tap_steps(32'b0, 1);
+    endtask
+
     task bist_status(output bit [15:0] status);
       bit [31:0] value;
       tap_ir(IR_MBIST_STATUS);
@@ -1850,6 +1897,7 @@ package llc_bench_pkg;
       #4.1;
       vif.tck_run = 1'b1;
       tap_read_idcode();
+      tap_walk_states();
 
       // vif.trst_n alone in mid-traffic
       tap_ir(IR_BYPASS);
@@ -1899,6 +1947,11 @@ package llc_bench_pkg;
 
       tap_reset_by_tms();
       tap_read_idcode();
+
+      // the core reset at start-up clears done, fail and every macro fail bit
+      bist_status(status);
+      if (status != 16'h0000)
+        fail($sformatf("MBIST_STATUS %h after reset, before any run", status));
       tap_check_bypass(IR_BYPASS);
       tap_check_bypass(4'b0101);
       tap_ir(IR_IDCODE);
@@ -1940,6 +1993,13 @@ package llc_bench_pkg;
         fail($sformatf("MBIST_STATUS %h after a run on good memories", status));
       bist_stop();
       apb_check(A_CORE_STATUS, 32'h1, 32'h3);
+      bist_status(status);
+      if (status != 16'h0001)
+        fail($sformatf("MBIST_STATUS %h after run was written 0", status));
+      core_reset(4, 1'b0);
+      bist_status(status);
+      if (status != 16'h0000)
+        fail($sformatf("MBIST_STATUS %h after a core reset", status));
 
       // nine fills to one set without vif.rst_n (R5)
       for (int i = 0; i < 9; i++)
