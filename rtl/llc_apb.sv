@@ -66,14 +66,14 @@ module llc_apb #(
   logic        send_config_q;
   logic        own_q;
   logic        snapshot_ready_q;
-  logic [31:0] snapshot_q;
+  logic [32:0] snapshot_q;
   logic        pready_q;
   logic        pslverr_q;
   logic [31:0] prdata_q;
 
   logic        ack_toggle;
   logic        resend;
-  logic [31:0] snapshot;
+  logic [32:0] snapshot;
 
   // reset and crossings
   llc_reset_sync u_reset_sync (
@@ -164,7 +164,8 @@ module llc_apb #(
           done = 1'b1;
         end else if (snapshot_ready_q) begin
           done  = 1'b1;
-          rdata = pwrite ? 32'd0 : snapshot_q;
+          error = snapshot_q[32];
+          rdata = pwrite ? 32'd0 : snapshot_q[31:0];
         end else if (!own_q && idle) begin
           launch_access = 1'b1;
         end
@@ -231,7 +232,7 @@ module llc_apb #(
       send_config_q    <= 1'b1;
       own_q            <= 1'b0;
       snapshot_ready_q <= 1'b0;
-      snapshot_q       <= 32'd0;
+      snapshot_q       <= 33'd0;
       pready_q         <= 1'b0;
       pslverr_q        <= 1'b0;
       prdata_q         <= 32'd0;

@@ -13,7 +13,7 @@ module llc_apb_core #(
   input  logic [2:0]  msg_select,
   output logic        ack_toggle,
   output logic        resend,
-  output logic [31:0] snapshot,
+  output logic [32:0] snapshot,
 
   output logic [15:0] cfg_window,
   output logic [4:0]  cfg_lambda,
@@ -55,7 +55,12 @@ module llc_apb_core #(
   );
 
   // snapshot select
+  logic        refuse;
   logic [31:0] snapshot_next;
+
+  // A core in reset or in its initialization refuses an access. Bit 32 of the snapshot tells the APB side,
+  // which ends the access with pslverr, and a refused command is dropped.
+  assign refuse = !core_ready && !bist_mode;
 
   always_comb begin
     case (msg_select)
@@ -70,6 +75,8 @@ module llc_apb_core #(
 
   // The command pulse waits two cycles after wake rises, so that the root gate,
   // whose enable is a flop fed by wake, is open on the edge that takes it.
+  // In reset a message still open is acknowledged as refused. The snapshot is
+  // left alone otherwise, since the APB side may be taking it at that moment.
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       ack_toggle    <= req_sync;
@@ -81,7 +88,8 @@ module llc_apb_core #(
       cmd_err_clear <= 1'b0;
       cfg_window    <= 16'h1000;
       cfg_lambda    <= LAMBDA_RESET;
-      snapshot      <= 32'd0;
+      if (req_sync != ack_toggle)
+        snapshot <= {1'b1, 32'd0};
     end else if (pending) begin
       busy_q     <= 1'b1;
       count_q    <= 2'd0;
@@ -89,11 +97,11 @@ module llc_apb_core #(
       resend     <= 1'b0;
       cfg_window <= msg_window;
       cfg_lambda <= msg_lambda;
-      snapshot   <= snapshot_next;
+      snapshot   <= refuse ? {1'b1, 32'd0} : {1'b0, snapshot_next};
     end else if (busy_q) begin
       count_q       <= count_q + 2'd1;
-      cmd_inject    <= (count_q == 2'd1) && msg_inject;
-      cmd_err_clear <= (count_q == 2'd1) && msg_clear;
+      cmd_inject    <= (count_q == 2'd1) && msg_inject && !snapshot[32];
+      cmd_err_clear <= (count_q == 2'd1) && msg_clear && !snapshot[32];
       if (count_q == 2'd2) begin
         ack_toggle <= req_sync;
         busy_q     <= 1'b0;

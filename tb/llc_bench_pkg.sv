@@ -1824,6 +1824,31 @@ package llc_bench_pkg;
         fail("monitor scenario lost its purpose");
       check_err_status();
       apb_check(A_CORE_STATUS, 32'h1, 32'h3);
+
+      // Resets of three cycles, which pclk does not see, just behind a pclk edge. An access that reaches the
+      // core while it initializes, or while it is in reset, must end with pslverr: a read returns no register
+      // of a core in reset, and a command is dropped. The access is set up after the reset in rounds 0 and 2,
+      // and sent just ahead of it in round 1.
+      for (int round = 0; round < 3; round++) begin
+        arm_injection();
+        fl(4'd1, ln(wide_tag(2 + round), 74), ST_M);
+        wait_quiet();
+        rq(OP_READ, 4'd1, ln(wide_tag(2 + round), 74));
+        wait_quiet();
+        check_err_status();
+        fork
+          begin
+            repeat (round == 1 ? 2 : 1) @(posedge vif.pclk);
+            core_reset(3, 1'b0);
+          end
+          if (round < 2)
+            apb_read(A_ERR_STATUS, rdata, 1'b1);
+          else
+            apb_write(A_ERR_INJECT, 32'h1, 1'b1);
+        join
+        check_err_status();
+      end
+      apb_check(A_ERR_INJECT, 32'h0, 32'h1);
       set_window(0);
     endtask
 
