@@ -224,9 +224,12 @@ module llc_apb #(
     .gclk    (pgclk)
   );
 
+  // The request toggle is cleared only while the core is in reset as well, where the acknowledge
+  // follows it. Cleared alone, it could flip back under a message that the core had already taken.
   always_ff @(posedge pgclk) begin
     if (!prst_n) begin
-      req_toggle_q     <= 1'b0;
+      if (!core_up)
+        req_toggle_q <= 1'b0;
       window_q         <= WINDOW_RESET;
       lambda_q         <= LAMBDA_RESET;
       send_config_q    <= 1'b1;

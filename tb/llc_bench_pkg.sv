@@ -1903,6 +1903,55 @@ package llc_bench_pkg;
       apb_check(A_CORE_STATUS, 32'h1, 32'h3);
       random_traffic(200, 73, 6, 1, 10);
       wait_quiet();
+
+      // An ERR_STATUS clear that the core has taken, with presetn falling before pready. An error seen after
+      // the clear must stay recorded, so the core takes the clear once. The second round starts one message
+      // later than the first, so the request toggle is sent at either level.
+      arm_injection();
+      fl(4'd1, ln(wide_tag(3), 75), ST_M);
+      wait_quiet();
+      rq(OP_READ, 4'd1, ln(wide_tag(3), 75));
+      wait_quiet();
+      check_err_status();
+      for (int round = 0; round < 2; round++) begin
+        apb_reset_in_handshake(ln(wide_tag(3), 75));
+        wait_quiet();
+        cycles(50);
+        check_err_status();
+      end
+      apb_check(A_MON_WINDOW, 32'h1000, 32'hffff);
+    endtask
+
+    // The clear is set up at one pclk edge and sent at the next. The core takes it about 6 ns later, a read
+    // of a set with a failed entry follows, and presetn falls 13 ns after the send, before the acknowledge is
+    // back through the synchronizer.
+    task apb_reset_in_handshake(bit [35:0] failed_line);
+      int accepted;
+      @(posedge vif.pclk);
+      #1.0;
+      vif.psel = 1'b1;
+      vif.penable = 1'b0;
+      vif.pwrite = 1'b1;
+      vif.paddr = A_ERR_STATUS;
+      vif.pwdata = 32'h8000_0000;
+      @(posedge vif.pclk);
+      #1.0;
+      vif.penable = 1'b1;
+      #7.0;
+      model.clear_err_status();
+      accepted = n_req;
+      rq(OP_READ, 4'd2, failed_line);
+      @(posedge vif.pclk);
+      #3.0;
+      vif.presetn = 1'b0;
+      vif.psel = 1'b0;
+      vif.penable = 1'b0;
+      vif.pwrite = 1'b0;
+      if (n_req == accepted)
+        fail("stimulus: the read after the clear was not accepted before presetn fell");
+      repeat (3) @(posedge vif.pclk);
+      #2.9;
+      vif.presetn = 1'b1;
     endtask
 
     task run_reset_tap();
