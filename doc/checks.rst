@@ -81,3 +81,42 @@ was run once on a deliberately bad input to see it fail.
      - the Murphi models of the messages and of the pipeline; each rule
        switched off alone must give a counterexample
      - every switched-off variant is such a bad input
+
+Directed bench runs
+-------------------
+
+The bench is judged by the ``bench`` check of sign-off, which runs it on the
+RTL and on the netlists. The cases below guard the resets and the test port.
+Each is part of the named run of ``tb/llc_bench_pkg.sv`` and was seen to fail
+on the input given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 35
+
+   * - run
+     - what it checks
+     - bad input that made it fail
+   * - ``reset_core``
+     - three core resets of three cycles, too short for ``pclk`` to see,
+       with an ``ERR_STATUS`` read reaching the core during the
+       initialization, one reaching it in reset and an ``ERR_INJECT``
+       write. Each must end with ``pslverr`` and change nothing.
+     - the RTL of a9b45c9, which answered all three without ``pslverr``
+       and armed the injection (four BENCH FAIL lines)
+   * - ``reset_apb``
+     - an ``ERR_STATUS`` clear taken by the core, an error after it, and
+       ``presetn`` falling before ``pready``, at both levels of the request
+       toggle. The error must stay recorded.
+     - the RTL of a9b45c9, whose APB reset cleared the toggle and made the
+       core take the clear twice (``ERR_STATUS`` 0 against 844b0001)
+   * - ``reset_tap``
+     - every TAP state visited with ones on ``tdi``, and ``tdo`` low in each
+       outside Shift-DR and Shift-IR
+     - an RTL copy whose ``tdo`` keeps the last shifted bit (``tdo`` 1 in
+       Exit1-IR and Pause-IR)
+   * - ``bist``
+     - ``MBIST_STATUS`` reads 0 after start-up and after a core reset that
+       follows a finished run
+     - an RTL copy whose core reset leaves ``done`` set (``MBIST_STATUS``
+       0001 after the core reset)

@@ -426,11 +426,27 @@ until the snapshot returns, typically within 8 ``pclk`` cycles. A write to
 way. While the core is in reset, an access to a core register completes at
 once with ``pslverr`` set and ``prdata`` zero.
 
+The core refuses an access to a core register that reaches it while it is in
+reset or running the initialization sequence, after ``rst_n`` or after BIST.
+Such an access completes after the handshake with ``pslverr`` set and
+``prdata`` zero, and a write to ``ERR_INJECT`` or ``ERR_STATUS`` has no
+effect. This holds for a core reset of any length, including one too short to
+be seen in the ``pclk`` domain, so no read returns the registers of a core in
+reset. An access that the core answered before its reset completes with the
+values it had then. In BIST mode core registers are read as usual.
+
 Test access port
 ----------------
 
 The TAP has a 4-bit instruction register. ``tdo`` changes on the falling edge
-of ``tck`` and is driven only in Shift-DR and Shift-IR.
+of ``tck``. In Shift-DR and Shift-IR it carries the bit shifted out of the
+selected register. In every other state, and while ``trst_n`` is low, it is
+driven low. The block cannot release ``tdo`` as IEEE 1149.1 asks of a device
+pin, because the kit has no three-state cell and the port list has no output
+enable. ``tdo`` must therefore go point to point, to ``tdi`` of the next TAP
+in a chain or to a chip-level select, and the enable of the chip's own TDO
+pin must come from a TAP controller that follows the same ``tck``, ``tms``
+and ``trst_n`` and is in Shift-DR or Shift-IR.
 
 .. list-table::
    :header-rows: 1
@@ -511,6 +527,19 @@ at any time without the others.
    While it is low, ``pready`` and ``pslverr`` are low and ``prdata`` is
    zero. The APB registers return to their reset values, which are sent to
    the core. Traffic on the other ports goes on.
+
+   An access in progress when ``presetn`` falls is abandoned, and the master
+   must drop ``psel`` with the reset. If the access had already been sent to
+   the core, the core acts on it exactly once, and the reset values follow
+   once the core has acknowledged it. A command is therefore never repeated
+   by an APB reset.
+
+   At power-up ``rst_n`` and ``presetn`` are both asserted, and ``presetn``
+   stays low for at least three ``pclk`` cycles after ``rst_n`` has fallen.
+   The APB side of the crossing takes its reset level only while it sees the
+   core in reset as well. Any level works in silicon, since the core's reset
+   aligns its acknowledge to it, but a four-state simulation needs the overlap
+   to leave no unknown.
 
 ``trst_n`` (TAP)
    Asynchronous, with no synchronizer, so the TAP is reset without ``tck``
