@@ -120,3 +120,71 @@ on the input given.
        follows a finished run
      - an RTL copy whose core reset leaves ``done`` set (``MBIST_STATUS``
        0001 after the core reset)
+
+Surviving mutants
+-----------------
+
+The ``mutants`` check of sign-off, run on the RTL of c539c3f, caught 26 of 30
+mutants over all modules and 16 of 20 in control logic, against bars of 26
+and 14. The eight survivors below change nothing that the ports show, or show
+only from a power-up state that the check's simulation never starts from, so
+no bench case can catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 37 55
+
+   * - mutant
+     - change
+     - why no input sequence tells it apart
+   * - 2
+     - ``llc_bist_collar.sv``, tag macro 0: the reset term of the collar's
+       gate enable stuck at 0
+     - The fail flop is cleared only at compare or clear edges. It can be set
+       only by a compare that fails, which a fault-free memory never gives.
+       From all-zero flops it starts clear, and from all-one flops the first
+       edge is a clear edge. Only a random power-up state shows it, as a fail
+       bit in ``MBIST_STATUS`` before the first run, which the ``bist`` run
+       checks.
+   * - 13
+     - ``llc_apb_core.sv``: the condition that ends ``wake`` inverted, so
+       ``wake`` stays high after the first message
+     - ``wake`` is only a term of the root-gate enable, which then stays on.
+       Every event that can change a register behind the root gate is itself
+       a term of that enable, so those registers hold their values while it
+       is off. An open gate costs clock power only.
+   * - 25
+     - ``llc_lookup.sv``: a data bank enabled at every cycle for its way held
+       in stage 2
+     - The extra accesses are reads, since write enables are unchanged. A
+       bank's read data is taken only in the cycle after an access issued for
+       it, and an extra read changes it at the edge that ends that cycle.
+   * - 28
+     - ``llc_lookup.sv``: tag macro 2 written at every tag write, whatever
+       the way
+     - The macro is written with both entries as read two cycles earlier.
+       No tag write can reach that set in between, because an operation
+       behind a change of the same set waits one cycle and the cycle of the
+       write is reserved.
+   * - 93
+     - ``llc_apb.sv``: ``msg_window_q`` loaded at every ``pclk`` edge
+     - Outside ``presetn`` it takes ``MON_WINDOW`` as it stands, and that
+       changes only with a send that loads the same value. Under
+       ``presetn`` it can change no earlier than one ``pclk`` cycle after a
+       send, and the core has taken the message three core cycles after the
+       send.
+   * - 94
+     - ``llc_lookup.sv``: the recency memory also read for a LOOKUP
+     - A LOOKUP's positions are never loaded into stage 2, and every
+       operation that loads them reads the memory in the cycle before.
+   * - 98
+     - ``llc_count_mem.sv``: a BIST read of the counter memory also writes
+       it
+     - The write carries the expected value of the read to the same row,
+       which a fault-free memory already holds, and the read returns the old
+       word.
+   * - 107
+     - ``llc_monitor.sv``: the counter memory read at every cycle
+     - Read data and the row register are used only in the two cycles after
+       a sample or sequencer read, which read in both designs, and the bypass
+       compares are masked in every other cycle.
