@@ -22,6 +22,82 @@ package llc_bench_pkg;
   // stated bound from the Update-DR edge that sets run to the fall of req_ready
   localparam int BIST_START_CYCLES = 16;
 
+  // macro pin counts, kept by the probes bound into the macro models and indexed in the order of the
+  // MBIST_STATUS fail bits
+  localparam int MACROS = 14;
+  localparam int MACRO_RECENCY = 4;
+  localparam int MACRO_COUNTERS = 5;
+  localparam int MACRO_DATA = 6;
+
+  int unsigned     macro_edges[MACROS] = '{default: 0};
+  int unsigned     macro_reads[MACROS] = '{default: 0};
+  int unsigned     macro_writes[MACROS] = '{default: 0};
+  bit [MACROS-1:0] macro_seen = '0;
+  int              macro_strays = 0;
+
+  // one stuck cell in a tag macro, for the BIST run
+  int stuck_macro = -1;
+  int stuck_row = 0;
+  int stuck_bit = 0;
+  bit stuck_value = 1'b0;
+
+  typedef struct {
+    int unsigned edges[MACROS];
+    int unsigned reads[MACROS];
+    int unsigned writes[MACROS];
+  } macro_counts_t;
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The instance path names the macro on the RTL and on both netlists, where the hierarchy is flattened
+  // into escaped names such as \u_g_tag[0].u_tag_mem.u_ram.
+  function automatic int macro_index(string path);
+    for (int k = 0; k < 4; k++)
+      if (contains(path, $sformatf("g_tag[%0d].", k)))
+        return k;
+    if (contains(path, "u_recency_mem."))
+      return MACRO_RECENCY;
+    if (contains(path, "u_count_mem."))
+      return MACRO_COUNTERS;
+    for (int b = 0; b < 4; b++)
+      if (contains(path, $sformatf("g_data[%0d].", b)))
+        return MACRO_DATA + 2 * b + (contains(path, "u_high_mem.") ? 1 : 0);
+    return -1;
+  endfunction
+
+  function automatic int register_macro(string path);
+    int index;
+    index = macro_index(path);
+    if (index < 0 || macro_seen[index])
+      macro_strays++;
+    else
+      macro_seen[index] = 1'b1;
+    return index;
+  endfunction
+
+  function automatic macro_counts_t macro_counts();
+    macro_counts_t counts;
+    for (int k = 0; k < MACROS; k++) begin
+      counts.edges[k] = macro_edges[k];
+      counts.reads[k] = macro_reads[k];
+      counts.writes[k] = macro_writes[k];
+    end
+    return counts;
+  endfunction
+
+  function automatic int macro_rows(int index);
+    if (index == MACRO_COUNTERS)
+      return 64;
+    if (index >= MACRO_DATA)
+      return 256;
+    return 128;
+  endfunction
+
   typedef struct {
     bit [1:0]   opcode;
     bit [3:0]   id;
@@ -963,12 +1039,153 @@ package llc_bench_pkg;
         apb_check(A_MON_DROPS, 32'h0, 32'h0000_ffff);
       if (req_q.size() != 0 || fill_q.size() != 0 || exp_rsp.size() != 0 || exp_vict.size() != 0)
         fail("open transfers at the end");
+      if ((macro_seen != '0 || macro_strays != 0) && (macro_seen != '1 || macro_strays != 0))
+        fail($sformatf("macro probes: %b found, %0d not placed", macro_seen, macro_strays));
+      if (macro_seen != '0) begin
+        int unsigned edges;
+        int unsigned reads;
+        int unsigned writes;
+        edges = 0;
+        reads = 0;
+        writes = 0;
+        for (int k = 0; k < MACROS; k++) begin
+          edges += macro_edges[k];
+          reads += macro_reads[k];
+          writes += macro_writes[k];
+        end
+        $display("macro probes: 14 macros, %0d clock edges, %0d reads, %0d writes", edges, reads, writes);
+      end
       $display("requests %0d, fills %0d, responses %0d, victims %0d, cycles %0d", n_req, n_fill, n_rsp, n_vict, cyc);
       if (max_hit_lat >= 0)
         $display("FIGURE hit_latency_cycles %0d", max_hit_lat);
       if (errors == 0)
         $display("BENCH PASS");
       $finish;
+    endtask
+
+    // macro accesses
+    int  expected_reads[MACROS];
+    int  expected_writes[MACROS];
+
+    function void clear_expected();
+      for (int k = 0; k < MACROS; k++) begin
+        expected_reads[k] = 0;
+        expected_writes[k] = 0;
+      end
+    endfunction
+
+    function void expect_bank(bit write, int way);
+      for (int half = 0; half < 2; half++)
+        if (write)
+          expected_writes[MACRO_DATA + 2 * (way / 2) + half]++;
+        else
+          expected_reads[MACRO_DATA + 2 * (way / 2) + half]++;
+    endfunction
+
+    // Macro pins are judged only in builds that bind the probes into the macro models. An expected count
+    // below zero is not judged.
+    function void check_accesses(string what, macro_counts_t earlier, macro_counts_t later);
+      if (macro_seen == '0)
+        return;
+      for (int k = 0; k < MACROS; k++) begin
+        int reads;
+        int writes;
+        reads = int'(later.reads[k] - earlier.reads[k]);
+        writes = int'(later.writes[k] - earlier.writes[k]);
+        if ((expected_reads[k] >= 0 && reads != expected_reads[k]) ||
+            (expected_writes[k] >= 0 && writes != expected_writes[k]))
+          fail($sformatf("%s: macro %0d enabled for %0d reads and %0d writes, expected %0d and %0d",
+                         what, k, reads, writes, expected_reads[k], expected_writes[k]));
+      end
+    endfunction
+
+    function void check_clock_stopped(string what, macro_counts_t earlier, macro_counts_t later);
+      int edges;
+      if (macro_seen == '0)
+        return;
+      edges = 0;
+      for (int k = 0; k < MACROS; k++)
+        edges += int'(later.edges[k] - earlier.edges[k]);
+      if (edges != 0)
+        fail($sformatf("%s: %0d clock edges at the macros while the bank is idle", what, edges));
+    endfunction
+
+    // One operation on an idle bank. Its macro accesses must be exactly those that the model implies, and
+    // the macro clock must stop once it has left.
+    task alone_request(bit [1:0] opcode, bit [3:0] id, bit [35:0] line);
+      alone(1'b0, opcode, id, line, ST_I);
+    endtask
+
+    task alone_fill(bit [3:0] id, bit [35:0] line, bit [1:0] fill_state);
+      alone(1'b1, OP_READ, id, line, fill_state);
+    endtask
+
+    task alone(bit is_fill, bit [1:0] opcode, bit [3:0] id, bit [35:0] line, bit [1:0] fill_state);
+      macro_counts_t earlier;
+      macro_counts_t later;
+      string what;
+      int s;
+      int w;
+      bit [1:0] st;
+
+      s = line[6:0];
+      w = model.find(line);
+      st = (w >= 0) ? model.state[s][w] : ST_I;
+      clear_expected();
+      for (int k = 0; k < 4; k++)
+        expected_reads[k] = 1;
+      if (is_fill || opcode != OP_LOOKUP)
+        expected_reads[MACRO_RECENCY] = 1;
+      expected_writes[MACRO_RECENCY] = -1;
+      if (s[2:0] == 3'b000) begin
+        expected_reads[MACRO_COUNTERS] = -1;
+        expected_writes[MACRO_COUNTERS] = -1;
+      end
+      if (is_fill) begin
+        what = $sformatf("fill of %h", line);
+        // a fill of an M line is discarded
+        if (w < 0) begin
+          w = model.choose_victim(s);
+          if (model.bad[s][w] || model.state[s][w] == ST_M)
+            expect_bank(1'b0, w);
+        end
+        if (st != ST_M) begin
+          expected_writes[w / 2] = 1;
+          expect_bank(1'b1, w);
+        end
+      end else begin
+        what = $sformatf("request %0d to %h", opcode, line);
+        if (w >= 0) begin
+          case (opcode)
+            OP_READ: expect_bank(1'b0, w);
+            OP_WRITE: begin
+              expect_bank(1'b1, w);
+              if (st != ST_M)
+                expected_writes[w / 2] = 1;
+            end
+            OP_INVALIDATE: begin
+              if (st == ST_M)
+                expect_bank(1'b0, w);
+              expected_writes[w / 2] = 1;
+            end
+            default: ;
+          endcase
+        end
+      end
+
+      earlier = macro_counts();
+      if (is_fill)
+        fl(id, line, fill_state);
+      else
+        rq(opcode, id, line);
+      wait_quiet();
+      cycles(10);
+      later = macro_counts();
+      check_accesses(what, earlier, later);
+      earlier = later;
+      cycles(15);
+      later = macro_counts();
+      check_clock_stopped(what, earlier, later);
     endtask
 
     // fill every way of the listed sets with known lines; returns them in fill order
@@ -1062,54 +1279,38 @@ package llc_bench_pkg;
     task run_idle();
       bit [35:0] a;
       bit [35:0] b;
+      macro_counts_t earlier;
+      macro_counts_t later;
       a = ln(wide_tag(11), 21);
       b = ln(wide_tag(12), 21);
       cycles(40);
       lat_measure = 1'b1;
-      fl(4'd5, a, ST_E);
-      wait_quiet();
-      cycles(25);
-      rq(OP_READ, 4'd6, a);
-      wait_quiet();
-      cycles(25);
-      rq(OP_WRITE, 4'd7, a);
-      wait_quiet();
-      cycles(25);
-      rq(OP_READ, 4'd8, a);
-      wait_quiet();
-      cycles(25);
-      rq(OP_LOOKUP, 4'd9, a);
-      wait_quiet();
-      cycles(25);
-      rq(OP_INVALIDATE, 4'd10, a);
-      wait_quiet();
-      cycles(25);
-      rq(OP_READ, 4'd11, a);
-      wait_quiet();
-      cycles(25);
-      fl(4'd12, b, ST_S);
-      wait_quiet();
+      alone_fill(4'd5, a, ST_E);
+      alone_request(OP_READ, 4'd6, a);
+      alone_request(OP_WRITE, 4'd7, a);
+      alone_request(OP_READ, 4'd8, a);
+      alone_request(OP_LOOKUP, 4'd9, a);
+      alone_request(OP_INVALIDATE, 4'd10, a);
+      alone_request(OP_READ, 4'd11, a);
+      alone_fill(4'd12, b, ST_S);
 
       // long idle stretch, then one of each again
+      earlier = macro_counts();
       cycles(2000);
+      later = macro_counts();
+      check_clock_stopped("2000 idle cycles", earlier, later);
       apb_check(A_CORE_STATUS, 32'h1, 32'h3);
       cycles(200);
-      rq(OP_READ, 4'd13, b);
-      wait_quiet();
-      cycles(30);
-      fl(4'd14, a, ST_M);
-      wait_quiet();
-      cycles(30);
-      rq(OP_WRITE, 4'd15, b);
-      wait_quiet();
-      cycles(30);
-      rq(OP_INVALIDATE, 4'd0, a);
-      wait_quiet();
-      cycles(30);
-      rq(OP_READ, 4'd1, b);
-      wait_quiet();
+      alone_request(OP_READ, 4'd13, b);
+      alone_fill(4'd14, a, ST_M);
+      alone_request(OP_WRITE, 4'd15, b);
+      alone_request(OP_INVALIDATE, 4'd0, a);
+      alone_request(OP_READ, 4'd1, b);
       lat_measure = 1'b0;
+      earlier = macro_counts();
       cycles(1000);
+      later = macro_counts();
+      check_clock_stopped("1000 idle cycles", earlier, later);
     endtask
 
     task run_hazards();
@@ -2018,6 +2219,8 @@ package llc_bench_pkg;
       int start_cycles;
       int polls;
       int begin_cyc;
+      macro_counts_t earlier;
+      macro_counts_t later;
 
       tap_reset_by_tms();
       tap_read_idcode();
@@ -2046,6 +2249,7 @@ package llc_bench_pkg;
       // start while idle (R3)
       cycles(300);
       begin_cyc = cyc;
+      earlier = macro_counts();
       bist_start(start_cycles);
       $display("FIGURE bist_start_cycles %0d", start_cycles);
       if (start_cycles > BIST_START_CYCLES)
@@ -2065,6 +2269,15 @@ package llc_bench_pkg;
         fail("BIST never finished");
       if (status != 16'h0001)
         fail($sformatf("MBIST_STATUS %h after a run on good memories", status));
+
+      // March C- reads and writes every row five times each
+      later = macro_counts();
+      for (int k = 0; k < MACROS; k++) begin
+        expected_reads[k] = 5 * macro_rows(k);
+        expected_writes[k] = 5 * macro_rows(k);
+      end
+      check_accesses("BIST run", earlier, later);
+
       bist_stop();
       apb_check(A_CORE_STATUS, 32'h1, 32'h3);
       bist_status(status);
@@ -2074,6 +2287,29 @@ package llc_bench_pkg;
       bist_status(status);
       if (status != 16'h0000)
         fail($sformatf("MBIST_STATUS %h after a core reset", status));
+
+      // a stuck cell in tag macro 0 fails that macro alone, and a core reset clears its fail bit
+      if (macro_seen != '0) begin
+        stuck_row = 37;
+        stuck_bit = 45;
+        stuck_value = 1'b1;
+        stuck_macro = 0;
+        bist_start(start_cycles);
+        polls = 0;
+        do begin
+          cycles(1000);
+          bist_status(status);
+          polls++;
+        end while (!status[0] && polls < 40);
+        if (status != 16'h0007)
+          fail($sformatf("MBIST_STATUS %h after a run with a stuck cell in tag macro 0", status));
+        stuck_macro = -1;
+        bist_stop();
+        core_reset(4, 1'b0);
+        bist_status(status);
+        if (status != 16'h0000)
+          fail($sformatf("MBIST_STATUS %h after a core reset that follows a failed run", status));
+      end
 
       // nine fills to one set without vif.rst_n (R5)
       for (int i = 0; i < 9; i++)
