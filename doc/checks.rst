@@ -70,6 +70,17 @@ was run once on a deliberately bad input to see it fail.
      - the floorplan of the first power grid (3.02% on VSS); a macro power
        file that adds the whole rated power to the liberty power (2.94% on
        VSS)
+   * - ``tb/llc_macro_probe.sv``
+     - ``macro-probe``
+     - the ``idle`` and ``bist`` runs of the bench on the RTL, with a probe
+       bound into each macro model: the reads and writes of every macro for
+       each operation of the idle run, issued alone, against those that the
+       reference model implies, no macro clock edge in the idle stretches,
+       five reads and five writes of every row in a BIST run, and a stuck
+       cell in tag macro 0 that fails that macro alone and is cleared by a
+       core reset
+     - RTL copies that carry each of the survivors 2, 13, 25, 28, 94, 98
+       and 107 (see Surviving mutants)
    * - ``scripts/power_ratio.tcl``
      - ``power-ratio``
      - standard-cell power at idle and at a quarter of the request rate as
@@ -124,67 +135,90 @@ on the input given.
 Surviving mutants
 -----------------
 
-The ``mutants`` check of sign-off, run on the RTL of c539c3f, caught 26 of 30
-mutants over all modules and 16 of 20 in control logic, against bars of 26
-and 14. The eight survivors below change nothing that the ports show, or show
-only from a power-up state that the check's simulation never starts from, so
-no bench case can catch them.
+The ``mutants`` check of sign-off, run on the RTL of c539c3f with the bench
+of 566d117, caught 26 of 30 mutants over all modules (86.7%) and 16 of 20 in
+control logic (80%), against bars of 26 and 14. The survivors are the same
+eight as in run full_2.
+
+Seven of them change only what a macro sees on its pins, or whether the root
+gate stops the clock, and nothing at the ports. The bench that sign-off runs
+may not reach inside the design, and its design check counts a ``bind`` into
+a macro model as such a place (it failed with five places while the
+``bind`` statements stood in ``tb/llc_bank_tb.sv``). The probes are
+therefore compiled only by ``make macro-probe``, which catches those seven
+on RTL copies that carry them, and they remain survivors of the sign-off
+check. Mutant 93 changes nothing that a test can observe at the specified
+clock rates.
+
+The probes find their macros by instance name, which survives flattening, so
+the same file serves the netlists. The ``idle`` and ``bist`` runs with the
+probes passed on the final netlist of run full_2 as well, with all 14 macros
+found. That build was made by hand, since ``make macro-probe`` builds the RTL
+only. The activity builds of ``scripts/activity.mk`` take every file in
+``tb/`` and so compile the probes too.
+
+Macro numbers follow the fail bits of ``MBIST_STATUS``: tags 0 to 3, then
+the recency memory (4), the counter memory (5) and the data macros from 6
+(bank 0 low) to 13 (bank 3 high). The probes count an access at each rising
+edge of the macro's own clock pin, so a gated clock with a high enable
+counts only when it runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 37 55
+   :widths: 8 32 60
 
    * - mutant
      - change
-     - why no input sequence tells it apart
+     - outcome
    * - 2
      - ``llc_bist_collar.sv``, tag macro 0: the reset term of the collar's
        gate enable stuck at 0
-     - The fail flop is cleared only at compare or clear edges. It can be set
-       only by a compare that fails, which a fault-free memory never gives.
-       From all-zero flops it starts clear, and from all-one flops the first
-       edge is a clear edge. Only a random power-up state shows it, as a fail
-       bit in ``MBIST_STATUS`` before the first run, which the ``bist`` run
-       checks.
+     - Caught by ``macro-probe`` (``bist``). A stuck cell in tag macro 0
+       sets its fail bit, and the core reset no longer clears it:
+       ``MBIST_STATUS 0004 after a core reset that follows a failed run``.
+       The copy removed the term from the collar of tag macro 0 alone.
    * - 13
      - ``llc_apb_core.sv``: the condition that ends ``wake`` inverted, so
        ``wake`` stays high after the first message
-     - ``wake`` is only a term of the root-gate enable, which then stays on.
-       Every event that can change a register behind the root gate is itself
-       a term of that enable, so those registers hold their values while it
-       is off. An open gate costs clock power only.
+     - Caught by ``macro-probe`` (``idle``). The root gate stays open after
+       the ``CORE_STATUS`` read of the start-up:
+       ``fill of 6f3375d15: 210 clock edges at the macros while the bank is
+       idle``.
    * - 25
      - ``llc_lookup.sv``: a data bank enabled at every cycle for its way held
        in stage 2
-     - The extra accesses are reads, since write enables are unchanged. A
-       bank's read data is taken only in the cycle after an access issued for
-       it, and an extra read changes it at the edge that ends that cycle.
+     - Caught by ``macro-probe`` (``idle``), first at the fill that starts
+       the run: ``macro 6 enabled for 3 reads and 1 writes, expected 0 and
+       1``.
    * - 28
      - ``llc_lookup.sv``: tag macro 2 written at every tag write, whatever
        the way
-     - The macro is written with both entries as read two cycles earlier.
-       No tag write can reach that set in between, because an operation
-       behind a change of the same set waits one cycle and the cycle of the
-       write is reserved.
+     - Caught by ``macro-probe`` (``idle``). The fill into way 0 also writes
+       tag macro 2: ``macro 2 enabled for 1 reads and 1 writes, expected 1
+       and 0``.
    * - 93
      - ``llc_apb.sv``: ``msg_window_q`` loaded at every ``pclk`` edge
-     - Outside ``presetn`` it takes ``MON_WINDOW`` as it stands, and that
-       changes only with a send that loads the same value. Under
-       ``presetn`` it can change no earlier than one ``pclk`` cycle after a
-       send, and the core has taken the message three core cycles after the
-       send.
+     - Equivalent at the specified clocks. Outside ``presetn`` it takes
+       ``MON_WINDOW`` as it stands, and that changes only with a send that
+       loads the same value. Under ``presetn`` it can change no earlier than
+       one ``pclk`` cycle (10 ns) after a send, and the core takes the
+       message within three core cycles (3 ns) of the send. Only a core
+       clock stopped for longer than a ``pclk`` cycle, with a message in
+       flight and ``presetn`` low, would show it, and the specification's
+       clocks do not stop.
    * - 94
      - ``llc_lookup.sv``: the recency memory also read for a LOOKUP
-     - A LOOKUP's positions are never loaded into stage 2, and every
-       operation that loads them reads the memory in the cycle before.
+     - Caught by ``macro-probe`` (``idle``) at the LOOKUP: ``request 3 to
+       6f3375d15: macro 4 enabled for 1 reads and 0 writes, expected 0``.
    * - 98
      - ``llc_count_mem.sv``: a BIST read of the counter memory also writes
        it
-     - The write carries the expected value of the read to the same row,
-       which a fault-free memory already holds, and the read returns the old
-       word.
+     - Caught by ``macro-probe`` (``bist``): ``BIST run: macro 5 enabled
+       for 320 reads and 640 writes, expected 320 and 320``.
    * - 107
      - ``llc_monitor.sv``: the counter memory read at every cycle
-     - Read data and the row register are used only in the two cycles after
-       a sample or sequencer read, which read in both designs, and the bypass
-       compares are masked in every other cycle.
+     - Caught by ``macro-probe``, first by the assertion
+       ``idle_macros_off`` of ``rtl/llc_checks.sv`` at 166 ns. With
+       assertions off (``+verilator+noassert``) the probes catch it alone:
+       ``macro 5 enabled for 6 reads and 0 writes, expected 0 and 0`` in
+       ``idle`` and 953 reads against 320 in ``bist``.
