@@ -52,19 +52,33 @@ if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# parasitics: sign-off's extraction of this corner where it exists
-set spef ""
-if {[info exists ::env(VIEWS_SPEF)]} {
-  set spef $::env(VIEWS_SPEF)
-}
-if {$spef ne "" && [file exists $spef]} {
-  read_spef $spef
-  puts "parasitics: extracted, from $spef"
-} else {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  estimate_parasitics -placement
-  puts "parasitics: estimated from placement, since no sign-off extraction was found"
-}
+# parasitics: sign-off's extraction of this corner, read after the constraints, since the timer keeps a port
+# load set later in every output arrival, which the model's load tables then count a second time
+read_spef $::env(VIEWS_SPEF)
+puts "parasitics: extracted, from $::env(VIEWS_SPEF)"
 puts "clock tree: [expr {$tree_built ? "built, clocks propagated" : "not built, clocks ideal"}]"
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+
+# write_timing_model lists the supply ports as signal inputs, which no netlist of the chip connects,
+# so they are rewritten as the supply pins that the abstract gives them
+set model $out_dir/${design}_$corner.lib
+set file [open $model]
+set text [read $file]
+close $file
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+  puts "error: $model has no nominal voltage"
+  exit 1
+}
+foreach {net type} {VDD primary_power VSS primary_ground} {
+  set pattern "pin\\(\"$net\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+  if {[regsub $pattern $text "pg_pin(\"$net\") {\n      voltage_name : $net;\n      pg_type : $type;\n    }" text] != 1} {
+    puts "error: $model has no single signal pin $net to make a supply pin"
+    exit 1
+  }
+}
+regsub {(nom_voltage\s*:\s*[0-9.]+;)} $text "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" text
+set file [open $model w]
+puts -nonewline $file $text
+close $file
+puts "supply pins: VDD at $voltage V and VSS"

@@ -2,7 +2,12 @@ VIEWS_ODB ?= $(FLOW_WORK)/final.odb
 VIEWS_GDS ?= $(FLOW_WORK)/final.gds
 VIEWS_WORK ?= build/views
 VIEWS_SIGNOFF ?= build/signoff/llc_bank
-VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads 4
+VIEWS_THREADS ?= 4
+VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
+
+# sign-off times every mode at these three corners, so each gets a timing model and a spef
+VIEWS_CORNERS = ss ff tt
+VIEWS_MODES = func shift bist
 
 # kit liberty of one corner in the three flavours that the flow uses, and the srams' own views
 VIEWS_KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -13,34 +18,28 @@ views_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(VIEWS_KIT_LIBS)/asap7sc7p5t
   $(foreach sram,$(VIEWS_SRAMS),$(VIEWS_KIT_LIBS)/$(sram).lib)
 VIEWS_LIBS_ss = $(call views_libs,SS)
 VIEWS_LIBS_ff = $(call views_libs,FF)
-VIEWS_SPEF_ss = $(VIEWS_SIGNOFF)/parasitics/SS.spef
-VIEWS_SPEF_ff = $(VIEWS_SIGNOFF)/parasitics/FF.spef
+VIEWS_LIBS_tt = $(call views_libs,TT)
+views_spef = $(VIEWS_SIGNOFF)/parasitics/$(shell echo $1 | tr a-z A-Z).spef
 
-# what each view reads; a missing file fails the hash, so the view is never written from nothing
+# what each view reads; a missing file fails the hash, so no view is written from nothing
 VIEWS_INPUTS_physical = $(VIEWS_ODB) flow/views.tcl
-VIEWS_INPUTS_ss = $(VIEWS_ODB) flow/views.tcl $(VIEWS_WORK)/llc_bank.sdc $(VIEWS_LIBS_ss) $(wildcard $(VIEWS_SPEF_ss))
-VIEWS_INPUTS_ff = $(VIEWS_ODB) flow/views.tcl $(VIEWS_WORK)/llc_bank.sdc $(VIEWS_LIBS_ff) $(wildcard $(VIEWS_SPEF_ff))
+VIEWS_INPUTS_ss = $(VIEWS_ODB) flow/views.tcl $(VIEWS_WORK)/llc_bank_model.sdc $(VIEWS_LIBS_ss) $(call views_spef,ss)
+VIEWS_INPUTS_ff = $(VIEWS_ODB) flow/views.tcl $(VIEWS_WORK)/llc_bank_model.sdc $(VIEWS_LIBS_ff) $(call views_spef,ff)
+VIEWS_INPUTS_tt = $(VIEWS_ODB) flow/views.tcl $(VIEWS_WORK)/llc_bank_model.sdc $(VIEWS_LIBS_tt) $(call views_spef,tt)
 VIEWS_INPUTS_gds = $(VIEWS_GDS)
 
-VIEWS_FILES = $(addprefix $(VIEWS_WORK)/llc_bank,.lef .v _ss.lib _ff.lib .sdc .gds)
+VIEWS_FILES = $(addprefix $(VIEWS_WORK)/llc_bank,.lef .v .gds _model.sdc) \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/llc_bank_$(corner).lib $(VIEWS_WORK)/llc_bank_$(corner).spef) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/llc_bank_$(mode).sdc)
 
 .PHONY: views views-force
 views: $(VIEWS_FILES)
-	@for corner in ss ff; do \
-	  spef=$(VIEWS_SIGNOFF)/parasitics/$${corner^^}.spef; \
-	  if [ -f $$spef ]; then \
-	    cmp -s $$spef $(VIEWS_WORK)/llc_bank_$$corner.spef || cp $$spef $(VIEWS_WORK)/llc_bank_$$corner.spef; \
-	    echo "views: llc_bank_$$corner.spef from $$spef"; \
-	  else \
-	    rm -f $(VIEWS_WORK)/llc_bank_$$corner.spef; \
-	    echo "views: no llc_bank_$$corner.spef, since sign-off has not extracted $$spef"; \
-	  fi; \
-	done
-	@grep -h "^parasitics:" $(VIEWS_WORK)/llc_bank_ss.log $(VIEWS_WORK)/llc_bank_ff.log
+	@grep -h "^parasitics:\|^clock tree:" $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/llc_bank_$(corner).log)
+	@ls -l $(VIEWS_FILES)
 
 # a view is written again when the hash of its inputs changes, whatever the files' dates
-.SECONDARY: $(VIEWS_WORK)/ss.sha $(VIEWS_WORK)/ff.sha
-$(VIEWS_WORK)/ss.sha $(VIEWS_WORK)/ff.sha: $(VIEWS_WORK)/llc_bank.sdc
+.SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/$(corner).sha)
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/$(corner).sha): $(VIEWS_WORK)/llc_bank_model.sdc
 $(VIEWS_WORK)/%.sha: views-force
 	@mkdir -p $(@D)
 	@sha256sum $(VIEWS_INPUTS_$*) > $@.new || { rm -f $@.new; echo "views: an input of $* is missing"; exit 1; }
@@ -51,26 +50,80 @@ $(VIEWS_WORK)/llc_bank.lef $(VIEWS_WORK)/llc_bank.v &: $(VIEWS_WORK)/physical.sh
 	  $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_WORK)/llc_bank_physical.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/llc_bank_physical.log; rm -f $(VIEWS_WORK)/llc_bank.lef $(VIEWS_WORK)/llc_bank.v; exit 1; }
 
-# one session a corner
+# one session a corner, each with that corner's liberty alone
 $(VIEWS_WORK)/llc_bank_%.lib: $(VIEWS_WORK)/%.sha
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_WORK=$(VIEWS_WORK) VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" \
-	  VIEWS_SDC=$(VIEWS_WORK)/llc_bank.sdc VIEWS_SPEF=$(VIEWS_SPEF_$*) \
+	  VIEWS_SDC=$(VIEWS_WORK)/llc_bank_model.sdc VIEWS_SPEF=$(call views_spef,$*) \
 	  $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_WORK)/llc_bank_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/llc_bank_$*.log; rm -f $@; exit 1; }
 	@grep -h "^parasitics:\|^clock tree:" $(VIEWS_WORK)/llc_bank_$*.log
 
-# the functional constraints in one file; write_timing_model counts a clock port's driving cell into
-# every arc, so the clock ports are left undriven
-$(VIEWS_WORK)/llc_bank.sdc: constraints/llc_bank_func.sdc constraints/llc_bank_common.sdc scripts/views.mk
+# every corner's spef is sign-off's own extraction of the final layout
+$(VIEWS_WORK)/llc_bank_%.spef: $(VIEWS_WORK)/%.sha
+	cp $(call views_spef,$*) $@
+
+# each mode's constraints in one file, as sign-off reads them
+$(VIEWS_WORK)/llc_bank_%.sdc: constraints/llc_bank_%.sdc constraints/llc_bank_common.sdc
 	@mkdir -p $(@D)
-	awk '/^source constraints\// { while ((getline line < $$2) > 0) print line; next } { print }' $< \
-	  | sed 's/^\(set_driving_cell .*\)\[all_inputs\]/\1[all_inputs -no_clocks]/' > $@.new
-	@grep -q "^set_driving_cell .*\[all_inputs -no_clocks\]" $@.new && ! grep -q "^source constraints/" $@.new \
+	awk '/^source constraints\// { while ((getline line < $$2) > 0) print line; next } { print }' $< > $@.new
+	@! grep -q "^source constraints/" $@.new || { rm -f $@.new; echo "views: $@ still sources a constraints file"; exit 1; }
+	mv $@.new $@
+
+# the timing models' constraints: the functional mode with the clock ports left undriven, since
+# write_timing_model counts a clock port's driving cell into every arc
+$(VIEWS_WORK)/llc_bank_model.sdc: $(VIEWS_WORK)/llc_bank_func.sdc scripts/views.mk
+	sed 's/^\(set_driving_cell .*\)\[all_inputs\]/\1[all_inputs -no_clocks]/' $< > $@.new
+	@grep -q "^set_driving_cell .*\[all_inputs -no_clocks\]" $@.new \
 	  || { rm -f $@.new; echo "views: the driving cell of the clock ports was not taken out of $<"; exit 1; }
 	mv $@.new $@
 
 $(VIEWS_WORK)/llc_bank.gds: $(VIEWS_WORK)/gds.sha
 	cp $(VIEWS_GDS) $@
+
+# load test: the views read back as a chip reads them, and their port timing against the block's own
+VIEWS_CHECK_WORK ?= $(VIEWS_WORK)/check
+VIEWS_TOLERANCE_PS ?= 5
+VIEWS_CHECK_FILES = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_WORK)/compare_$(corner).txt) $(VIEWS_CHECK_WORK)/gds.txt
+
+.PHONY: views-check views-check-force
+views-check: $(VIEWS_CHECK_FILES)
+	@grep -h "^load test:\|^compare:\|^gds check:" $(VIEWS_CHECK_WORK)/top_*.log $(VIEWS_CHECK_FILES)
+
+.SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_WORK)/block_$(corner).tsv $(VIEWS_CHECK_WORK)/top_$(corner).tsv)
+
+# the views are checked as they stand in $(VIEWS_WORK), so every check runs again on each call
+$(VIEWS_CHECK_WORK)/block.sdc: views-check-force
+	@mkdir -p $(@D)
+	grep -v "^set_\(input\|output\)_delay " $(VIEWS_WORK)/llc_bank_model.sdc > $@.new
+	@! grep -q "set_\(input\|output\)_delay" $@.new || { rm -f $@.new; echo "views-check: a port budget is left in $@"; exit 1; }
+	mv $@.new $@
+
+# the block from its own netlist, spef and model constraints in the timer alone
+$(VIEWS_CHECK_WORK)/block_%.tsv: $(VIEWS_CHECK_WORK)/block.sdc
+	rm -f $@
+	VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_NETLIST=$(VIEWS_WORK)/llc_bank.v \
+	  VIEWS_SPEF=$(VIEWS_WORK)/llc_bank_$*.spef VIEWS_CHECK_SDC=$< VIEWS_CHECK_OUT=$@ \
+	  sta -no_init -no_splash -exit -threads 1 scripts/views_block.tcl > $(VIEWS_CHECK_WORK)/block_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_CHECK_WORK)/block_$*.log; rm -f $@; exit 1; }
+
+# a scratch top around the abstract and the model of one corner
+$(VIEWS_CHECK_WORK)/top_%.tsv: views-check-force
+	@mkdir -p $(@D)
+	rm -f $@
+	VIEWS_CORNER=$* VIEWS_WORK=$(VIEWS_WORK) VIEWS_CHECK_WORK=$(VIEWS_CHECK_WORK) \
+	  $(VIEWS_OPENROAD) scripts/views_top.tcl > $(VIEWS_CHECK_WORK)/top_$*.log 2>&1 \
+	  || { grep "^load fault\|^load test\|Error" $(VIEWS_CHECK_WORK)/top_$*.log; tail -5 $(VIEWS_CHECK_WORK)/top_$*.log; rm -f $@; exit 1; }
+
+$(VIEWS_CHECK_WORK)/compare_%.txt: $(VIEWS_CHECK_WORK)/block_%.tsv $(VIEWS_CHECK_WORK)/top_%.tsv
+	rm -f $@ $@.failed
+	tclsh scripts/views_compare.tcl $* $^ $(VIEWS_SIGNOFF)/timing/func/$(shell echo $* | tr a-z A-Z)/sta.tsv \
+	  $(VIEWS_WORK)/llc_bank_model.sdc $(VIEWS_TOLERANCE_PS) > $@.new || { cat $@.new; mv $@.new $@.failed; exit 1; }
+	mv $@.new $@
+
+$(VIEWS_CHECK_WORK)/gds.txt: views-check-force
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/views_gds.py --gds $(VIEWS_WORK)/llc_bank.gds --lef $(VIEWS_WORK)/llc_bank.lef \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $@ > /dev/null || { cat $@; exit 1; }
 
 # full sign-off: every step runs, each failure is recorded, and the target fails at the end if any step did
 SIGNOFF_SUMMARY = build/signoff_summary.txt
