@@ -18,4 +18,12 @@ set_clock_uncertainty 0 [all_clocks]
 source scripts/views_ports.tcl
 views_constrain
 views_write_slacks $::env(VIEWS_CHECK_OUT)
+
+# the block's own mean clock arrival at its registers, with neither a clock driver nor derates, which is where
+# the chip's clock meets the budgets
+set means [open [file rootname $::env(VIEWS_CHECK_OUT)]_mean.txt w]
+foreach clock {clk pclk tck} {
+  puts $means "$clock [format %.1f [mean_clock_arrival $clock]]"
+}
+close $means
 puts "block timing: $::env(VIEWS_CORNER), [file tail $::env(VIEWS_SPEF)], written to $::env(VIEWS_CHECK_OUT)"

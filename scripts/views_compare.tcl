@@ -96,18 +96,24 @@ foreach {interface clock input output ports} $views_sample {
     dict set sampled $port [list $interface $clock $input $output]
   }
 }
-set signoff {}
 set reference {}
+set mean_file [file rootname $block_file]_mean.txt
+if {![file exists $mean_file]} {
+  fault "no mean clock arrival in $mean_file"
+} else {
+  set file [open $mean_file]
+  while {[gets $file line] >= 0} {
+    dict set reference [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+}
+set signoff {}
 if {![file exists $signoff_file]} {
   fault "no sign-off timing at $signoff_file"
 } else {
   set file [open $signoff_file]
   while {[gets $file line] >= 0} {
     set fields [split $line \t]
-    if {[lindex $fields 0] eq "reference"} {
-      dict set reference [lindex $fields 1] [expr {[lindex $fields 3] * 1000.0}]
-      continue
-    }
     if {[lindex $fields 0] ne "slack"} {
       continue
     }
@@ -129,6 +135,7 @@ if {![file exists $signoff_file]} {
 }
 puts ""
 puts "corner $corner: sign-off slack in ps with the budgets at the mean arrival, against the model under the same budgets"
+puts "mean clock arrival at the block's registers, without a clock driver or derates: [join [lmap {clock value} $reference {format "%s %s ps" $clock $value}] {, }]"
 puts [format "%-9s %-14s | %8s %8s %6s | %8s %8s %6s" interface port "setup" "model" diff "hold" "model" diff]
 foreach port [dict keys $sampled] {
   if {![dict exists $signoff $port]} {
