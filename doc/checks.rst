@@ -81,3 +81,25 @@ was run once on a deliberately bad input to see it fail.
      - the Murphi models of the messages and of the pipeline; each rule
        switched off alone must give a counterexample
      - every switched-off variant is such a bad input
+   * - ``scripts/views_top.tcl``, ``scripts/views_block.tcl``,
+       ``scripts/views_compare.tcl``
+     - ``views-check``
+     - the hand-off views of each corner read as a chip reads them: the
+       pins of the netlist, the abstract and the timing model agree, supply
+       pins are ``VDD`` and ``VSS``, the block placed in a scratch top has
+       an access point on every pin and a global route to the die edge;
+       input setup, input hold and output setup of 52 sampled ports through
+       the model within 5 ps of the timer's own on the netlist and SPEF;
+       sign-off's slack beside the model's under the same budgets, shown
+       without a bar
+     - a model written with the clock ports' driving cell kept (inputs
+       31.6 ps off at SS, 76 faults); models that list ``VDD`` and ``VSS``
+       as signal inputs (two pin faults); models written with the SPEF read
+       before the SDC (outputs up to 14.2 ps late at SS); a block placed
+       40 um from the origin (no access point for ``clk``)
+   * - ``scripts/views_gds.py``
+     - ``views-check``
+     - the GDS in KLayout: one top cell ``llc_bank``, its bounding box equal
+       to the abstract's size, and a label inside the abstract's pin shape
+       for every pin
+     - a copy of the GDS with the ``clk`` label moved 1 um off its pin
