@@ -6,8 +6,9 @@ full_2 (RTL of a9b45c9, flow of 643fbe5), with sign-off's extraction of that
 layout, and ``make views-check`` then read them back as a chip would. The
 make variables pointed at the kept build of full_2::
 
-   make views views-check VIEWS_THREADS=1 VIEWS_ODB=<full_2>/flow/final.odb \
+   make -j3 views VIEWS_THREADS=1 VIEWS_ODB=<full_2>/flow/final.odb \
      VIEWS_GDS=<full_2>/flow/final.gds VIEWS_SIGNOFF=<full_2>/signoff/llc_bank
+   make -k -j3 views-check VIEWS_THREADS=1 VIEWS_SIGNOFF=<full_2>/signoff/llc_bank
 
 Run full_2 is not signed off, so these are the views of the best routed
 database.
