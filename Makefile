@@ -39,7 +39,7 @@ check-floorplan: global-place
 model:
 	$(MAKE) -C model
 
-ci: bench mutants coverage reset-sim global-place early check-floorplan
+ci: bench mutants coverage reset-sim macro-probe global-place early check-floorplan
 
 clean:
 	rm -rf build/*

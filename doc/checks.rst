@@ -43,12 +43,14 @@ was run once on a deliberately bad input to see it fail.
    * - ``scripts/check_floorplan.tcl``
      - ``check-floorplan``
      - flow settings and placed database against the floorplan and scan
-       targets: outline, utilization, macro orientation and columns, halos,
+       targets: the die outline fixed at RTL freeze (at most 58,201 um2),
+       utilization, macro orientation and columns, halos,
        pin sides, routing and supply layers, and 16 chains traced from
        ``scan_in`` to ``scan_out`` holding every scan flop, each in its own
        domain, core chains within one flop of each other
-     - a flow configuration with M9 signals and 70% utilization, a database
-       with one macro flipped, the floorplan before the chains are stitched
+     - a flow configuration with M9 signals and 70% utilization, one with
+       the die 200 um wide, a database with one macro flipped, the floorplan
+       before the chains are stitched
    * - ``scripts/design_figures.tcl``
      - 
      - placed cells, utilization, SLVT share (at most 35%), flops behind

@@ -35,9 +35,8 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
 
 # floorplan
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 1.5
-export CORE_MARGIN = 2
+export DIE_AREA = 0 0 197.645 294.468
+export CORE_AREA = 2.052 2.160 195.642 292.410
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2

@@ -54,10 +54,13 @@ proc run_checks {} {
   set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 
   # settings
-  set target [setting $settings CORE_UTILIZATION]
-  result settings:utilization [expr {$target == 54}] "CORE_UTILIZATION $target, planned 54"
-  set aspect [setting $settings CORE_ASPECT_RATIO]
-  result settings:aspect [expr {$aspect == 1.5}] "CORE_ASPECT_RATIO $aspect, planned 1.5"
+  # the outline was fixed at rtl freeze, at 54% utilization of the frozen netlist in a 1.5:1 core
+  set die [setting $settings DIE_AREA]
+  result settings:die [expr {$die eq "0 0 197.645 294.468"}] "DIE_AREA $die, planned 0 0 197.645 294.468"
+  set die_box [$block getDieArea]
+  set die_area [expr {[microns [$die_box dx]] * [microns [$die_box dy]]}]
+  result outline:die_area [expr {$die_area <= 58201.0}] [format "die %.3f x %.3f um, %.0f um2, at most 58,201" \
+    [microns [$die_box dx]] [microns [$die_box dy]] $die_area]
   set top_signal [setting $settings MAX_ROUTING_LAYER]
   result settings:signal_layers [expr {$top_signal eq "M7"}] "MAX_ROUTING_LAYER $top_signal, planned M7"
 
