@@ -7,11 +7,12 @@ ACTIVITY_BENCH = model/llc_ref.sv $(sort $(filter %_pkg.sv,$(wildcard tb/*.sv)))
 ACTIVITY_MEMS = $(sort $(wildcard model/mem/*.sv))
 ACTIVITY_RTL = $(sort $(wildcard rtl/*.sv))
 PYTHON ?= python3
+ACTIVITY_THREADS ?= 4
 
 # the bench's own runs at 1 GHz; the c++ is built at -O0, since at -Os one generated file of the bench
 # takes over a quarter of an hour to compile
 ACTIVITY_OPT ?= -O0
-ACTIVITY_VERILATOR = verilator --binary --timing -j 4 --trace --trace-underscore --top-module llc_trace_top \
+ACTIVITY_VERILATOR = verilator --binary --timing -j $(ACTIVITY_THREADS) --trace --trace-underscore --top-module llc_trace_top \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
   -MAKEFLAGS OPT_FAST=$(ACTIVITY_OPT) -MAKEFLAGS OPT_SLOW=$(ACTIVITY_OPT) -MAKEFLAGS OPT_GLOBAL=$(ACTIVITY_OPT)
 ACTIVITY_PLUSARGS = +period_ns=1.0
@@ -26,21 +27,19 @@ ACTIVITY_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SI
   $(wildcard $(ACTIVITY_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 ACTIVITY_CELLS = $(ACTIVITY_WORK)/cells/liberty.v $(ACTIVITY_WORK)/cells/clock_gates.v
 ACTIVITY_GATE_OPT ?= -O1
-ACTIVITY_GATE_VERILATOR = verilator --binary --timing -j 4 --trace --trace-underscore --top-module llc_trace_top \
+ACTIVITY_GATE_VERILATOR = verilator --binary --timing -j $(ACTIVITY_THREADS) --trace --trace-underscore --top-module llc_trace_top \
   --timescale 1ns/1ps --output-groups 4 --output-split-cfuncs 1000 --output-split-ctrace 1000 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-ZERODLY \
   -MAKEFLAGS OPT_FAST=$(ACTIVITY_GATE_OPT) -MAKEFLAGS OPT_SLOW=$(ACTIVITY_GATE_OPT) -MAKEFLAGS OPT_GLOBAL=$(ACTIVITY_GATE_OPT)
 
-# power windows on the netlist: from the first request to 40 quiet cycles after the last transfer,
-# and for idle the quiet stretch that follows 200 cycles without a transfer
-ACTIVITY_WINDOW_workload = +trace_start=request +trace_stop=quiet +trace_tail=40
-ACTIVITY_WINDOW_quarter = +trace_start=request +trace_stop=quiet +trace_tail=40
-ACTIVITY_WINDOW_idle = +trace_start=idle +trace_stop=busy +trace_idle=200
+# power windows on the netlist: every run whole, from time zero to the bench's end, as sign-off counts
+# its workload run, so that the three loads carry the same reset and warm-up
+ACTIVITY_WINDOW = +trace_start=reset +trace_stop=end
 
 .PHONY: activity activity-rtl activity-netlist macro-power
 activity: activity-rtl activity-netlist
 activity-rtl: $(foreach test,$(ACTIVITY_TESTS),$(ACTIVITY_WORK)/rtl_$(test).vcd)
-activity-netlist: $(foreach test,$(ACTIVITY_TESTS),$(ACTIVITY_GATES)/$(test).vcd)
+activity-netlist: $(foreach test,$(ACTIVITY_TESTS),$(ACTIVITY_GATES)/$(test).activity)
 
 # rtl, whole runs
 $(ACTIVITY_WORK)/rtl/trace: $(ACTIVITY_RTL) $(ACTIVITY_MEMS) $(ACTIVITY_BENCH) scripts/activity.mk
@@ -76,7 +75,7 @@ $(ACTIVITY_WORK)/%_db.v: activity-force
 	@if [ ! -f $@ ] || [ $(FLOW_WORK)/$*.odb -nt $@ ]; then \
 	  echo "writing $@ from $(FLOW_WORK)/$*.odb"; \
 	  echo "read_db $(abspath $(FLOW_WORK)/$*.odb); write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $(abspath $@)" \
-	    | openroad -no_init -no_splash -exit -threads 4 > $(@D)/$*_db.log 2>&1 || { tail -20 $(@D)/$*_db.log; exit 1; }; \
+	    | openroad -no_init -no_splash -exit -threads $(ACTIVITY_THREADS) > $(@D)/$*_db.log 2>&1 || { tail -20 $(@D)/$*_db.log; exit 1; }; \
 	fi
 
 # Power reads activity from the pins in each cell's scope, and most cells are named with a leading underscore.
@@ -90,11 +89,15 @@ $(ACTIVITY_GATES)/trace: $(ACTIVITY_NETLIST) $(ACTIVITY_CELLS) $(ACTIVITY_MEMS) 
 
 # scan_en and test_mode stay at 0, as the bench drives them
 $(ACTIVITY_GATES)/%.vcd: $(ACTIVITY_GATES)/trace
-	$< +test=$* $(ACTIVITY_PLUSARGS) $(ACTIVITY_WINDOW_$*) +trace_file=$@ > $(ACTIVITY_GATES)/$*.log 2>&1 \
+	$< +test=$* $(ACTIVITY_PLUSARGS) $(ACTIVITY_WINDOW) +trace_file=$@ > $(ACTIVITY_GATES)/$*.log 2>&1 \
 	  || { tail -20 $(ACTIVITY_GATES)/$*.log; rm -f $@; exit 1; }
-	@grep -q "TRACE stop" $(ACTIVITY_GATES)/$*.log || { echo "power window of $* never closed"; rm -f $@; exit 1; }
-	@if grep -q "BENCH FAIL\|%Error" $(ACTIVITY_GATES)/$*.log; then grep -m 3 "BENCH FAIL\|%Error" $(ACTIVITY_GATES)/$*.log; rm -f $@; exit 1; fi
-	@grep -h "TRACE" $(ACTIVITY_GATES)/$*.log
+	@if grep -q "BENCH FAIL\|%Error" $(ACTIVITY_GATES)/$*.log || ! grep -q "BENCH PASS" $(ACTIVITY_GATES)/$*.log; then \
+	  grep -m 3 "BENCH FAIL\|%Error" $(ACTIVITY_GATES)/$*.log; echo "$* did not pass on $(ACTIVITY_NETLIST)"; rm -f $@; exit 1; fi
+	@grep -h "TRACE\|BENCH PASS" $(ACTIVITY_GATES)/$*.log
+
+# toggle density and duty of every pin, as sign-off's power check annotates them
+$(ACTIVITY_GATES)/%.activity: $(ACTIVITY_GATES)/%.vcd scripts/pin_activity.py
+	$(PYTHON) scripts/pin_activity.py --vcd $< --output $@
 
 # macro access rates and the idle check
 macro-power: $(ACTIVITY_WORK)/rtl_workload.vcd $(ACTIVITY_WORK)/rtl_idle.vcd scripts/macro_rates.py
@@ -102,21 +105,55 @@ macro-power: $(ACTIVITY_WORK)/rtl_workload.vcd $(ACTIVITY_WORK)/rtl_idle.vcd scr
 	  --json $(ACTIVITY_WORK)/macro_power.json --table doc/generated/macro_power.rst \
 	  --liberty $(SIGNOFF_OUT)/llc_bank/power/instances.tsv
 
-# grid-only static drop on the floorplan, and the standard-cell power ratios on the netlist
+# sign-off's own outputs: the workload's activity, the typical extraction and the power report by instance
 POWER_WORK ?= build/power
-.PHONY: ir-grid power-ratio
-ir-grid: $(FLOW_WORK)/floorplan.odb scripts/ir_grid.tcl
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)/llc_bank
+POWER_ACTIVITY_workload ?= $(POWER_SIGNOFF)/activity/activity.tcl
+POWER_ACTIVITY_quarter ?= $(ACTIVITY_GATES)/quarter.activity
+POWER_ACTIVITY_idle ?= $(ACTIVITY_GATES)/idle.activity
+POWER_RUN ?= full_2
+
+# grid-only static drop on the floorplan; standard-cell and macro power at all three loads on the netlist;
+# static drop at the three loads and per bist group on the routed database. The databases are tested, not
+# named as prerequisites, since a flow folder's stage hashes would otherwise start the flow in it.
+.PHONY: ir-grid power-ratio power-tables ir-loads
+ir-grid: scripts/ir_grid.tcl
+	@test -f $(FLOW_WORK)/floorplan.odb || { echo "no database $(FLOW_WORK)/floorplan.odb"; exit 1; }
 	@mkdir -p $(POWER_WORK)
-	IR_DB=$< IR_WORK=$(POWER_WORK)/ir IR_MACRO_POWER=$(ACTIVITY_WORK)/macro_power.json \
-	  IR_INSTANCE_POWER=$(SIGNOFF_OUT)/llc_bank/power/instances.tsv \
-	  openroad -no_init -no_splash -exit -threads 4 scripts/ir_grid.tcl \
+	IR_DB=$(FLOW_WORK)/floorplan.odb IR_WORK=$(POWER_WORK)/ir_floorplan IR_CASES="signoff bist0 bist1 bist2 bist3" \
+	  IR_SIGNOFF_POWER=$(POWER_SIGNOFF)/power/instances.tsv IR_CONFIG=$(SIGNOFF_CONFIG) \
+	  openroad -no_init -no_splash -exit -threads $(ACTIVITY_THREADS) scripts/ir_grid.tcl \
 	  > $(POWER_WORK)/ir_grid.log 2>&1; status=$$?; grep -v "^\[WARNING PSM" $(POWER_WORK)/ir_grid.log | tail -15; exit $$status
 
-# a placed netlist is judged on its database, for the wire load; the synthesized one on its own, with pin loads only
-ACTIVITY_POWER_DB ?= $(or $(ACTIVITY_DB),$(if $(filter-out synth,$(ACTIVITY_NAME)),$(wildcard $(basename $(ACTIVITY_NETLIST)).odb)))
-power-ratio: $(foreach test,$(ACTIVITY_TESTS),$(ACTIVITY_GATES)/$(test).vcd) scripts/power_ratio.tcl
+# a placed netlist is judged on its database, for the wire load
+ACTIVITY_POWER_DB ?= $(or $(ACTIVITY_DB),$(wildcard $(basename $(ACTIVITY_NETLIST)).odb))
+power-ratio: $(POWER_ACTIVITY_workload) $(POWER_ACTIVITY_quarter) $(POWER_ACTIVITY_idle) scripts/power_ratio.tcl
+	@test -n "$(ACTIVITY_POWER_DB)" || { echo "power-ratio needs a placed database: set ACTIVITY_DB"; exit 1; }
 	@mkdir -p $(POWER_WORK)/$(ACTIVITY_NAME)
-	POWER_ACTIVITY=$(ACTIVITY_GATES) POWER_WORK=$(POWER_WORK)/$(ACTIVITY_NAME) FLOW_WORK=$(FLOW_WORK) \
-	  $(if $(ACTIVITY_POWER_DB),POWER_DB=$(ACTIVITY_POWER_DB),POWER_NETLIST=$(ACTIVITY_NETLIST)) \
-	  openroad -no_init -no_splash -exit -threads 4 scripts/power_ratio.tcl > $(POWER_WORK)/$(ACTIVITY_NAME)/power_ratio.log 2>&1; \
-	  status=$$?; grep -v "^\[WARNING" $(POWER_WORK)/$(ACTIVITY_NAME)/power_ratio.log | tail -40; exit $$status
+	POWER_WORK=$(POWER_WORK)/$(ACTIVITY_NAME) POWER_DB=$(ACTIVITY_POWER_DB) POWER_SPEF=$(POWER_SIGNOFF)/parasitics/TT.spef \
+	  POWER_ACTIVITY_workload=$(POWER_ACTIVITY_workload) POWER_ACTIVITY_quarter=$(POWER_ACTIVITY_quarter) \
+	  POWER_ACTIVITY_idle=$(POWER_ACTIVITY_idle) \
+	  openroad -no_init -no_splash -exit -threads $(ACTIVITY_THREADS) scripts/power_ratio.tcl > $(POWER_WORK)/$(ACTIVITY_NAME)/power_ratio.log 2>&1; \
+	  status=$$?; grep -v "^\[WARNING" $(POWER_WORK)/$(ACTIVITY_NAME)/power_ratio.log | tail -60; exit $$status
+
+power-tables: scripts/power_tables.py
+	$(PYTHON) scripts/power_tables.py --run $(POWER_RUN) --output doc/generated \
+	  $(if $(wildcard $(POWER_WORK)/$(ACTIVITY_NAME)/power_ratio.json),--power $(POWER_WORK)/$(ACTIVITY_NAME)/power_ratio.json) \
+	  $(if $(wildcard $(POWER_WORK)/ir_routed/ir_grid.tsv),--ir $(POWER_WORK)/ir_routed/ir_grid.tsv)
+
+# one session for each group of cases, three at a time
+IR_LOAD_GROUPS = signoff,workload quarter,idle bist0,bist1 bist2,bist3
+ir-loads: scripts/ir_grid.tcl
+	@test -f $(POWER_WORK)/$(ACTIVITY_NAME)/power_ratio.json || { echo "run make power-ratio first"; exit 1; }
+	@mkdir -p $(POWER_WORK)/ir_routed
+	@rm -f $(POWER_WORK)/ir_routed/*.status
+	@printf '%s\n' $(IR_LOAD_GROUPS) | xargs -P 3 -I {} sh -c ' \
+	  mkdir -p $(POWER_WORK)/ir_routed/{}; \
+	  IR_DB=$(or $(ACTIVITY_DB),$(FLOW_WORK)/final.odb) IR_WORK=$(POWER_WORK)/ir_routed/{} IR_CASES="$$(echo {} | tr , " ")" \
+	  IR_POWER=$(POWER_WORK)/$(ACTIVITY_NAME)/power_ratio.json IR_SIGNOFF_POWER=$(POWER_SIGNOFF)/power/instances.tsv \
+	  IR_CONFIG=$(SIGNOFF_CONFIG) openroad -no_init -no_splash -exit -threads 1 scripts/ir_grid.tcl \
+	  > $(POWER_WORK)/ir_routed/{}.log 2>&1; echo $$? > $(POWER_WORK)/ir_routed/{}.status'
+	@head -1 $$(ls $(POWER_WORK)/ir_routed/*/ir_grid.tsv | head -1) > $(POWER_WORK)/ir_routed/ir_grid.tsv
+	@for group in $(IR_LOAD_GROUPS); do tail -n +2 $(POWER_WORK)/ir_routed/$$group/ir_grid.tsv 2>/dev/null; done >> $(POWER_WORK)/ir_routed/ir_grid.tsv
+	@grep -h "^[a-z0-9]* *V[DS][DS] \|^FAIL\|^PASS" $(POWER_WORK)/ir_routed/*.log
+	@! grep -v -x 0 $(POWER_WORK)/ir_routed/*.status
