@@ -12,9 +12,11 @@ proc fail {message} {
   exit 1
 }
 
-set db_file [setting IR_DB build/flow/floorplan.odb]
-set macro_file [setting IR_MACRO_POWER build/activity/macro_power.json]
-set instance_file [setting IR_INSTANCE_POWER build/signoff/llc_bank/power/instances.tsv]
+set db_file [setting IR_DB build/flow/final.odb]
+set power_file [setting IR_POWER build/power/final_db/power_ratio.json]
+set signoff_file [setting IR_SIGNOFF_POWER build/signoff/llc_bank/power/instances.tsv]
+set config_file [setting IR_CONFIG signoff/llc_bank.toml]
+set cases [setting IR_CASES {signoff workload quarter idle bist0 bist1 bist2 bist3}]
 set limit_pct [setting IR_LIMIT_PCT 2.4]
 
 # sign-off takes its power at the typical corner and solves the rails at that corner's 0.7 V
@@ -22,29 +24,42 @@ set supply [setting IR_SUPPLY 0.7]
 set work [setting IR_WORK build/power/ir]
 file mkdir $work
 
-if {![file exists $db_file]} {
-  fail "missing database $db_file"
+foreach file [list $db_file $signoff_file $config_file] {
+  if {![file exists $file]} {
+    fail "missing input $file"
+  }
 }
 read_db $db_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# grid only: every instance but the macros and the taps leaves this session, so no placement is needed
-set taps {}
+# a floorplan holds only macros and taps, and its cell power is spread over the taps
 set macros {}
+set taps {}
+set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     lappend taps $inst
-  } else {
-    odb::dbInst_destroy $inst
+  } elseif {[$inst isPlaced]} {
+    lappend cells $inst
   }
+}
+set routed [expr {[llength $cells] > 1000}]
+if {!$routed} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set cells {}
 }
 if {[llength $macros] != 14 || [llength $taps] == 0} {
   fail "expected 14 placed macros and the tap cells, found [llength $macros] and [llength $taps]"
 }
+puts "[llength $cells] placed cells, [llength $macros] macros, [llength $taps] taps: [expr {$routed ? "routed database, power by instance" : "grid only, cell power on the taps"}]"
 
 # the platform gives m8 and m9 no resistance; sign-off gives both m7's 0.401 ohm a square, above the
 # extraction rules' 0.336 and 0.356, and its figure is the one to match
@@ -81,54 +96,44 @@ close $vdd_loc
 close $vss_loc
 puts "bumps: [dict get $bumps VDD] VDD, [dict get $bumps VSS] VSS on a ${die_width} x ${die_height} um die"
 
-# macro and standard-cell power of the workload: sign-off adds [power] macro_mw, the rated power at the busiest
-# copy's rate less its liberty power, to each macro's liberty power
+# instance power in watts from a report by instance (sign-off's power/instances.tsv or one of power_ratio.tcl)
+proc read_instances {file} {
+  set watts [dict create]
+  set channel [open $file]
+  set header [split [gets $channel] \t]
+  set column [lsearch -exact $header total_w]
+  if {[lindex $header 0] ne "instance" || $column < 0} {
+    fail "$file is not a power report by instance"
+  }
+  while {[gets $channel row] >= 0} {
+    set fields [split $row \t]
+    dict set watts [lindex $fields 0] [lindex $fields $column]
+  }
+  close $channel
+  return $watts
+}
+
+# macro figures that sign-off adds to each macro's liberty power
+set added_mw [dict create]
+set channel [open $config_file]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^macro_mw\.(\S+)\s*=\s*([0-9.eE+-]+)} $line -> cell value]} {
+    dict set added_mw $cell $value
+  }
+}
+close $channel
+
+# the loads' own power, where the netlist has been measured; a floorplan's bist cases fall back to sign-off's report
+set measured [dict create loads {}]
+if {[file exists $power_file]} {
+  set channel [open $power_file]
+  set measured [json::json2dict [read $channel]]
+  close $channel
+}
 set rated [dict create fakeram7_256x256 12.0 fakeram7_128x64 4.0 fakeregfile_128x64 4.0 fakeregfile_64x64 4.0]
-foreach file [list $macro_file $instance_file] {
-  if {![file exists $file]} {
-    fail "missing power input $file"
-  }
-}
-set channel [open $macro_file]
-set measured [json::json2dict [read $channel]]
-close $channel
-if {![dict exists $measured macro_mw]} {
-  fail "$macro_file has no macro_mw figures"
-}
-set added_mw [dict get $measured macro_mw]
-puts "macro power: measured rates of [dict get $measured run] ($macro_file)"
-
-set liberty_mw [dict create]
-set cell_mw 0.0
-set channel [open $instance_file]
-gets $channel
-while {[gets $channel row] >= 0} {
-  lassign [split $row \t] name cell internal switching leakage total
-  if {[dict exists $rated $cell]} {
-    dict set liberty_mw $name [expr {$total * 1e3}]
-  } else {
-    set cell_mw [expr {$cell_mw + $total * 1e3}]
-  }
-}
-close $channel
-set cell_mw [setting IR_CELL_MW [format %.2f $cell_mw]]
-puts "standard cells: $cell_mw mW, from $instance_file unless given"
-
 set macro_names [dict create]
-set workload_mw [dict create]
 foreach inst $macros {
-  set name [string map {\\ {}} [$inst getName]]
-  set cell [[$inst getMaster] getName]
-  dict set macro_names $inst $name
-  if {![dict exists $liberty_mw $name]} {
-    fail "macro $name is not in $instance_file"
-  }
-  dict set workload_mw $name [expr {[dict get $liberty_mw $name] + [dict get $added_mw $cell]}]
-}
-
-set tap_w [expr {$cell_mw * 1e-3 / [llength $taps]}]
-foreach inst $taps {
-  set_pdnsim_inst_power -inst [$inst getName] -power $tap_w
+  dict set macro_names $inst [string map {\\ {}} [$inst getName]]
 }
 
 # bist groups: their macros at one access a cycle, every other macro stopped
@@ -138,36 +143,85 @@ set groups [dict create \
   bist2 {{g_data\[2\]\.} {g_tag\[2\]\.}} \
   bist3 {{g_data\[3\]\.} {g_tag\[3\]\.}}]
 
-set cases [dict create workload $workload_mw]
-dict for {group patterns} $groups {
-  set group_mw [dict create]
-  set members 0
+# each case: standard-cell power by instance, and each macro's power in mW
+proc case_power {case} {
+  global signoff_file power_file added_mw measured rated macros macro_names groups
+  if {$case eq "signoff"} {
+    set cell_watts [read_instances $signoff_file]
+    set macro_mw [dict create]
+    foreach inst $macros {
+      set name [dict get $macro_names $inst]
+      set cell [[$inst getMaster] getName]
+      set added [expr {[dict exists $added_mw $cell] ? [dict get $added_mw $cell] : 0.0}]
+      dict set macro_mw $name [expr {[dict get $cell_watts $name] * 1e3 + $added}]
+    }
+    return [list $cell_watts $macro_mw "sign-off's power report, macros at liberty power plus macro_mw"]
+  }
+  set load [expr {[dict exists $groups $case] ? "workload" : $case}]
+  if {[dict exists $measured loads $load]} {
+    set cell_watts [read_instances [file join [file dirname $power_file] instances_$load.tsv]]
+  } elseif {[dict exists $groups $case]} {
+    set cell_watts [read_instances $signoff_file]
+  } else {
+    fail "no power of the load $load in $power_file"
+  }
+  set macro_mw [dict create]
+  if {[dict exists $groups $case]} {
+    set members 0
+    foreach inst $macros {
+      set name [dict get $macro_names $inst]
+      set power 0.0
+      foreach pattern [dict get $groups $case] {
+        if {[regexp "^$pattern" $name]} {
+          set power [dict get $rated [[$inst getMaster] getName]]
+          incr members
+        }
+      }
+      dict set macro_mw $name $power
+    }
+    if {$members != [llength [dict get $groups $case]] + 1} {
+      fail "$case matches $members macros"
+    }
+    return [list $cell_watts $macro_mw "full-load cells, group macros at one access a cycle"]
+  }
   foreach inst $macros {
     set name [dict get $macro_names $inst]
-    set power 0.0
-    foreach pattern $patterns {
-      if {[regexp "^$pattern" $name]} {
-        set power [expr {max([dict get $rated [[$inst getMaster] getName]], [dict get $liberty_mw $name])}]
-        incr members
-      }
-    }
-    dict set group_mw $name $power
+    dict set macro_mw $name [dict get $measured loads $load macros $name rated_mw]
   }
-  if {$members != [llength $patterns] + 1} {
-    fail "$group matches $members macros"
-  }
-  dict set cases $group $group_mw
+  return [list $cell_watts $macro_mw "$load cells, macros at their measured rates"]
 }
 
 set report [open $work/ir_grid.rpt w]
+set table [open $work/ir_grid.tsv w]
+puts $table "case\tnet\tmacro_mw\tcell_mw\tdrop_mv\tdrop_pct\tlimit_pct\tverdict\tworst\tsource"
 set failures 0
-dict for {case powers} $cases {
-  set total 0.0
+foreach case $cases {
+  lassign [case_power $case] cell_watts macro_mw source
+  set cell_total 0.0
+  if {$routed} {
+    foreach inst $cells {
+      set name [string map {\\ {}} [$inst getName]]
+      set power [expr {[dict exists $cell_watts $name] ? [dict get $cell_watts $name] : 0.0}]
+      set cell_total [expr {$cell_total + $power}]
+      set_pdnsim_inst_power -inst [$inst getName] -power $power
+    }
+  } else {
+    dict for {name power} $cell_watts {
+      if {![dict exists $macro_mw $name]} {
+        set cell_total [expr {$cell_total + $power}]
+      }
+    }
+    foreach inst $taps {
+      set_pdnsim_inst_power -inst [$inst getName] -power [expr {$cell_total / [llength $taps]}]
+    }
+  }
+  set macro_total 0.0
   foreach inst $macros {
-    set power [dict get $powers [dict get $macro_names $inst]]
-    set total [expr {$total + $power}]
+    set power [dict get $macro_mw [dict get $macro_names $inst]]
+    set macro_total [expr {$macro_total + $power}]
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power * 1e-3}]
   }
+
   foreach net {VDD VSS} {
     tee -quiet -variable log [list analyze_power_grid -net $net -vsrc [dict get $bump_files $net] \
       -voltage_file $work/$case.$net.csv]
@@ -194,15 +248,18 @@ dict for {case powers} $cases {
     if {$verdict ne "pass"} {
       incr failures
     }
-    set line [format "%-9s %-4s macros %6.2f mW  cells %5.2f mW  worst drop %6.2f mV  %5.2f%% of %s V  limit %s%%  %s  (%s)" \
-      $case $net $total $cell_mw [expr {$drop * 1e3}] $drop_pct $supply $limit_pct $verdict $worst_pin]
+    set line [format "%-9s %-4s macros %6.2f mW  cells %6.2f mW  worst drop %6.2f mV  %5.2f%% of %s V  limit %s%%  %s  (%s)" \
+      $case $net $macro_total [expr {$cell_total * 1e3}] [expr {$drop * 1e3}] $drop_pct $supply $limit_pct $verdict $worst_pin]
     puts $line
-    puts $report $line
+    puts $report "$line; $source"
+    puts $table [join [list $case $net [format %.3f $macro_total] [format %.3f [expr {$cell_total * 1e3}]] \
+      [format %.3f [expr {$drop * 1e3}]] [format %.4f $drop_pct] $limit_pct $verdict $worst_pin $source] \t]
   }
 }
 close $report
+close $table
 
 if {$failures > 0} {
-  fail "$failures of [expr {2 * [dict size $cases]}] grid drops over $limit_pct%"
+  fail "$failures of [expr {2 * [llength $cases]}] drops over $limit_pct%"
 }
-puts "PASS grid drop within $limit_pct% on both rails, workload and every bist group"
+puts "PASS drop within $limit_pct% on both rails in every case: $cases"
