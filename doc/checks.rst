@@ -63,19 +63,31 @@ was run once on a deliberately bad input to see it fail.
        enable in the idle run
      - an idle trace with one tag macro enable forced high
    * - ``scripts/ir_grid.tcl``
-     - ``ir-grid``
-     - grid-only static IR drop per rail on the floorplan, at the workload
-       and for each BIST group, at most 2.4%, with sign-off's standard-cell
-       and liberty macro power and the project's macro figures
+     - ``ir-grid``, ``ir-loads``
+     - static IR drop per rail, at most 2.4%: on the floorplan grid with the
+       standard-cell power on the taps, or on the routed database with each
+       cell's own power, at the three loads with the rated macro power at
+       the measured rates, for each BIST group, and with sign-off's own power
+       inputs for comparison with its ``ir`` check
      - the floorplan of the first power grid (3.02% on VSS); a macro power
        file that adds the whole rated power to the liberty power (2.94% on
-       VSS)
+       VSS); on the routed database, sign-off's power report with every
+       instance at twice its power (3.76% on VDD)
    * - ``scripts/power_ratio.tcl``
      - ``power-ratio``
-     - standard-cell power at idle and at a quarter of the request rate as
-       a share of full load (at most 15% and 40%), and the flops clocked in
-       every cycle of the quarter-rate run
-     - one trace given for all three loads
+     - standard-cell and macro power of the final netlist at full load, at a
+       quarter of the request rate and at idle, with every pin annotated,
+       the idle and quarter-rate ratios (at most 15% and 40%), the clock
+       network split by the gate that feeds it, and the flops clocked in
+       nearly every cycle
+     - one trace given for all three loads; a quarter-rate activity file cut
+       to half its lines (84.8% of the pins annotated)
+   * - ``scripts/pin_activity.py``
+     - ``activity-netlist``
+     - toggle density and duty of every pin of a gate-level trace over a
+       window, counted as sign-off counts its workload run; fails on a trace
+       without the design or without a time step
+     - a trace cut inside its header; a scope that the trace does not hold
    * - ``model/Makefile``
      - ``model``
      - the Murphi models of the messages and of the pipeline; each rule
