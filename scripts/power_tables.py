@@ -4,6 +4,7 @@ import csv
 import json
 import os
 import sys
+import textwrap
 
 CLASSES = ["clock tree buffers", "clock gates", "balancing buffers", "registers", "logic", "hold buffers"]
 CLOCK = ["clock tree buffers", "clock gates", "balancing buffers"]
@@ -31,7 +32,7 @@ def write(path, source, text, table):
         out.write("\n".join(lines))
 
 
-def load_table(data, load, source, run):
+def load_table(data, load, run):
     result = data["loads"][load]
     full = data["loads"]["workload"]
     classes = result["classes"]
@@ -116,7 +117,6 @@ def ir_table(path, run):
 
 
 def wrap(text):
-    import textwrap
     return textwrap.wrap(text, 100)
 
 
@@ -139,7 +139,7 @@ def main():
         for load in ("workload", "quarter", "idle"):
             if load not in data["loads"]:
                 sys.exit("%s has no load %s" % (args.power, load))
-            text, table = load_table(data, load, args.power, args.run)
+            text, table = load_table(data, load, args.run)
             write(os.path.join(args.output, "power_%s.rst" % load), args.power, text, table)
         text, table = compare_table(data, args.run)
         write(os.path.join(args.output, "power_parts.rst"), args.power, text, table)
