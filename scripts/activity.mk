@@ -39,7 +39,7 @@ ACTIVITY_WINDOW = +trace_start=reset +trace_stop=end
 .PHONY: activity activity-rtl activity-netlist macro-power
 activity: activity-rtl activity-netlist
 activity-rtl: $(foreach test,$(ACTIVITY_TESTS),$(ACTIVITY_WORK)/rtl_$(test).vcd)
-activity-netlist: $(foreach test,$(ACTIVITY_TESTS),$(ACTIVITY_GATES)/$(test).activity)
+activity-netlist: $(foreach test,$(ACTIVITY_TESTS) bist,$(ACTIVITY_GATES)/$(test).activity)
 
 # rtl, whole runs
 $(ACTIVITY_WORK)/rtl/trace: $(ACTIVITY_RTL) $(ACTIVITY_MEMS) $(ACTIVITY_BENCH) scripts/activity.mk
@@ -95,9 +95,11 @@ $(ACTIVITY_GATES)/%.vcd: $(ACTIVITY_GATES)/trace
 	  grep -m 3 "BENCH FAIL\|%Error" $(ACTIVITY_GATES)/$*.log; echo "$* did not pass on $(ACTIVITY_NETLIST)"; rm -f $@; exit 1; fi
 	@grep -h "TRACE\|BENCH PASS" $(ACTIVITY_GATES)/$*.log
 
-# toggle density and duty of every pin, as sign-off's power check annotates them
+# toggle density and duty of every pin, as sign-off's power check annotates them; the bist run is counted
+# over its first march alone, which the drop analysis of the bist groups takes
+ACTIVITY_COUNT_WINDOW_bist = --during 'u_mbist.bist_active$$_SDFFE_PP0P_.QN=0'
 $(ACTIVITY_GATES)/%.activity: $(ACTIVITY_GATES)/%.vcd scripts/pin_activity.py
-	$(PYTHON) scripts/pin_activity.py --vcd $< --output $@
+	$(PYTHON) scripts/pin_activity.py --vcd $< $(ACTIVITY_COUNT_WINDOW_$*) --output $@
 
 # macro access rates and the idle check
 macro-power: $(ACTIVITY_WORK)/rtl_workload.vcd $(ACTIVITY_WORK)/rtl_idle.vcd scripts/macro_rates.py
@@ -111,6 +113,7 @@ POWER_SIGNOFF ?= $(SIGNOFF_OUT)/llc_bank
 POWER_ACTIVITY_workload ?= $(POWER_SIGNOFF)/activity/activity.tcl
 POWER_ACTIVITY_quarter ?= $(ACTIVITY_GATES)/quarter.activity
 POWER_ACTIVITY_idle ?= $(ACTIVITY_GATES)/idle.activity
+POWER_ACTIVITY_bist ?= $(ACTIVITY_GATES)/bist.activity
 POWER_RUN ?= full_2
 
 # grid-only static drop on the floorplan; standard-cell and macro power at all three loads on the netlist;
@@ -127,12 +130,13 @@ ir-grid: scripts/ir_grid.tcl
 
 # a placed netlist is judged on its database, for the wire load
 ACTIVITY_POWER_DB ?= $(or $(ACTIVITY_DB),$(wildcard $(basename $(ACTIVITY_NETLIST)).odb))
-power-ratio: $(POWER_ACTIVITY_workload) $(POWER_ACTIVITY_quarter) $(POWER_ACTIVITY_idle) scripts/power_ratio.tcl
+power-ratio: $(POWER_ACTIVITY_workload) $(POWER_ACTIVITY_quarter) $(POWER_ACTIVITY_idle) $(POWER_ACTIVITY_bist) \
+  scripts/power_ratio.tcl
 	@test -n "$(ACTIVITY_POWER_DB)" || { echo "power-ratio needs a placed database: set ACTIVITY_DB"; exit 1; }
 	@mkdir -p $(POWER_WORK)/$(ACTIVITY_NAME)
 	POWER_WORK=$(POWER_WORK)/$(ACTIVITY_NAME) POWER_DB=$(ACTIVITY_POWER_DB) POWER_SPEF=$(POWER_SIGNOFF)/parasitics/TT.spef \
 	  POWER_ACTIVITY_workload=$(POWER_ACTIVITY_workload) POWER_ACTIVITY_quarter=$(POWER_ACTIVITY_quarter) \
-	  POWER_ACTIVITY_idle=$(POWER_ACTIVITY_idle) \
+	  POWER_ACTIVITY_idle=$(POWER_ACTIVITY_idle) POWER_ACTIVITY_bist=$(POWER_ACTIVITY_bist) \
 	  openroad -no_init -no_splash -exit -threads $(ACTIVITY_THREADS) scripts/power_ratio.tcl > $(POWER_WORK)/$(ACTIVITY_NAME)/power_ratio.log 2>&1; \
 	  status=$$?; grep -v "^\[WARNING" $(POWER_WORK)/$(ACTIVITY_NAME)/power_ratio.log | tail -60; exit $$status
 

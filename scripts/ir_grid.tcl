@@ -157,7 +157,10 @@ proc case_power {case} {
     }
     return [list $cell_watts $macro_mw "sign-off's power report, macros at liberty power plus macro_mw"]
   }
-  set load [expr {[dict exists $groups $case] ? "workload" : $case}]
+  set load $case
+  if {[dict exists $groups $case]} {
+    set load [expr {[dict exists $measured loads bist] ? "bist" : "workload"}]
+  }
   if {[dict exists $measured loads $load]} {
     set cell_watts [read_instances [file join [file dirname $power_file] instances_$load.tsv]]
   } elseif {[dict exists $groups $case]} {
@@ -182,7 +185,7 @@ proc case_power {case} {
     if {$members != [llength [dict get $groups $case]] + 1} {
       fail "$case matches $members macros"
     }
-    return [list $cell_watts $macro_mw "full-load cells, group macros at one access a cycle"]
+    return [list $cell_watts $macro_mw "$load cells, group macros at one access a cycle"]
   }
   foreach inst $macros {
     set name [dict get $macro_names $inst]

@@ -156,16 +156,52 @@ def count(path, scope, from_ns, to_ns):
     return codes, toggles, high, start * scale, end * scale
 
 
+def stretch(path, scope, signal, wanted):
+    # the longest stretch of the trace in which one signal holds one value
+    with open(path) as stream:
+        codes, timescale_ps = read_header(stream, scope)
+        found = [code for code, (width, aliases) in codes.items() if any(signal in bits for bits in aliases)]
+        if len(found) != 1 or codes[found[0]][0] != 1:
+            sys.exit("%s is not one single-bit signal of %s" % (signal, path))
+        code = found[0]
+        time = 0
+        value = None
+        since = 0
+        best = (0, 0)
+        for line in stream:
+            first = line[0:1]
+            if first == "#":
+                time = int(line[1:])
+            elif first in "01" and line[1:].strip() == code:
+                if value == wanted and time - since > best[1] - best[0]:
+                    best = (since, time)
+                value = first
+                since = time
+        if value == wanted and time - since > best[1] - best[0]:
+            best = (since, time)
+    if best[1] <= best[0]:
+        sys.exit("%s never holds %s in %s" % (signal, wanted, path))
+    scale = timescale_ps / 1000.0
+    return best[0] * scale, best[1] * scale
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--vcd", required=True)
     parser.add_argument("--scope", default="llc_trace_top.bench.dut")
     parser.add_argument("--from-ns", type=float, help="window start; default the start of the trace")
     parser.add_argument("--to-ns", type=float, help="window end; default the last time step of the trace")
+    parser.add_argument("--during", metavar="PIN=VALUE",
+                        help="window: the longest stretch in which this pin holds 0 or 1")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
     if not os.path.isfile(args.vcd):
         sys.exit("missing input %s" % args.vcd)
+    if args.during:
+        signal, _, wanted = args.during.rpartition("=")
+        if wanted not in ("0", "1") or not signal:
+            parser.error("--during takes PIN=0 or PIN=1")
+        args.from_ns, args.to_ns = stretch(args.vcd, args.scope, signal, wanted)
 
     codes, toggles, high, start_ns, end_ns = count(args.vcd, args.scope, args.from_ns, args.to_ns)
     seconds = (end_ns - start_ns) * 1e-9

@@ -19,12 +19,18 @@ set loads {workload quarter idle}
 foreach load $loads {
   set activity_file($load) [setting POWER_ACTIVITY_$load build/activity/final_db/$load.activity]
 }
+
+# the bist phase, optional, for the drop analysis of the bist groups
+if {[setting POWER_ACTIVITY_bist ""] ne ""} {
+  lappend loads bist
+  set activity_file(bist) $::env(POWER_ACTIVITY_bist)
+}
 set idle_max [setting POWER_IDLE_MAX_PCT 15]
 set quarter_max [setting POWER_QUARTER_MAX_PCT 40]
 set work [setting POWER_WORK build/power]
 file mkdir $work
 
-foreach file [list $design_file $sdc_file $spef_file $activity_file(workload) $activity_file(quarter) $activity_file(idle)] {
+foreach file [list $design_file $sdc_file $spef_file {*}[lmap load $loads {set activity_file($load)}]] {
   if {![file exists $file]} {
     fail "missing $file"
   }

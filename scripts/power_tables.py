@@ -110,8 +110,8 @@ def ir_table(path, run):
     text = ("Static drop of each rail on the routed database of run %s, fed at the bumps, solved at 0.7 V "
             "against the specification's 2.4%%. The case ``signoff`` takes sign-off's own power report and macro "
             "figures, the loads take the standard-cell power of their own activity and the rated macro power at "
-            "their measured access rates, and each BIST group takes the full-load standard-cell power with its "
-            "macros at one access a cycle and the others stopped." % run)
+            "their measured access rates, and each BIST group takes the standard-cell power of the traced BIST "
+            "run with its macros at one access a cycle and the others stopped." % run)
     header = ["case", "rail", "macros (mW)", "cells (mW)", "drop (mV)", "drop", "verdict", "worst instance pin"]
     return wrap(text), list_table(header, rows, [10, 6, 10, 10, 10, 8, 8, 38])
 
