@@ -85,7 +85,8 @@ was run once on a deliberately bad input to see it fail.
    * - ``scripts/pin_activity.py``
      - ``activity-netlist``
      - toggle density and duty of every pin of a gate-level trace over a
-       window, counted as sign-off counts its workload run; fails on a trace
+       window (given, the whole run, or the stretch in which a pin holds a
+       value), counted as sign-off counts its workload run; fails on a trace
        without the design or without a time step
      - a trace cut inside its header; a scope that the trace does not hold
    * - ``model/Makefile``

@@ -105,10 +105,12 @@ per bump on the 50 um array, each rail at its own sites, and solved at 0.7 V
 with M8 and M9 at sign-off's 0.401 ohm a square. Each standard cell draws its
 power at that load from ``make power-ratio``, and each macro the rated power
 at its measured access rate. A BIST group puts its macros at one access a
-cycle, with at most two data macros, and stops the others. BIST's own
-standard-cell activity has not been traced, so each group carries the
-full-load standard-cell power, which is higher than the BIST logic draws. The
-case ``signoff`` repeats sign-off's inputs (its power report and its
+cycle, with at most two data macros, and stops the others. Its standard cells
+draw their power in the first March C- pass of the bench's BIST run
+(``+test=bist``, traced on the netlist and counted from 3,262.2 to 13,505.2 ns,
+while ``bist_active`` is set), 12.670 mW in all. In that pass each data macro
+is accessed in 25% of the cycles, one group after the other, which confirms
+that only one group runs at a time. The case ``signoff`` repeats sign-off's inputs (its power report and its
 ``macro_mw`` figures) to compare the flow's analysis with sign-off's ``ir``
 check on the same database.
 
@@ -117,8 +119,8 @@ check on the same database.
 Every case passes. At full load the drop is 1.37% on VDD and 1.38% on VSS with
 the macros at their measured rates, and 1.97% and 1.89% with sign-off's own
 figures, which give every copy of a macro the rate of its busiest copy. The
-worst BIST group is group 1 (bank 1, tag 1 and the counter file), at 1.35% on
-VDD. Sign-off's ``ir`` check of full_2 read 1.97% on VDD and 1.95% on VSS at
+worst BIST group is group 1 (bank 1, tag 1 and the counter file), at 1.29% on
+VDD and 1.28% on VSS. Sign-off's ``ir`` check of full_2 read 1.97% on VDD and 1.95% on VSS at
 full load.
 
 ``make ir-grid`` runs the same script on the floorplan, where the standard-cell
@@ -182,5 +184,5 @@ Limitations
   the last transfer, and for idle from 200 quiet cycles to the next transfer)
   the same annotation gives 20.813 mW at full load, 49.73% at a quarter of the
   rate and 4.65% at idle.
-- The BIST groups carry the full-load standard-cell power in place of a traced
-  BIST run.
+- A BIST group's standard-cell power is the average over the whole March C-
+  pass, not that of the group's own stretch.

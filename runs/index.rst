@@ -130,7 +130,7 @@ full_2 give sign-off's figures on the extracted layout.
      - 0 after detailed routing; sign-off drc passes
      - 32,756 after the tree, before repair
    * - `power_1 <power_1.rst>`_
-     - a9b45c9, flow of 643fbe5, scripts of 594db49
+     - a9b45c9, flow of 643fbe5, scripts of e031c91
      - power at three loads and static drop on the final database of full_2
      - 49,576
      - not timed

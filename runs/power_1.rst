@@ -65,7 +65,9 @@ toggle density and duty, as sign-off does, and takes the full-load activity
 from sign-off's ``activity/activity.tcl``. The quarter-rate and idle runs keep
 the project's traces, now written whole (``+trace_start=reset
 +trace_stop=end``) and counted by the new ``scripts/pin_activity.py`` with
-sign-off's rules. Parasitics are sign-off's ``parasitics/TT.spef``. The
+sign-off's rules. The bench's BIST run is traced too, and counted over its
+first March C- pass (3,262.2 to 13,505.2 ns, while ``bist_active`` is set),
+for the standard-cell power of the BIST groups. Parasitics are sign-off's ``parasitics/TT.spef``. The
 script also splits the clock network by the gate that feeds it and writes a
 power report by instance for each load, which ``scripts/ir_grid.tcl`` reads.
 
@@ -137,7 +139,8 @@ Static drop
    signoff   VSS  macros  60.45 mW  cells  18.28 mW  worst drop  13.20 mV   1.89% of 0.7 V  limit 2.4%  pass
    workload  VDD  macros  37.58 mW  cells  18.10 mW  worst drop   9.56 mV   1.37% of 0.7 V  limit 2.4%  pass
    workload  VSS  macros  37.58 mW  cells  18.10 mW  worst drop   9.67 mV   1.38% of 0.7 V  limit 2.4%  pass
-   bist1     VDD  macros  32.00 mW  cells  18.10 mW  worst drop   9.42 mV   1.35% of 0.7 V  limit 2.4%  pass
+   bist1     VDD  macros  32.00 mW  cells  12.67 mW  worst drop   9.03 mV   1.29% of 0.7 V  limit 2.4%  pass
+   bist1     VSS  macros  32.00 mW  cells  12.67 mW  worst drop   8.95 mV   1.28% of 0.7 V  limit 2.4%  pass
 
 With sign-off's inputs the flow's analysis reads 1.97% on VDD and 1.89% on
 VSS, against 1.97% and 1.95% in sign-off's ``ir`` check of full_2. Sign-off's
@@ -145,11 +148,14 @@ VSS, against 1.97% and 1.95% in sign-off's ``ir`` check of full_2. Sign-off's
 counts the counter file at its Liberty power, so it puts 60.45 mW on the
 macros where the rated power at each copy's measured rate is 37.58 mW.
 The worst BIST group, group 1 (bank 1, tag 1 and the counter file at one
-access a cycle), reads 1.35% on the routed database. On the floorplan grid the
-same inputs read 1.17%, since the cell power there is spread evenly over the
-taps, and the previous floorplan figure was 1.44%, with the counter file at
-its Liberty power. The per-group cases carry the
-full-load standard-cell power.
+access a cycle), reads 1.29% on the routed database with the standard-cell
+power of the traced BIST pass (12.67 mW, of which 8.06 mW in logic and 4.27
+mW in the clock network). A first routed run with the full-load cell power in its
+place (18.10 mW) read 1.35%. On the floorplan grid, with the full-load cell
+power spread evenly over the taps, the same group read 1.17%, and the previous
+floorplan figure was 1.44%, with the counter file at its Liberty power. In the
+traced BIST pass each data macro is accessed in 25% of the cycles and each
+group runs alone, as the specification plans.
 
 .. list-table::
    :header-rows: 1
@@ -173,12 +179,15 @@ full-load standard-cell power.
    * - worst BIST group, floorplan grid (before, group 1)
      - 1.44%
      - 1.26%
-   * - worst BIST group, floorplan grid (after, group 1)
+   * - worst BIST group, floorplan grid, full-load cells (group 1)
      - 1.17%
      - 1.00%
-   * - worst BIST group, routed (group 1)
+   * - worst BIST group, routed, full-load cells (group 1)
      - 1.35%
      - 1.20%
+   * - worst BIST group, routed, BIST cells (group 1)
+     - 1.29%
+     - 1.28%
 
 Failed or unchecked
 -------------------
@@ -191,6 +200,6 @@ Failed or unchecked
   started the flow's floorplan stage there, since the target named the
   floorplan database as a prerequisite. It was stopped before it wrote a
   database. The target now tests for the database instead.
-- No BIST run was traced on the netlist, so the groups carry the full-load
-  standard-cell power.
+- A BIST group carries the standard-cell power averaged over the whole March
+  C- pass, not that of its own stretch.
 - The 0.7% between the two simulations was not traced further.
