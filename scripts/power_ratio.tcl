@@ -47,6 +47,8 @@ foreach sram $srams {
   read_liberty $platform/lib/NLDM/$sram.lib
 }
 read_sdc $sdc_file
+
+# the extraction names its hierarchy with the divider in its header, which the reader must be given
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef_file] 1]
 read_spef $spef_file
 sta::set_path_divider /
