@@ -22,8 +22,8 @@ module llc_line_queue #(
 );
 
   // slot A is the output register and slot B the skid behind it, so every port bit comes from a flop. out_ready
-  // arrives late from the port, so it reaches only the valids and the slot gate enables, and the data selects into
-  // both slots are registered state.
+  // arrives late from the port, so it reaches the valids and the hold select of A, and never a gate enable, whose
+  // clock pin sits ahead of the registers
   localparam int Ring = DEPTH - 1;
 
   logic a_valid_q;
@@ -38,15 +38,17 @@ module llc_line_queue #(
   logic ring_pop;
   logic ring_push;
   logic incoming;
-  logic load_a;
-  logic load_b;
+  logic open_a;
+  logic open_b;
+  logic hold_a;
 
   assign slot_free = ~(a_valid_q & b_valid_q);
   assign incoming  = slot_free & (enqueue | ~ring_empty);
   assign ring_pop  = slot_free & ~ring_empty;
   assign ring_push = enqueue & ~(slot_free & ring_empty);
-  assign load_a    = (~a_valid_q & incoming) | (dequeue & (b_valid_q | incoming));
-  assign load_b    = a_valid_q & ~dequeue & incoming;
+  assign open_a    = incoming | (a_valid_q & b_valid_q);
+  assign open_b    = a_valid_q & incoming;
+  assign hold_a    = a_valid_q & ~out_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,28 +136,31 @@ module llc_line_queue #(
   logic [HEADER-1:0] b_header_q;
   logic [511:0]      b_data_q;
 
-  // the bank data arrives last, so it passes a single select on its way into A
+  // the bank data arrives last, so it passes a single select besides the hold on its way into A
   assign take_enqueue = ~b_valid_q & ring_empty;
 
   llc_clock_gate u_a_gate (
     .clk     (clk),
-    .en      (load_a),
+    .en      (open_a),
     .test_en (scan_en),
     .gclk    (a_clock)
   );
 
   always_ff @(posedge a_clock) begin
-    a_header_q <= take_enqueue ? enqueue_header : (b_valid_q ? b_header_q : ring_header);
-    a_data_q   <= take_enqueue ? enqueue_data : (b_valid_q ? b_data_q : ring_data);
+    if (!hold_a) begin
+      a_header_q <= take_enqueue ? enqueue_header : (b_valid_q ? b_header_q : ring_header);
+      a_data_q   <= take_enqueue ? enqueue_data : (b_valid_q ? b_data_q : ring_data);
+    end
   end
 
   llc_clock_gate u_b_gate (
     .clk     (clk),
-    .en      (load_b),
+    .en      (open_b),
     .test_en (scan_en),
     .gclk    (b_clock)
   );
 
+  // B takes every entry that arrives while A is full, and its valid decides whether it is kept
   always_ff @(posedge b_clock) begin
     b_header_q <= ring_empty ? enqueue_header : ring_header;
     b_data_q   <= ring_empty ? enqueue_data : ring_data;
