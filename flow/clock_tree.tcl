@@ -52,11 +52,38 @@ proc split_sinks {sinks parts} {
     [split_sinks [lrange $sorted $cut end] [expr {$parts - $low_parts}]]]
 }
 
+# gates whose enable an input port reaches: the port's budget counts from the mean register arrival, so such a gate
+# is copied down to leaf clusters that it drives with no buffer below it, and its clock pin then sits one gate delay
+# ahead of its registers rather than a whole subtree
+proc port_enable_gates {} {
+  set enables {}
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$gate getMaster] getName]] && [[$gate findITerm GCLK] getNet] ne "NULL"} {
+      lappend enables [sta::find_pin "[$gate getName]/ENA"]
+    }
+  }
+  set found [dict create]
+  foreach path [find_timing_paths -from [all_inputs] -to $enables -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    if {[get_property $path startpoint_clock] eq "NULL"} continue
+    set gate [sta::sta_to_db_inst [[get_property $path endpoint] instance]]
+    dict set found [$gate getName] [get_full_name [get_property $path startpoint]]
+  }
+  return $found
+}
+
+set port_gates [port_enable_gates]
+dict unset port_gates [$root_gate getName]
+set leaf_size 20
+set port_count 0
+
 set cloned 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]] || $gate eq $root_gate} {
     continue
   }
+  set port_gate [dict exists $port_gates [$gate getName]]
+  set group_size [expr {$port_gate ? $leaf_size : $branch_size}]
   set gated_net [[$gate findITerm GCLK] getNet]
   if {$gated_net eq "NULL"} {
     continue
@@ -68,8 +95,12 @@ foreach gate [$block getInsts] {
       lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  set parts [expr {int(ceil(double([llength $sinks]) / $branch_size))}]
-  if {[llength $sinks] <= 1.25 * $branch_size} {
+  set parts [expr {int(ceil(double([llength $sinks]) / $group_size))}]
+  if {$port_gate} {
+    incr port_count
+    puts "clock: [$gate getName] enabled from [dict get $port_gates [$gate getName]], [llength $sinks] registers"
+  }
+  if {[llength $sinks] <= 1.25 * $group_size} {
     continue
   }
 
@@ -107,4 +138,4 @@ foreach gate [$block getInsts] {
     incr index
   }
 }
-puts "clock: $cloned clock gate copies for branches over [expr {round(1.25 * $branch_size)}] registers"
+puts "clock: $cloned clock gate copies; $port_count gates enabled from ports copied to leaves of $leaf_size registers"

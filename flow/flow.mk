@@ -13,7 +13,8 @@ FLOW_SDC = flow/flow.sdc $(wildcard constraints/llc_bank_*.sdc)
 FLOW_INPUTS_synth = $(FLOW_RTL) $(FLOW_SDC)
 FLOW_INPUTS_floorplan = $(FLOW_WORK)/synth.v flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 FLOW_INPUTS_place = $(FLOW_WORK)/floorplan.sha $(FLOW_SDC) flow/scan_stitch.tcl
-FLOW_INPUTS_cts = $(FLOW_WORK)/place.sha $(FLOW_SDC) flow/clock_tree.tcl flow/clock_balance.tcl flow/post_cts.tcl
+FLOW_INPUTS_cts = $(FLOW_WORK)/place.sha $(FLOW_SDC) flow/clock_tree.tcl flow/clock_balance.tcl flow/scan_restitch.tcl \
+  flow/post_cts.tcl
 FLOW_INPUTS_grt = $(FLOW_WORK)/cts.sha flow/grt.tcl
 FLOW_INPUTS_route = $(FLOW_WORK)/grt.sha
 FLOW_INPUTS_final = $(FLOW_WORK)/route.sha flow/final.tcl
@@ -71,6 +72,7 @@ $(FLOW_WORK)/place.odb: $(FLOW_WORK)/place.sha
 
 $(FLOW_WORK)/cts.odb: $(FLOW_WORK)/cts.sha
 	$(FLOW_ORFS) do-cts
+	cp $(FLOW_RESULTS)/scan_chains_cts.json $(FLOW_WORK)/scan_chains.json
 	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_WORK)/cts.sdc
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 

@@ -1,14 +1,18 @@
-source [file join [file dirname [info script]] clock_balance.tcl]
-
-# port budgets follow the built tree, so the constraints are read again before repair
+# port budgets follow the built tree, so the constraints are read before the balancing, which judges slack, and
+# again after it, since the mean arrival moves
 set ::clock_tree_built 1
 source $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# slew and fanout after the tree; the copied clock gates share their enables
+# slew and fanout after the tree, ahead of the balancing, which reads the enables' slack; the copied clock gates
+# share their enables
 repair_design_helper
-repair_timing_helper
+
+source [file join [file dirname [info script]] clock_balance.tcl]
+source $::env(TREE_SDC_FILE)
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # every input port drives a buffer: the scan stitch leaves each scan input on its first flop's pin, and repair left
 # scan_in[6] and scan_in[7] that way in run full_1
@@ -31,6 +35,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     puts "post_cts: buffer added on input [$bterm getName]"
   }
 }
+
+# setup, then hold at both corners, as the last change before routing
+estimate_parasitics -placement
+repair_timing_helper
 
 detailed_placement
 estimate_parasitics -placement

@@ -8,8 +8,8 @@ proc fail {message} {
 }
 
 set corner $::env(CLOCK_CORNER)
-if {$corner ni {SS FF}} {
-  fail "CLOCK_CORNER is $corner, not SS or FF"
+if {$corner ni {SS FF TT}} {
+  fail "CLOCK_CORNER is $corner, not SS, FF or TT"
 }
 set kit_libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach lib [glob $kit_libs/asap7sc7p5t_*_${corner}_nldm_*.lib*] {
@@ -25,12 +25,19 @@ read_db $::env(CLOCK_DB)
 set block [ord::get_db_block]
 set tree_buffers 0
 set hold_buffers 0
+set balance_above 0
+set balance_below 0
 foreach inst [$block getInsts] {
   if {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
     incr tree_buffers
   }
   if {[string match hold* [$inst getName]]} {
     incr hold_buffers
+  }
+  if {[string match balance_gated_* [$inst getName]]} {
+    incr balance_below
+  } elseif {[string match balance_* [$inst getName]]} {
+    incr balance_above
   }
 }
 if {$tree_buffers == 0} {
@@ -124,11 +131,46 @@ if {$macros != 14} {
 }
 set macro_offsets [lsort -real $macro_offsets]
 
+# setup slack at the enables of the clock gates that input ports reach
+set enables {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend enables [sta::find_pin "[$inst getName]/ENA"]
+  }
+}
+set port_gates [dict create]
+foreach path [find_timing_paths -from [all_inputs] -to $enables -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1] {
+  if {[get_property $path startpoint_clock] eq "NULL"} continue
+  set gate [get_full_name [[get_property $path endpoint] instance]]
+  set slack [get_property $path slack]
+  if {![dict exists $port_gates $gate] || $slack < [dict get $port_gates $gate]} {
+    dict set port_gates $gate $slack
+  }
+}
+if {[dict size $port_gates] == 0} {
+  fail "no clock gate enable is reached from an input port"
+}
+set port_gate_slack [tcl::mathfunc::min {*}[dict values $port_gates]]
+set port_gate_failing [llength [lmap slack [dict values $port_gates] {expr {$slack < 0 ? $slack : [continue]}}]]
+
+# clock-pin slew of the registers, and the power of the clock network with the tool's default activity
+set slews [lmap pin [dict keys $arrival] {get_property [get_pins $pin] slew_max}]
+set clock_slew_max [tcl::mathfunc::max {*}$slews]
+sta::redirect_string_begin
+report_power
+set power_report [sta::redirect_string_end]
+if {![regexp -line {^Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_report -> clock_internal clock_switching clock_leakage clock_power]} {
+  fail "no clock group in the power report"
+}
+
 set out [open $::env(CLOCK_OUT) w]
 puts $out "corner $corner"
 puts $out "wires $wires"
 puts $out "clock_tree_buffers $tree_buffers"
 puts $out "hold_buffers $hold_buffers"
+puts $out "balance_buffers_ahead_of_gates $balance_above"
+puts $out "balance_buffers_below_gates $balance_below"
 puts $out "registers [llength $all]"
 puts $out [format "insertion_mean_ps %.1f" $mean]
 puts $out [format "insertion_min_ps %.1f" [lindex $all 0]]
@@ -140,5 +182,11 @@ puts $out [format "port_register_offset_max_ps %.1f" [lindex $port_offsets end]]
 puts $out "port_registers_beyond_30ps $port_late"
 puts $out [format "macro_offset_min_ps %.1f" [lindex $macro_offsets 0]]
 puts $out [format "macro_offset_max_ps %.1f" [lindex $macro_offsets end]]
+puts $out "port_enabled_gates [dict size $port_gates]"
+puts $out [format "port_enabled_gate_slack_min_ps %.1f" $port_gate_slack]
+puts $out "port_enabled_gates_failing $port_gate_failing"
+puts $out [format "register_clock_slew_max_ps %.1f" $clock_slew_max]
+puts $out "register_clock_pins_over_60ps [llength [lmap slew $slews {expr {$slew > 60.0 ? $slew : [continue]}}]]"
+puts $out [format "clock_network_power_mw %.3f" [expr {$clock_power * 1e3}]]
 close $out
 puts "clock report: [file tail $::env(CLOCK_DB)] at $corner written to $::env(CLOCK_OUT)"

@@ -20,13 +20,14 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/clock_tree.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 eval clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L $::env(CTS_EXTRA)
-if {![info exists ::env(CTS_NO_BALANCE)]} {
-  source flow/clock_balance.tcl
-}
 set ::clock_tree_built 1
-
 source flow/flow.sdc
 set_propagated_clock [all_clocks]
+if {![info exists ::env(CTS_NO_BALANCE)]} {
+  source flow/clock_balance.tcl
+  source flow/flow.sdc
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 lassign [::clock_arrival::measure clk] name pins means
 puts "means $means"
