@@ -260,7 +260,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 
 # macros: clocked at the registers' target, less a lead only where the hold of their inputs needs it, judged at both
-# corners; setup into the macro comes before hold, which repair can mend, and the read path out of it before both
+# corners, and never later than their read paths allow. Setup into a macro is left to repair: in run cts_5 a delay
+# taken for setup before repair cost about 1,000 hold buffers at the macro inputs.
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set plans {}
@@ -291,7 +292,6 @@ foreach inst [$block getInsts] {
   set slow_step [dict get $::balance_step slow]
   set hold_steps [expr {min(($hold_slow - $hold_margin) / $slow_step, ($hold_fast - $hold_margin) / [dict get $::balance_step fast])}]
   set count [expr {min($count, int(floor($hold_steps)))}]
-  set count [expr {max($count, int(ceil(($setup_margin - $setup_in) / $slow_step)))}]
   set count [expr {min($count, int(floor(($setup_out - $setup_margin) / $slow_step)))}]
   set count [expr {max($count, 0)}]
   puts [format "clock balance: %s at %.1f ps SS, hold %.1f / %.1f, setup in %.1f, out %.1f: %d buffers" \

@@ -54,7 +54,7 @@ proc split_sinks {sinks parts} {
 
 # gates whose enable an input port reaches: the port's budget counts from the mean register arrival, so such a gate
 # is copied down to leaf clusters that it drives with no buffer below it, and its clock pin then sits one gate delay
-# ahead of its registers rather than a whole subtree
+# ahead of its registers rather than a whole subtree. They take the x8 gate, since each drives about 20 clock pins.
 proc port_enable_gates {} {
   set enables {}
   foreach gate [[ord::get_db_block] getInsts] {
@@ -97,6 +97,7 @@ foreach gate [$block getInsts] {
   }
   set parts [expr {int(ceil(double([llength $sinks]) / $group_size))}]
   if {$port_gate} {
+    $gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
     incr port_count
     puts "clock: [$gate getName] enabled from [dict get $port_gates [$gate getName]], [llength $sinks] registers"
   }
