@@ -45,12 +45,21 @@ was run once on a deliberately bad input to see it fail.
      - a copy of the placed database with every cell swapped to SLVT
    * - ``scripts/clock_report.tcl``
      - ``clock-report``
-     - reports, at SS and at FF, the clock tree and hold buffers, the mean
-       insertion delay of ``clk`` at the registers, their spread, the offset
-       from that mean of the registers on the mesh-stop and home-agent ports
-       and of the macro clock pins; it has no bar of its own, since the
-       ``clocks`` check of sign-off judges the port registers
-     - the placed database, before the clock tree
+     - reports, at SS, FF or TT, the clock tree, balancing and hold
+       buffers, the mean insertion delay of ``clk`` at the registers, their
+       spread, the offset from that mean of the registers on the mesh-stop
+       and home-agent ports and of the macro clock pins, the setup slack at
+       the enables of the gates that input ports reach, the register
+       clock-pin slew and the power of the clock network; it has no bar of
+       its own, since sign-off's ``clocks`` and ``slack`` checks judge these
+     - the placed database, before the clock tree; a corner named ``SF``
+   * - ``flow/scan_restitch.tcl``
+     - ``cts``
+     - restitches the chains by leaf driver after the clock tree and stops
+       the flow unless each clock's scan flops fill its chains at their
+       placement lengths and every ``scan_out`` is driven by a buffer
+     - a chain file with chain 0 one flop short, on the database after the
+       tree
    * - ``scripts/clock_branches.tcl``
      - 
      - reports, for every clock gate, the mean and range of its registers'

@@ -449,13 +449,41 @@ Clock tree
    otherwise gets a subtree of four to six levels with up to 100 ps of
    spread below it.
 
-   After the tree, every gate whose registers arrive early at the slow
-   corner gets a chain of buffers ahead of its clock pin, about 18 ps each,
-   up to the arrival that 90% of the gated registers reach. A macro's
-   collar gate is set 50 ps earlier than that, so that a macro is clocked
-   ahead of the registers that drive it and its 50 ps hold is covered.
-   Port budgets count from the mean register arrival, so the constraints
-   are read again once the tree is balanced and before timing repair.
+   A gate whose enable is reached by a timed path from an input port is
+   copied down to groups of about 20 registers instead, and after the tree
+   the builder's buffers below each copy are removed, so that the copy
+   drives its registers directly. Its clock pin then arrives one gate delay
+   ahead of its registers rather than a whole subtree, and the port keeps
+   the budget that counts from the mean register arrival. The gates are
+   found by tracing the paths from the inputs, so that any gate which a
+   later netlist puts behind a port is treated alike. In the present netlist
+   they are the request and fill skid gates and the APB gate.
+
+   After the tree, the registers are grouped by the highest clock net that
+   feeds registers only, and every group whose mean arrival is early gets a
+   chain of buffers. The chain is chosen so that the group comes nearest,
+   at SS and at FF together, to the arrival that 90% of the registers reach.
+   A gate that feeds registers only is delayed with its registers. Where the
+   gate's enable has the chain's delay and 40 ps more of setup slack, the
+   chain goes below the gate, on its gated net, so that it toggles only
+   while the gate is open. Otherwise, and always for a gate enabled from a
+   port, the chain goes ahead of the gate's clock pin, and gates on one
+   clock net share the part of the chain that they all need. The registers
+   directly behind the root gate and those of the always-on branch are
+   delayed on their own net, so the root gate keeps its place in the tree.
+
+   Macros are brought to the same target, less a lead only where the hold
+   of their inputs needs one at either corner. Setup into a macro comes
+   before its hold, which repair can mend, and its read path comes before
+   both. The constraints are read before the balancing, which judges
+   slack, and again after it, since the mean arrival moves.
+
+   Once the tree is balanced, the scan chains are stitched again so that
+   consecutive flops share a leaf driver wherever possible, which leaves a
+   shift link almost no skew. Each chain keeps its ports, its clock and its
+   length, and the chain file for the shift simulation is written anew.
+   Hold is then repaired at both corners with a margin of 6 ps, as the
+   last change before routing.
 
 Crossings
    .. list-table::
