@@ -221,11 +221,13 @@ Credits
    oldest ring entry, else the one from the lookup pipeline, and it is taken
    only when one slot was empty at the start of the cycle. Slot A loads when
    it is empty or is being taken, from slot B when B is full and otherwise
-   with the arriving entry. Slot B loads the arriving entry only when A is
-   full and is not taken, so a stream of responses with ``rsp_ready`` high
-   never clocks it. Every data select into the slots is registered state,
-   and ``rsp_ready``, which arrives late from the port, reaches only the slot
-   valids and the enables of the two slot gates. A request takes a response
+   with the arriving entry. Its gate opens whenever an entry arrives or both
+   slots are full, and ``rsp_ready`` chooses between hold and load at its
+   data inputs. Slot B is clocked with every entry that arrives while A is
+   full, and its valid decides whether the entry is kept. The data selects
+   ahead of the hold are registered state, and ``rsp_ready``, which arrives
+   late from the port, reaches only the slot valids and the hold select of
+   slot A, never a gate enable. A request takes a response
    credit at issue and returns it when its response is taken, five cycles
    later at the earliest, so eight credits sustain one response per cycle.
    The victim buffer is the same with its two slots and no ring. A FILL or
@@ -370,9 +372,11 @@ Always-on branch
    The always-on branch of ``clk`` clocks the intake control (ready, counts,
    pointers), the credit counters, the reset synchronizer, the core side of
    every synchronizer, the root-gate enable register and, each through its
-   own gate opened by its accept strobe, the entries of both skid buffers. A
-   transfer accepted while the rest of the core is stopped is therefore
-   captured.
+   own gate, the entries of both skid buffers. The entry that the write
+   pointer names is clocked in every cycle while its skid is ready, so it
+   holds what the port carries and keeps it from the cycle in which the
+   transfer is taken. A transfer accepted while the rest of the core is
+   stopped is therefore captured, and no valid port reaches a gate enable.
 
 Root gate
    One gate (``u_root_gate``) sits next to the clock root at the west edge
@@ -421,10 +425,10 @@ Group gates
 
       * - group
         - enable
-      * - request skid entry (header, and data for a WRITE)
-        - accept into that entry
+      * - request skid entry
+        - skid ready and the write pointer on that entry
       * - fill skid entry
-        - accept into that entry
+        - skid ready and the write pointer on that entry
       * - stage 1 to 4 registers
         - valid of the stage before
       * - tag row register
@@ -433,8 +437,12 @@ Group gates
         - stage 1 holds anything but a LOOKUP
       * - write-data staging
         - a WRITE moves into the stage
-      * - response and victim ring entries, slots A and B
-        - write of the entry, load of the slot
+      * - response and victim ring entries
+        - write of the entry
+      * - response and victim slot A
+        - an entry arrives, or both slots are full
+      * - response and victim slot B
+        - an entry arrives while slot A is full
       * - trace row, window state of one requester
         - sample or window end of that requester
       * - monitor sample stages and sequencer
@@ -937,8 +945,8 @@ Port timing budgets
         - ``clk``
         - 400 ps
         - 570 ps
-        - pin to skid entries and their gate enables, ``root_en_q``, output
-          slot valids and slot gate enables
+        - pin to skid entries, pointers and counts, ``root_en_q``, output
+          slot valids and the hold select of slot A
       * - ``rsp_*`` outputs, ``req_ready``
         - ``clk``
         - 450 ps
@@ -948,8 +956,8 @@ Port timing budgets
         - ``clk``
         - 550 ps
         - 420 ps
-        - pin to fill skid entries in the south band, victim slot valids
-          and slot gate enables
+        - pin to fill skid entries, pointers and counts in the south band,
+          victim slot valids and the hold select of slot A
       * - ``vict_*`` outputs, ``fill_ready``
         - ``clk``
         - 550 ps
