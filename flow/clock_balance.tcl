@@ -133,9 +133,28 @@ proc pin_location {iterm} {
 }
 
 # a chain of buffers ahead of the load pins; each new buffer goes right ahead of the one before, and the first, which
-# drives the loads, is sized for them
+# drives the loads, is sized for their count and spread. A macro's clock pin takes 25 fF, which an x2 buffer drove with
+# 150 to 350 ps of slew in run cts_5 and so clocked the macro 100 to 170 ps late.
 proc insert_chain {loads count location prefix} {
-  set cell [expr {[llength $loads] <= 2 ? "BUFx2_ASAP7_75t_L" : [llength $loads] <= 6 ? "BUFx4_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L"}]
+  set xs {}
+  set ys {}
+  set macro 0
+  foreach iterm $loads {
+    lassign [pin_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro 1
+    }
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$macro || [llength $loads] > 6 || $span > 20.0} {
+    set cell BUFx12_ASAP7_75t_L
+  } elseif {[llength $loads] > 2 || $span > 8.0} {
+    set cell BUFx4_ASAP7_75t_L
+  } else {
+    set cell BUFx2_ASAP7_75t_L
+  }
   set pins [lmap iterm $loads {sta_pin $iterm}]
   set anchor [lindex $loads 0]
   for {set index 0} {$index < $count} {incr index} {

@@ -36,6 +36,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# slew of the restitched scan links and the new port buffers, which the first pass never saw; in run cts_5 the wire
+# from scan_in[1] to its chain's first flop came out of global routing with 122 ps of setup time at the flop
+estimate_parasitics -placement
+repair_design_helper
+
 # setup, then hold at both corners, as the last change before routing
 estimate_parasitics -placement
 repair_timing_helper

@@ -46,6 +46,12 @@ proc restitch_gate {net} {
   return ""
 }
 
+# the cell that drives a clock net, or the net itself where a port drives it
+proc restitch_leaf {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver eq "NULL" ? [$net getName] : [[$driver getInst] getName]}]
+}
+
 # items {name x y ...} in strips across their bounding box, alternate strips walked backwards
 proc restitch_serpentine {items} {
   if {[llength $items] <= 1} {
@@ -82,7 +88,7 @@ proc restitch_order {flops} {
   foreach flop $flops {
     set net [[[lindex $flop 0] findITerm CLK] getNet]
     set gate [restitch_gate $net]
-    set leaf [[[$net getFirstOutput] getInst] getName]
+    set leaf [restitch_leaf $net]
     set members {}
     if {[dict exists $gates $gate $leaf]} {
       set members [dict get $gates $gate $leaf]
@@ -218,7 +224,7 @@ foreach record $records {
       }
       $si connect $previous
     }
-    set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    set leaf [restitch_leaf [[$inst findITerm CLK] getNet]]
     if {$leaf eq $previous_leaf} {
       incr shared
     }
