@@ -2,10 +2,12 @@ Design review
 =============
 
 The plan was reviewed twice, the second time after the fixes of the first, by
-working concrete cases through it cycle by cycle and recomputing its budgets. Every finding below has a failing case, and each was
+working concrete cases through it cycle by cycle and recomputing its budgets. Every finding below has a failing case. R1 to R9
+come from the first review and R10 to R14 from the second, and each was
 fixed in the plan. The fixes are part of the *Specification of llc_bank* and
-of *Interface of llc_bank*. R1 to R9 come from the first review and R10 to
-R14 from the second. Bench runs are named by their ``+test`` argument.
+of *Interface of llc_bank*. R15 to R19 come from the review of the
+clock-gating change at the end, and their fixes are open. Bench runs are
+named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +174,144 @@ These cases were worked through the plan and showed no fault:
 * the gate test pins during scan shift,
 * the core size, channel widths, edge pin density, bus wire delay and port
   budgets.
+
+Review of the clock-gating change
+---------------------------------
+
+After the RTL freeze at a9b45c9 the clock-gating structure and the control
+fan-out changed. The skid entries are clocked in every cycle while their skid
+is ready, the response queue and the victim buffer end in an output register
+(slot A) and a skid slot (slot B) with ``rsp_ready`` and ``vict_ready`` at a
+hold select, the flow copies and balances the gates and restitches the scan
+chains by leaf, and the bank read select, the fill-write flag and the BIST
+active flag are held in kept copies. This structure was reviewed against the
+project's targets and the *Specification of llc_bank* (sections Clocking and clock
+gating, Credits, Write data and fill data, Bank datapath and Port timing
+budgets) by working cases through the RTL, with the runs below.
+
+* Sign-off ``design`` and ``bench`` on commit 8dcf460: 14 of 14 and 17 of 17
+  items passed, 5 cycles of hit latency, 1.0 line a cycle.
+* A directed simulation of ``llc_intake`` alone, the changed module beside
+  the frozen one, through 2,000 idle cycles and then one READ.
+* Standard-cell power of run full_2's routed netlist, with the traced
+  activity of the three loads from *Power and static IR drop of llc_bank*,
+  once as traced and once with the clock pins below the skid gates given the
+  activity of one entry of each skid clocked in every cycle.
+* A trace of the timed paths from the input ports to the gate enables, as
+  the flow makes it, on the synthesized netlist of the changed RTL with the
+  flow's constraints and again with those of mode ``func``, and the fan-out
+  of the keep and ready nets on the same netlist.
+
+No routed or placed database of the changed RTL existed, so no timing figure
+below rests on placement or extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - In the idle run's 2,000 quiet cycles ``req_ready`` and ``fill_ready``
+       stay high, so the entry that each write pointer names is clocked on
+       every edge. The directed simulation counts 1,108 flops clocked a
+       cycle, against none at the freeze. With that clocking, full_2's
+       netlist draws 4.280 mW of standard-cell power at idle instead of
+       1.569 mW, and 20.349 mW at full load instead of 18.098 mW, so idle
+       is 21.0% of full load against the 15% limit. The quarter-rate ratio
+       goes from 55.8% to 62.4% against 40%. The count of flops behind
+       gates stays at 99% because the gates are still there, only open.
+       The estimate holds the payload ports steady while valid is low, as
+       the bench does. The interface requires that only until the
+       transfer, so a source that changes them while idle adds data power.
+     - high
+     - Open. An entry must be clocked only where a transfer can be taken.
+       One way is to hold ``req_ready`` and ``fill_ready`` low while the
+       skid is empty and its valid was low in the cycle before, and to
+       raise them one cycle after valid is seen, from a register, so no
+       port reaches a gate enable. The first transfer after idle is then
+       taken one cycle later, with the latency from acceptance unchanged,
+       and *Interface of llc_bank* must state the delay. The statements on
+       idle clocking in the specification and in the power document follow
+       the fix.
+     - To add: ``+test=idle`` fails on any skid-entry clock edge in an idle
+       stretch, as it does for the macros. ``scripts/power_ratio`` at the
+       three loads on the routed netlist of the fixed RTL.
+   * - R16
+     - The registered ``response_keep`` reaches 512 cell inputs and
+       ``victim_keep`` 1,024 in the synthesized netlist, across both
+       columns, on the t+3 path from the bank data into slot A, slot B and
+       the ring. In run full_2, 18 response-slot endpoints missed setup on
+       this path from the bank read select, and slot A now adds its hold
+       select to it. The specification says that no register drives a
+       select over the whole line, which is wrong for these two.
+     - medium
+     - Open. Register a response select and a victim select for each
+       64-bit slice (bank vector and keep together, kept from merging) in
+       place of the read select and the two keep flags, so each slice's
+       data pass one AND-OR level from a local register.
+     - Sign-off ``equiv`` and ``bench``, then ``slack`` on the routed
+       database with the endpoints in slot A, slot B and the ring listed.
+   * - R17
+     - The specification names the request and fill skid gates, with the
+       APB gate, as the gates whose enable an input port reaches. In the
+       synthesized netlist of the changed RTL the trace that the flow uses
+       finds only ``u_apb.u_gate``. The skid gates are therefore copied at
+       about 96 registers with a subtree below each copy, not at about 20,
+       and the tree of run cts_5 (120 leaf copies) no longer describes the
+       design.
+     - low
+     - Open. Correct the clock-tree section and rebuild the tree on the
+       changed netlist.
+     - The flow's list of gates enabled from ports in the next clock-tree
+       run, recorded in its run record.
+   * - R18
+     - With ``rsp_ready`` low and both slots full, slot A's gate opens on
+       every edge and holds its value through the hold select, so 522
+       response flops are clocked in each stalled cycle, and 550 victim
+       flops while ``vict_ready`` is low. The specification gives this
+       only as the gate's enable and says nothing of its cost. No target
+       covers a stalled bank.
+     - low
+     - Accepted, since ``rsp_ready`` and ``vict_ready`` cannot reach a gate
+       enable. The specification states the cost.
+     - ``+test=backpressure`` (function only).
+   * - R19
+     - The specification states that every group gate is enabled during
+       reset, but the gates of the skid entries, the slots, the ring
+       entries, the stages and the write staging are not. Their registers
+       have no reset, so nothing fails. It also states that BIST switches
+       the macros of the running group to the BIST side, while the fourteen
+       kept active flags switch every macro for the whole run. Macros
+       outside the group then see no enable from either side.
+     - low
+     - Open. Correct both statements.
+     - ``scripts/reset_sim`` and ``+test=bist`` already cover the behaviour.
+
+These cases were worked through the changed RTL and showed no fault:
+
+* A skid entry that is clocked while ready never holds a request not yet
+  issued or a fill not yet written, because a high ready register implies a
+  count below two and fills are released in issue order at t+4. No
+  transfer is lost or taken twice.
+* The first transfer after idle is captured on both channels. The directed
+  simulation and ``+test=idle`` show it for a READ and for every operation.
+* Slot A and slot B in every combination of their valids, an arriving entry
+  and the ready port. Order is kept with the ring, B is never valid
+  without A, and the victim buffer has no ring but only two victim credits,
+  so it cannot overflow.
+* ``rsp_ready`` reaches 528 endpoints and ``vict_ready`` 554. On the
+  synthesized netlist, with ideal clocks and no wires, the worst slack is
+  323.6 ps and 184.2 ps. The placed figure is still needed.
+* Every port output now comes from a flop, which removes the head-select
+  path of the victim outputs that missed by 154 ps in run full_2.
+* All 96 gates of the synthesized netlist have their test pin on
+  ``scan_en``. The restitch takes only scan flops, by the port that clocks
+  them, and keeps each chain's length, ports and clock.
+* The kept copies load from one source on one gated clock, so they agree in
+  function. The read-select and fill-write copies are qualified by stage
+  valids that are reset. The BIST active copies are reset with their gate
+  enabled during reset, and cleared on a stop.
