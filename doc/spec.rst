@@ -254,8 +254,8 @@ Bank datapath
    The column is cut into four slices of 64 bits. Because a macro's pins lie
    in bit order along its edge, a slice occupies about a quarter of the pin
    edge of every macro. Each slice has its own registered copy of the bank
-   read select and of the fill-write flag behind the write select, eight
-   copies of each. A further copy of the fill-write flag drives the bank
+   read select, of the response and victim keeps and of the fill-write flag
+   behind the write select, eight copies of each. A further copy of the fill-write flag drives the bank
    enables and the bank address. The copies carry the ``keep`` attribute,
    which stops synthesis from merging registers with equal inputs, so no
    register drives a select over the whole line.
@@ -372,11 +372,9 @@ Always-on branch
    The always-on branch of ``clk`` clocks the intake control (ready, counts,
    pointers), the credit counters, the reset synchronizer, the core side of
    every synchronizer, the root-gate enable register and, each through its
-   own gate, the entries of both skid buffers. The entry that the write
-   pointer names is clocked in every cycle while its skid is ready, so it
-   holds what the port carries and keeps it from the cycle in which the
-   transfer is taken. A transfer accepted while the rest of the core is
-   stopped is therefore captured, and no valid port reaches a gate enable.
+   own gate opened by its accept strobe, the entries of both skid buffers. A
+   transfer accepted while the rest of the core is stopped is therefore
+   captured.
 
 Root gate
    One gate (``u_root_gate``) sits next to the clock root at the west edge
@@ -425,10 +423,10 @@ Group gates
 
       * - group
         - enable
-      * - request skid entry
-        - skid ready and the write pointer on that entry
+      * - request skid entry (header, and data for a WRITE)
+        - accept into that entry
       * - fill skid entry
-        - skid ready and the write pointer on that entry
+        - accept into that entry
       * - stage 1 to 4 registers
         - valid of the stage before
       * - tag row register
@@ -945,7 +943,7 @@ Port timing budgets
         - ``clk``
         - 400 ps
         - 570 ps
-        - pin to skid entries, pointers and counts, ``root_en_q``, output
+        - pin to skid entries and their gate enables, ``root_en_q``, output
           slot valids and the hold select of slot A
       * - ``rsp_*`` outputs, ``req_ready``
         - ``clk``
@@ -956,7 +954,7 @@ Port timing budgets
         - ``clk``
         - 550 ps
         - 420 ps
-        - pin to fill skid entries, pointers and counts in the south band,
+        - pin to fill skid entries and their gate enables in the south band,
           victim slot valids and the hold select of slot A
       * - ``vict_*`` outputs, ``fill_ready``
         - ``clk``

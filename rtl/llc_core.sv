@@ -222,10 +222,10 @@ module llc_core (
   logic            response_enqueue;
   logic [9:0]      response_header;
   logic [7:0][3:0] read_select;
-  logic            response_keep;
+  logic [7:0]      response_keep;
   logic            victim_enqueue;
   logic [37:0]     victim_header;
-  logic            victim_keep;
+  logic [7:0]      victim_keep;
   logic            pipeline_busy;
 
   llc_lookup u_lookup (
@@ -293,8 +293,8 @@ module llc_core (
   llc_datapath u_datapath_low (
     .bank_rdata      (data_low_rdata),
     .read_select     (read_select[3:0]),
-    .response_keep   (response_keep),
-    .victim_keep     (victim_keep),
+    .response_keep   (response_keep[3:0]),
+    .victim_keep     (victim_keep[3:0]),
     .write_select    (write_select[3:0]),
     .staged_data     ({staged_data[1][255:0], staged_data[0][255:0]}),
     .fill_data       ({fill_entry_data[1][255:0], fill_entry_data[0][255:0]}),
@@ -306,8 +306,8 @@ module llc_core (
   llc_datapath u_datapath_high (
     .bank_rdata      (data_high_rdata),
     .read_select     (read_select[7:4]),
-    .response_keep   (response_keep),
-    .victim_keep     (victim_keep),
+    .response_keep   (response_keep[7:4]),
+    .victim_keep     (victim_keep[7:4]),
     .write_select    (write_select[7:4]),
     .staged_data     ({staged_data[1][511:256], staged_data[0][511:256]}),
     .fill_data       ({fill_entry_data[1][511:256], fill_entry_data[0][511:256]}),

@@ -1,8 +1,8 @@
 module llc_datapath (
   input  logic [3:0][255:0] bank_rdata,
   input  logic [3:0][3:0]   read_select,
-  input  logic              response_keep,
-  input  logic              victim_keep,
+  input  logic [3:0]        response_keep,
+  input  logic [3:0]        victim_keep,
   input  logic [3:0][3:0]   write_select,
   input  logic [1:0][255:0] staged_data,
   input  logic [1:0][255:0] fill_data,
@@ -21,8 +21,8 @@ module llc_datapath (
                      | (bank_rdata[2][64 * s +: 64] & {64{read_select[s][2]}})
                      | (bank_rdata[3][64 * s +: 64] & {64{read_select[s][3]}});
 
-    assign response_data[64 * s +: 64] = read_data & {64{response_keep}};
-    assign victim_data[64 * s +: 64]   = read_data & {64{victim_keep}};
+    assign response_data[64 * s +: 64] = read_data & {64{response_keep[s]}};
+    assign victim_data[64 * s +: 64]   = read_data & {64{victim_keep[s]}};
 
     assign bank_wdata[64 * s +: 64] = (staged_data[0][64 * s +: 64] & {64{write_select[s][0]}})
                                     | (staged_data[1][64 * s +: 64] & {64{write_select[s][1]}})

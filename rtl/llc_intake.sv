@@ -40,6 +40,8 @@ module llc_intake (
   input  logic              release_fill
 );
 
+  localparam logic [1:0] OpWrite = 2'd1;
+
   // request skid control
   logic       req_ready_q;
   logic [1:0] req_count_q;
@@ -85,16 +87,26 @@ module llc_intake (
   logic [1:0][41:6]  req_entry_line;
   logic [1:0][511:0] req_entry_wdata;
 
-  // the entry that the write pointer names is clocked in every cycle while the skid is ready, so a transfer is
-  // captured without req_valid reaching a gate enable; the port budget leaves no room for the enable tree
   for (genvar i = 0; i < 2; i++) begin : g_req_entry
-    logic entry_clock;
+    logic entry_write;
+    logic header_clock;
+    logic data_clock;
 
-    llc_clock_gate u_gate (
+    assign entry_write = req_accept & (req_write_pointer_q == i[0]);
+
+    llc_clock_gate u_header_gate (
       .clk     (clk),
-      .en      (req_ready_q & (req_write_pointer_q == i[0])),
+      .en      (entry_write),
       .test_en (scan_en),
-      .gclk    (entry_clock)
+      .gclk    (header_clock)
+    );
+
+    // write data is loaded only for a WRITE
+    llc_clock_gate u_data_gate (
+      .clk     (clk),
+      .en      (entry_write & (req_opcode == OpWrite)),
+      .test_en (scan_en),
+      .gclk    (data_clock)
     );
 
     logic [1:0]   opcode_q;
@@ -102,11 +114,14 @@ module llc_intake (
     logic [41:6]  line_q;
     logic [511:0] wdata_q;
 
-    always_ff @(posedge entry_clock) begin
+    always_ff @(posedge header_clock) begin
       opcode_q <= req_opcode;
       id_q     <= req_id;
       line_q   <= req_line;
-      wdata_q  <= req_wdata;
+    end
+
+    always_ff @(posedge data_clock) begin
+      wdata_q <= req_wdata;
     end
 
     assign req_entry_opcode[i] = opcode_q;
@@ -176,10 +191,9 @@ module llc_intake (
   for (genvar i = 0; i < 2; i++) begin : g_fill_entry
     logic entry_clock;
 
-    // clocked while ready, as the request entries
     llc_clock_gate u_gate (
       .clk     (clk),
-      .en      (fill_ready_q & (fill_write_pointer_q == i[0])),
+      .en      (fill_accept & (fill_write_pointer_q == i[0])),
       .test_en (scan_en),
       .gclk    (entry_clock)
     );

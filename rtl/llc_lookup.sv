@@ -39,11 +39,11 @@ module llc_lookup (
   output logic                 response_enqueue,
   output logic [9:0]           response_header,
   output logic [7:0][3:0]      read_select,
-  output logic                 response_keep,
+  output logic [7:0]           response_keep,
 
   output logic                 victim_enqueue,
   output logic [37:0]          victim_header,
-  output logic                 victim_keep,
+  output logic [7:0]           victim_keep,
 
   output logic                 smp_valid,
   output logic [3:0]           smp_id,
@@ -445,12 +445,10 @@ module llc_lookup (
   logic        stage3_hit_q;
   logic [1:0]  stage3_state_q;
   logic        stage3_error_q;
-  logic        stage3_response_keep_q;
   logic        stage3_victim_q;
   logic [28:0] stage3_victim_tag_q;
   logic        stage3_victim_dirty_q;
   logic        stage3_victim_error_q;
-  logic        stage3_victim_keep_q;
   logic        stage3_fill_q;
   logic        stage3_fill_write_q;
   logic [3:0]  stage3_bank_q;
@@ -471,12 +469,10 @@ module llc_lookup (
     stage3_hit_q             <= stage2_hit_q;
     stage3_state_q           <= stage2_hit_state_q;
     stage3_error_q           <= stage2_any_fail_q;
-    stage3_response_keep_q   <= read_hit;
     stage3_victim_q          <= (stage2_fill_q | stage2_invalidate_q) & victim_exists;
     stage3_victim_tag_q      <= victim_tag;
     stage3_victim_dirty_q    <= victim_dirty;
     stage3_victim_error_q    <= victim_error;
-    stage3_victim_keep_q     <= victim_read | invalidate_dirty;
     stage3_set_q             <= stage2_set_q;
     stage3_recency_q         <= stage2_recency_q;
     stage3_updated_q         <= updated;
@@ -487,17 +483,23 @@ module llc_lookup (
     stage3_fill_index_q      <= stage2_fill_index_q;
   end
 
-  // every 64-bit slice of the datapath has its own copy of the read select, kept from merging in synthesis, so
-  // that no register drives the select of the whole line
+  // every 64-bit slice of the datapath has its own copy of the read select and of the response and victim keeps,
+  // kept from merging in synthesis, so that no register drives the select of the whole line
   for (genvar s = 0; s < 8; s++) begin : g_read_slice
     logic [3:0] read_select_q;
+    logic       response_keep_q;
+    logic       victim_keep_q;
 
     (* keep *)
     always_ff @(posedge stage3_clock) begin
-      read_select_q <= bank_vector & {4{bank_access & ~write_hit}};
+      read_select_q   <= bank_vector & {4{bank_access & ~write_hit}};
+      response_keep_q <= read_hit;
+      victim_keep_q   <= victim_read | invalidate_dirty;
     end
 
-    assign read_select[s] = read_select_q;
+    assign read_select[s]   = read_select_q;
+    assign response_keep[s] = response_keep_q;
+    assign victim_keep[s]   = victim_keep_q;
   end
 
   // stage 4 registers
@@ -617,11 +619,9 @@ module llc_lookup (
   // response and victim at t+3
   assign response_enqueue = stage3_valid_q & stage3_request_q;
   assign response_header  = {stage3_id_q, stage3_opcode_q, stage3_hit_q, stage3_state_q, stage3_error_q};
-  assign response_keep    = stage3_response_keep_q;
 
   assign victim_enqueue = stage3_valid_q & stage3_victim_q;
   assign victim_header  = {stage3_victim_tag_q, stage3_set_q, stage3_victim_dirty_q, stage3_victim_error_q};
-  assign victim_keep    = stage3_victim_keep_q;
 
   // error status
   assign error_event = stage2_valid_q & stage2_any_fail_q;
