@@ -228,7 +228,11 @@ below rests on placement or extraction.
        the bench does. The interface requires that only until the
        transfer, so a source that changes them while idle adds data power.
      - high
-     - Open. An entry must be clocked only where a transfer can be taken.
+     - The skid entries are back on their accept strobes, as planned, and
+       the port paths into their gate copies are left to the clock tree's
+       leaf copies. The alternative below was not taken, because it changes
+       the ready behaviour that the interface and the bench fix after reset.
+       An entry must be clocked only where a transfer can be taken.
        One way is to hold ``req_ready`` and ``fill_ready`` low while the
        skid is empty and its valid was low in the cycle before, and to
        raise them one cycle after valid is seen, from a register, so no
@@ -249,8 +253,9 @@ below rests on placement or extraction.
        select to it. The specification says that no register drives a
        select over the whole line, which is wrong for these two.
      - medium
-     - Open. Register a response select and a victim select for each
-       64-bit slice (bank vector and keep together, kept from merging) in
+     - Each 64-bit slice now has kept copies of both keeps beside its read
+       select. The alternative was to register a response select and a
+       victim select for each 64-bit slice (bank vector and keep together, kept from merging) in
        place of the read select and the two keep flags, so each slice's
        data pass one AND-OR level from a local register.
      - Sign-off ``equiv`` and ``bench``, then ``slack`` on the routed
@@ -264,8 +269,8 @@ below rests on placement or extraction.
        and the tree of run cts_5 (120 leaf copies) no longer describes the
        design.
      - low
-     - Open. Correct the clock-tree section and rebuild the tree on the
-       changed netlist.
+     - With the skid entries back on their accept strobes the trace finds
+       the skid gates again. The tree is rebuilt on the changed netlist.
      - The flow's list of gates enabled from ports in the next clock-tree
        run, recorded in its run record.
    * - R18
@@ -277,7 +282,7 @@ below rests on placement or extraction.
        covers a stalled bank.
      - low
      - Accepted, since ``rsp_ready`` and ``vict_ready`` cannot reach a gate
-       enable. The specification states the cost.
+       enable. The specification now states the cost.
      - ``+test=backpressure`` (function only).
    * - R19
      - The specification states that every group gate is enabled during
@@ -288,7 +293,7 @@ below rests on placement or extraction.
        kept active flags switch every macro for the whole run. Macros
        outside the group then see no enable from either side.
      - low
-     - Open. Correct both statements.
+     - Both statements are corrected in the specification.
      - ``scripts/reset_sim`` and ``+test=bist`` already cover the behaviour.
 
 These cases were worked through the changed RTL and showed no fault:

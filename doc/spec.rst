@@ -223,7 +223,9 @@ Credits
    it is empty or is being taken, from slot B when B is full and otherwise
    with the arriving entry. Its gate opens whenever an entry arrives or both
    slots are full, and ``rsp_ready`` chooses between hold and load at its
-   data inputs. Slot B is clocked with every entry that arrives while A is
+   data inputs. While ``rsp_ready`` is low with both slots full, the 522
+   flops of slot A are therefore clocked in every cycle to hold their value,
+   and the 550 of the victim buffer's slot A while ``vict_ready`` is low. Slot B is clocked with every entry that arrives while A is
    full, and its valid decides whether the entry is kept. The data selects
    ahead of the hold are registered state, and ``rsp_ready``, which arrives
    late from the port, reaches only the slot valids and the hold select of
@@ -413,9 +415,11 @@ Root gate
 Group gates
    Below the root gate every register group has its own gate, so that at a
    quarter of the request rate, when the root gate stays open, idle groups
-   still see no edges. Every group gate is also enabled while the
-   synchronized core reset is asserted, so that synchronous resets see an
-   edge.
+   still see no edges. Every group gate over registers with a reset is also
+   enabled while the synchronized core reset is asserted, so that
+   synchronous resets see an edge. The skid entries, the queue slots and
+   ring entries, the stage registers and the write staging have no reset,
+   and their gates follow their enables alone.
 
    .. list-table::
       :header-rows: 1
@@ -612,11 +616,12 @@ Memory BIST
    ``llc_mbist`` runs March C-, ten operations per row, on the groups of
    *Interface of llc_bank*, section Memory BIST, one group after the other.
    It starts once ``bist_mode`` has stopped the ports and the skid buffers and
-   pipeline are empty, and the collars then switch every macro of the group
-   to the BIST side. The data macros set the length of each group. The flag
-   that switches the input multiplexers of a macro wrapper is held in
-   fourteen kept copies, one for each wrapper, so that it is not one register
-   driving the inputs of all the macros.
+   pipeline are empty. The flag that switches the input multiplexers of the
+   macro wrappers is held in fourteen kept copies, one for each wrapper, so
+   that no one register drives the inputs of all the macros, and all fourteen
+   are set for the whole run. Every macro is therefore on the BIST side from
+   start to end, and only the macros of the running group see an enable. The
+   data macros set the length of each group.
 
    .. list-table::
       :header-rows: 1
