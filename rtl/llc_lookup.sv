@@ -527,11 +527,14 @@ module llc_lookup (
     stage4_fill_index_q <= stage3_fill_index_q;
   end
 
-  // the fill write flag has one copy for the bank enables and address and one for each 64-bit slice of the write
-  // data select, all kept from merging in synthesis for the same reason
+  // the fill write of stage 4 is registered together with its stage valid, once for the bank enables and address
+  // and once for each 64-bit slice of the write data select, all kept from merging in synthesis
   (* keep *)
-  always_ff @(posedge stage4_clock) begin
-    stage4_fill_write_q <= stage3_fill_write_q;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stage4_fill_write_q <= 1'b0;
+    else
+      stage4_fill_write_q <= stage3_valid_q & stage3_fill_write_q;
   end
 
   // tag macros, for issue read, reserved-slot write or init write
@@ -591,7 +594,7 @@ module llc_lookup (
   // data banks, slot at t+2 or the fill write two slots later
   logic fill_write_now;
 
-  assign fill_write_now = stage4_valid_q & stage4_fill_write_q;
+  assign fill_write_now = stage4_fill_write_q;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank_port
     assign bank_ce[b] = (stage2_valid_q & bank_access & bank_vector[b]) | (fill_write_now & stage4_bank_q[b]);
@@ -605,11 +608,14 @@ module llc_lookup (
     logic slice_fill_write;
 
     (* keep *)
-    always_ff @(posedge stage4_clock) begin
-      fill_write_q <= stage3_fill_write_q;
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        fill_write_q <= 1'b0;
+      else
+        fill_write_q <= stage3_valid_q & stage3_fill_write_q;
     end
 
-    assign slice_fill_write = stage4_valid_q & fill_write_q;
+    assign slice_fill_write = fill_write_q;
     assign write_select[s]  = {slice_fill_write & stage4_fill_index_q,
                                slice_fill_write & ~stage4_fill_index_q,
                                ~slice_fill_write & stage2_write_pointer_q,
