@@ -8,6 +8,12 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 # fixed, so that a rerun repeats
 ROUTE_CORES = 14
 FLOW_SDC = flow/flow.sdc $(wildcard constraints/llc_bank_*.sdc)
+# the ECO and the stages after it run in a flow variant of their own, so that the route stage's results stay as
+# they were; its thread count is fixed for the same reason as the router's
+FLOW_ECO = $(FLOW_ORFS) FLOW_VARIANT=eco
+FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/llc_bank/eco
+FLOW_ECO_REPORTS = $(FLOW_WORK)/reports/asap7/llc_bank/eco
+ECO_CORES = 4
 
 # what each stage reads besides the stage before it
 FLOW_INPUTS_synth = $(FLOW_RTL) $(FLOW_SDC)
@@ -16,7 +22,9 @@ FLOW_INPUTS_place = $(FLOW_WORK)/floorplan.sha $(FLOW_SDC) flow/scan_stitch.tcl
 FLOW_INPUTS_cts = $(FLOW_WORK)/place.sha $(FLOW_SDC) flow/clock_tree.tcl flow/clock_balance.tcl flow/post_cts.tcl
 FLOW_INPUTS_grt = $(FLOW_WORK)/cts.sha flow/grt.tcl
 FLOW_INPUTS_route = $(FLOW_WORK)/grt.sha
-FLOW_INPUTS_final = $(FLOW_WORK)/route.sha flow/final.tcl
+FLOW_INPUTS_eco = $(FLOW_WORK)/route.sha $(FLOW_SDC) flow/setup.tcl flow/grt.tcl flow/eco.tcl flow/eco_route.tcl \
+  flow/eco_timing.tcl
+FLOW_INPUTS_final = $(FLOW_WORK)/eco.sha flow/final.tcl
 FLOW_INPUTS_gds = $(FLOW_WORK)/final.sha
 
 # settings that no stage before the clock tree reads; every other line of config.mk belongs to synthesis
@@ -24,18 +32,21 @@ FLOW_SETTINGS_cts = PRE_CTS_TCL POST_CTS_TCL CTS_BUF_LIST SKIP_CTS_REPAIR_TIMING
 FLOW_SETTINGS_grt = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL ROUTE_BLOCKAGE_LAYERS SKIP_INCREMENTAL_REPAIR
 FLOW_SETTINGS_route = DETAILED_ROUTE_END_ITERATION
 FLOW_SETTINGS_final = PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY SKIP_REPORT_METRICS
+# DONT_USE_CELLS belongs to synthesis too, so the ECO's settings stay out of FLOW_LATE
+FLOW_SETTINGS_eco = DONT_USE_CELLS TREE_SDC_FILE HOLD_SLACK_MARGIN PRE_GLOBAL_ROUTE_TCL DETAILED_ROUTE_END_ITERATION
 FLOW_LATE = $(FLOW_SETTINGS_cts) $(FLOW_SETTINGS_grt) $(FLOW_SETTINGS_route) $(FLOW_SETTINGS_final)
 flow_space := $(subst ,, )
 flow_pattern = '^\s*(override\s+)?(export\s+)?($(subst $(flow_space),|,$(strip $1)))\s*[:?+]?='
 flow_settings = $(if $(filter synth floorplan place,$1),grep -v -E $(call flow_pattern,$(FLOW_LATE)),grep -E $(call flow_pattern,$(FLOW_SETTINGS_$1))) flow/config.mk
 
-.PHONY: synth floorplan place cts grt route final gds flow-force
+.PHONY: synth floorplan place cts grt route eco final gds flow-force
 synth: $(FLOW_WORK)/synth.odb
 floorplan: $(FLOW_WORK)/floorplan.odb
 place: $(FLOW_WORK)/place.odb
 cts: $(FLOW_WORK)/cts.odb
 grt: $(FLOW_WORK)/grt.odb
 route: $(FLOW_WORK)/route.odb
+eco: $(FLOW_WORK)/eco.odb
 final: $(FLOW_WORK)/final.odb
 gds: $(FLOW_WORK)/final.gds
 
@@ -50,7 +61,8 @@ $(FLOW_WORK)/place.sha: $(FLOW_WORK)/floorplan.odb
 $(FLOW_WORK)/cts.sha: $(FLOW_WORK)/place.odb
 $(FLOW_WORK)/grt.sha: $(FLOW_WORK)/cts.odb
 $(FLOW_WORK)/route.sha: $(FLOW_WORK)/grt.odb
-$(FLOW_WORK)/final.sha: $(FLOW_WORK)/route.odb
+$(FLOW_WORK)/eco.sha: $(FLOW_WORK)/route.odb
+$(FLOW_WORK)/final.sha: $(FLOW_WORK)/eco.odb
 $(FLOW_WORK)/gds.sha: $(FLOW_WORK)/final.odb
 
 $(FLOW_WORK)/synth.odb: $(FLOW_WORK)/synth.sha
@@ -86,12 +98,25 @@ $(FLOW_WORK)/route.odb: $(FLOW_WORK)/route.sha
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_WORK)/route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
+# repair in one session, routing in a second, which holds no timing graph and no global router
+$(FLOW_WORK)/eco.odb: $(FLOW_WORK)/eco.sha
+	rm -f $(FLOW_ECO_RESULTS)/5_4_eco_placed.odb $(FLOW_ECO_RESULTS)/5_5_eco.odb $(FLOW_ECO_RESULTS)/5_5_eco.sdc
+	$(FLOW_ECO) NUM_CORES=$(ECO_CORES) ECO_DATABASE=$(abspath $(FLOW_WORK)/route.odb) \
+	  RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
+	$(FLOW_ECO) NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route run
+	cp $(FLOW_ECO_REPORTS)/5_eco.rpt $(FLOW_WORK)/eco.rpt
+	cp $(FLOW_ECO_RESULTS)/5_5_eco.sdc $(FLOW_WORK)/eco.sdc
+	cp $(FLOW_ECO_RESULTS)/5_5_eco.odb $@
+
+# the flow's finishing steps start from 5_route.odb and .sdc, so the ECO's result takes those names in its variant
 $(FLOW_WORK)/final.odb: $(FLOW_WORK)/final.sha
-	$(FLOW_ORFS) do-finish
-	cp $(FLOW_RESULTS)/6_final.v $(FLOW_WORK)/final.v
-	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_WORK)/final.sdc
-	cp $(FLOW_RESULTS)/6_final.odb $@
+	cp $(FLOW_WORK)/eco.odb $(FLOW_ECO_RESULTS)/5_route.odb
+	cp $(FLOW_WORK)/eco.sdc $(FLOW_ECO_RESULTS)/5_route.sdc
+	$(FLOW_ECO) do-finish
+	cp $(FLOW_ECO_RESULTS)/6_final.v $(FLOW_WORK)/final.v
+	cp $(FLOW_ECO_RESULTS)/6_final.sdc $(FLOW_WORK)/final.sdc
+	cp $(FLOW_ECO_RESULTS)/6_final.odb $@
 
 $(FLOW_WORK)/final.gds: $(FLOW_WORK)/gds.sha
-	$(FLOW_ORFS) do-gds
-	cp $(FLOW_RESULTS)/6_final.gds $@
+	$(FLOW_ECO) do-gds
+	cp $(FLOW_ECO_RESULTS)/6_final.gds $@
