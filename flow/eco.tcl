@@ -88,6 +88,46 @@ foreach port $bare_ports {
 repair_design
 eco_report "repair_design, unrouted nets estimated"
 
+# repair_design judges a routed net by its own layer estimate and passes over long wires laid on thin layers, so each
+# net still over the limit gets a buffer halfway between its driver and its loads
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_nets {}
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $slew_report] {
+  set pin [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $slew_nets} {
+    lappend slew_nets $net
+  }
+}
+set index 0
+foreach net $slew_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found driver_x driver_y
+    } else {
+      lappend loads [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set load_x 0.0
+  set load_y 0.0
+  foreach load $loads {
+    set load_x [expr {$load_x + [lindex $load 0] / double([llength $loads])}]
+    set load_y [expr {$load_y + [lindex $load 1] / double([llength $loads])}]
+  }
+  set location [list [microns [expr {($driver_x + $load_x) / 2}]] [microns [expr {($driver_y + $load_y) / 2}]]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [$net getName]] -location $location \
+    -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
+  incr index
+}
+repair_design
+eco_report "slew buffers on $index nets, unrouted nets estimated"
 eco_step repair_design
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 eco_report "hold repair, unrouted nets estimated"
