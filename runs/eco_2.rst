@@ -152,6 +152,23 @@ allocator arenas, and its pin access ran at about a third of the pace of
 attempt 2 on the same shared machine, so it was stopped early. Memory
 figures are in units of 2^30 bytes.
 
+Finishing in variant eco
+------------------------
+
+Since no ECO result exists, the finishing steps were tried on full_2's
+routed database in a scratch work folder. It was copied in as
+``results/asap7/llc_bank/eco/5_route.odb`` with its SDC, as the ``final``
+stage does, and ``do-finish`` and ``do-gds`` were run with
+``FLOW_VARIANT=eco`` and four threads. They needed nothing else from earlier
+stages. The final report took 11.6 minutes and 2.9 GB, the GDS under a
+minute, and the report gave full_2's figures again::
+
+   tns max -6442.42
+   wns max -201.30
+   max slew violation count 45
+   setup violation count 164
+   hold violation count 1676
+
 Run times and memory
 --------------------
 
@@ -195,7 +212,8 @@ Open
 * No routed result exists, so the ECO is untested from detailed routing on:
   the release of the held nets, the DRC count, the fill and checks, the
   extraction after routing, and ``final``, ``gds`` and sign-off on the
-  result.
+  result. The finishing steps in variant ``eco`` were run only on full_2's
+  database.
 * The router's first pass would pass 16 GB at four threads on this die,
   held nets or not. The route stage's own run peaked at 35,074,912 kB at 14
   threads, so the stage may need a larger ``ECO_CORES`` and a machine of that
