@@ -9,11 +9,12 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 ROUTE_CORES = 14
 FLOW_SDC = flow/flow.sdc $(wildcard constraints/llc_bank_*.sdc)
 # the ECO and the stages after it run in a flow variant of their own, so that the route stage's results stay as
-# they were; its thread count is fixed for the same reason as the router's
+# they were; its detailed routing runs alone like the router's, and at 4 threads it passed 16 GB in its first pass
+# on full_2 (run eco_2)
 FLOW_ECO = $(FLOW_ORFS) FLOW_VARIANT=eco
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/llc_bank/eco
 FLOW_ECO_REPORTS = $(FLOW_WORK)/reports/asap7/llc_bank/eco
-ECO_CORES = 4
+ECO_CORES = $(ROUTE_CORES)
 
 # what each stage reads besides the stage before it
 FLOW_INPUTS_synth = $(FLOW_RTL) $(FLOW_SDC)
