@@ -149,3 +149,20 @@ full_2 give sign-off's figures on the extracted layout.
      - 0
      - not routed
      - 32,807 after the tree, before repair
+   * - `eco_2 <eco_2.rst>`_
+     - a9b45c9, flow of 643fbe5, ECO of 038b6cf
+     - ECO stage of make on full_2's routed database; repair done, detailed routing stopped in its first pass
+     - 53,901 after repair
+     - -167.2 (estimated wires on changed nets)
+     - not recorded
+     - 0 at SS and FF (estimated wires)
+     - not routed
+     - not routed
+     - not recorded
+
+Records of checks on the layout of full_2 that are not flow runs:
+
+* `power_1 <power_1.rst>`_: power at three loads reconciled with sign-off, and static drop at three loads and per BIST group.
+* `views_1 <views_1.rst>`_: the hand-off views written and read back as a chip would read them.
+* `bist_1 <bist_1.rst>`_: memory BIST, scan shift and the reset simulation on the final netlist.
+* `audit_1 <audit_1.rst>`_: why sign-off's audit timing session of mode func takes over an hour.
