@@ -127,9 +127,10 @@ proc buffer_count {slow_need fast_need} {
   return [expr {max(0, int(round($steps)))}]
 }
 
+# the centre of a pin's own shapes; a macro's origin lies tens of microns from its clock pin
 proc pin_location {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [microns [$box xMin]] [microns [$box yMin]]]
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
 # a chain of buffers ahead of the load pins; each new buffer goes right ahead of the one before, and the first, which
