@@ -54,12 +54,17 @@ Changes
   again after it, and ends with setup and hold repair at both corners.
 
 The first pass (commit 42ff4ca) also raised a macro's clock wherever setup
-into the macro was negative before repair. That cost 839 hold buffers right
-at macro inputs, and about 2,400 more in the chains behind them, at exactly
-the macros that were delayed (``g_tag[1]`` and ``u_recency_mem`` by six
-buffers each). The second pass (commit cb3d828) gives macros a lead only for
-hold and leaves setup into them to repair, and puts the ``x8`` gate on the
-copies behind ports, which drive about 20 clock pins each.
+into the macro was negative before repair, and started every macro's chain
+with an ``x2`` buffer. A macro's clock pin takes 25 fF, so those buffers
+drove it with 150 to 350 ps of slew and clocked the ten delayed macros 100 to
+170 ps late (``g_data[2].u_high_mem`` at 775 ps against a register mean of
+713 ps at SS). That cost 839 hold buffers right at macro inputs, and about
+2,400 more in the chains behind them, all at the delayed macros. Commit
+cb3d828 gives macros a lead only for hold and leaves setup into them to
+repair, and puts the ``x8`` gate on the copies behind ports, which drive
+about 20 clock pins each. Commit a842ae6 starts a macro's chain with an
+``x12`` buffer, sizes the first buffer of a shared chain for the spread of
+its loads, and runs ``repair_design`` again after the restitch.
 
 First pass
 ----------
@@ -194,10 +199,90 @@ slew-repaired (122 ps of setup time at the flop), and the worst hold is a
 write-stage copy whose shared balancing buffer (``BUFx2``) drives two gates
 24 fF away.
 
-Second pass
------------
+Later passes
+------------
 
-[second pass figures]
+The second pass (commit cb3d828) was stopped in setup repair, 22 minutes
+in, once the first pass's macro clocks had been read: its balancing had
+again put ``x2`` buffers ahead of eight macros (24 buffers in all, against
+39). Its balancing printed the same target to within 1.2 ps (655.1 ps at SS,
+389.4 ps at FF), 133 buffers ahead of register gates and 287 below.
+
+The third pass (commit a842ae6) ran ``make cts`` in 26 min 48 s; its
+``make grt`` had not finished when this record was written. The balancing
+printed the same branch figures as the second pass and::
+
+   clock balance: 133 buffers ahead of register gates, 287 below gates, 24 ahead of 14 macros
+   scan restitch: 12346 links, 11293 of them between flops of one leaf driver
+   [INFO RSZ-0034] Found 44 slew violations.
+   [INFO RSZ-0046] Found 3745 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6538 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, after the tree
+     - full_2
+     - first pass
+     - third pass
+   * - placed cells
+     - 49,590
+     - 51,348
+     - 49,073
+   * - balancing buffers ahead of gates / below gates
+     - 723 / 0
+     - 168 / 283
+     - 157 / 287 (24 of the 157 ahead of macros)
+   * - setup WNS / TNS, flow (ps)
+     - -182.5 / -35,874
+     - -114.0 / -40,467
+     - -120.7 / -43,623
+   * - worst hold after repair, flow (ps)
+     - -3.9
+     - -1.5
+     - +1.3
+   * - hold endpoints before repair, hold buffers
+     - 3,979, 6,485
+     - 4,049, 8,894
+     - 3,745, 6,538
+   * - hold buffers at scan inputs / driving macro inputs
+     - about 1,430 / 53
+     - about 40 / 839
+     - about 60 / 348
+   * - fill-skid / request-skid enable slack, flow (ps)
+     - -197.6 / -59.6
+     - -113.8 / -61.3
+     - -118.7 / met
+   * - ``stage4_valid_q`` and ``bist_active`` into low data-macro ``wd_in``, flow
+     - 0 endpoints below 0 ps
+     - 88 endpoints, -56.0 ps
+     - 79 endpoints, -70.1 ps
+   * - port registers from the mean, report, SS / FF (ps)
+     - -90.6 to +66.4 / -84.4 to +67.4
+     - -55.4 to +60.0 / -61.0 to +50.8
+     - -48.4 to +78.7 / -61.3 to +71.3
+   * - register spread, report, SS / FF (ps)
+     - 178.2 / 159.1
+     - 135.4 / 147.3
+     - 135.5 / 147.4
+   * - slack of gates enabled from ports, report, SS / FF / TT (ps)
+     - -254.8 / -41.9 / -80.3
+     - -157.3 / -6.4 / -63.0
+     - -163.0 / -2.4 / -66.9
+   * - clock-network power at TT, report (mW)
+     - 9.25
+     - 8.97
+     - 9.37
+
+The ``x8`` gate closed the request-skid enables, and hold is met at both
+corners with as many buffers as full_2, now spent on port inputs of the
+request skid (503) and the write stage (358) rather than on scan links.
+The remaining macro hold buffers sit at the three data macros that were
+delayed, whose clocks still arrive with 168 to 243 ps of slew. The chain of
+``g_data[2].u_high_mem`` was placed at the macro's origin, about 150 um from
+its clock pin, because the balancing took a cell's origin as the place of
+its pin. Commit c8d995d places each chain at the pin's own shape; it has
+not been run.
 
 Open
 ----
@@ -205,9 +290,12 @@ Open
 * The enables of the gates behind ports still miss setup at SS. Setup
   repair could not shorten the enable path, and the remaining cure is in the
   placement of the enable logic or the RTL, not in the tree.
-* Restitched scan-input wires should get ``repair_design`` after the
-  restitch, and a shared balancing chain should start with a buffer sized
-  for its wire as well as its pin count; neither was run.
+* The third pass's global route had not finished when this record was
+  written (``build/grt_5c.log``), so its figures at global routing are
+  missing, and the fix of commit c8d995d has not been run at all.
+* The lead that a macro may keep is judged on slack before repair, with a
+  margin of 6 ps; the delayed data macros still took 348 hold buffers, so
+  that margin is too small, or the judgement belongs after setup repair.
 * The clock-pin slew at TT below the response-queue copies was seen only
   with the report's estimated wires; sign-off's ``clocks`` check on the
   extracted layout has not run on this tree.

@@ -130,12 +130,12 @@ full_2 give sign-off's figures on the extracted layout.
      - 0 after detailed routing; sign-off drc passes
      - 32,756 after the tree, before repair
    * - `cts_5 <cts_5.rst>`_
-     - a9b45c9, flow of 42ff4ca
-     - clock tree with leaf gates behind ports, balancing at both corners, chains by leaf, repair, global route
-     - 51,348
-     - -114.0 after the tree; -122.5 at global route
-     - -40,467 after the tree; -16,261 at global route
-     - -1.5 after 8,894 hold buffers; -35.0 at FF at global route
-     - 0
+     - a9b45c9, flow of 42ff4ca (first pass) and a842ae6 (third pass)
+     - clock tree with leaf gates behind ports, balancing at both corners, chains by leaf, repair; global route of the first pass
+     - 51,348 (first), 49,073 (third)
+     - -114.0 (first), -120.7 (third) after the tree; -122.5 at global route (first)
+     - -40,467 (first), -43,623 (third) after the tree; -16,261 at global route (first)
+     - -1.5 after 8,894 hold buffers (first), +1.3 after 6,538 (third); -35.0 at FF at global route (first)
+     - 0 (first)
      - not routed
      - 32,807 after the tree, before repair
