@@ -450,9 +450,9 @@ Clock tree
    spread below it.
 
    A gate whose enable is reached by a timed path from an input port is
-   copied down to groups of about 20 registers instead, and after the tree
-   the builder's buffers below each copy are removed, so that the copy
-   drives its registers directly. Its clock pin then arrives one gate delay
+   copied down to groups of about 20 registers instead, each copy an ``x8``
+   gate, and after the tree the builder's buffers below each copy are
+   removed, so that the copy drives its registers directly. Its clock pin then arrives one gate delay
    ahead of its registers rather than a whole subtree, and the port keeps
    the budget that counts from the mean register arrival. The gates are
    found by tracing the paths from the inputs, so that any gate which a
@@ -473,9 +473,10 @@ Clock tree
    delayed on their own net, so the root gate keeps its place in the tree.
 
    Macros are brought to the same target, less a lead only where the hold
-   of their inputs needs one at either corner. Setup into a macro comes
-   before its hold, which repair can mend, and its read path comes before
-   both. The constraints are read before the balancing, which judges
+   of their inputs needs one at either corner, and never later than their
+   read paths allow. Setup into a macro is left to repair. A macro's chain
+   starts at its clock pin with an ``x12`` buffer, since the pin takes
+   25 fF. The constraints are read before the balancing, which judges
    slack, and again after it, since the mean arrival moves.
 
    Once the tree is balanced, the scan chains are stitched again so that
