@@ -159,6 +159,16 @@ full_2 give sign-off's figures on the extracted layout.
      - not routed
      - not routed
      - not recorded
+   * - `cts_6 <cts_6.rst>`_
+     - RTL of e7cdb6f, flow of c321e4c
+     - the changed RTL through the tree and global routing; fixed outline
+     - 51,155
+     - -293.3 after the tree; -232.4 at global route
+     - -157,153 after the tree; -100,202 at global route
+     - +1.1 after 2,824 hold buffers
+     - 0
+     - not routed
+     - 33,029 after the tree
 
 Records of checks on the layout of full_2 that are not flow runs:
 
