@@ -4,60 +4,62 @@
 
 ![llc_bank after routing, run full_2](runs/full_2.png)
 
-The design is **not signed off**. Run [full_2](runs/full_2.rst) (RTL of a9b45c9, flow of 643fbe5, macro power of c6ae694) rebuilt the clock tree with copied wide gates and a script that balances the gated branches ([cts_4](runs/cts_4.rst)), routed it with no violation and ran the whole sign-off on its GDS: SIGNOFF FAIL, 22 checks passed, `slack` and `electrical` open on their rows, and the audit timing session behind `clocks`, `sdc`, `constrained` and `exceptions` did not finish within sign-off's 60-minute time-out, so those four count as failed. Each miss has a row in `signoff/pending`. The table gives each target and the figure measured, with the run and commit that produced it; run [full_1](runs/full_1.rst) is the pass before.
+The design is **not signed off**. The last routed run with a whole sign-off run is [full_2](runs/full_2.rst) (RTL of a9b45c9, flow of 643fbe5, macro power of c6ae694): SIGNOFF FAIL, 22 checks passed, `slack` and `electrical` open, and the audit timing session behind `clocks`, `sdc`, `constrained` and `exceptions` did not finish within sign-off's 60-minute time-out. Since then the RTL, the clock tree and the outline have changed to close the misses that full_2 left, and the changed design has been taken through global routing only ([cts_6](runs/cts_6.rst), RTL of e7cdb6f, flow of c321e4c). It has no routed database and no sign-off run yet. Each miss has a row in `signoff/pending`. The table gives each target and the figure measured, with the run and commit that produced it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| read lines per cycle, four banks | at least 0.99 | 1.0 | sign-off `bench` in full_2, a9b45c9 |
-| hit latency, no contention | at most 7 cycles | 5 | sign-off `bench` in full_2, a9b45c9 |
-| setup, all modes, SS | slack at least 0 | -167.7 ps on 145 endpoints (full_1: -221.4 ps on 2,068), output setup -154.1 ps (`vict_addr`) | sign-off `slack`, full_2 |
-| hold, SS and FF | slack at least 0 | -24.4 ps at SS (180 endpoints), -39.1 ps at FF (1,672 endpoints, mostly scan links in the response queue) | sign-off `slack`, full_2 |
-| slew | at most 320 ps | 655 ps worst, 45 pins over at SS (full_1: 777 ps, 75 pins) | sign-off `electrical`, full_2 |
-| clock tree: port registers from the mean, clock-pin slew | 50 ps, 60 ps at TT | not judged: the check timed out; the project's clock report with the flow's extraction reads -69.8 to +54.4 ps at SS and -45.8 to +48.6 ps at FF (full_1, sign-off: -97.5 to +90.6 ps at SS) | `scripts/clock_report.tcl` on full_2 |
-| static IR drop per rail | at most 2.4% at the workload's power | 1.97% VDD, 1.95% VSS (full_1: 2.90%, 3.07%, with the macro power counted twice, [ir_1](runs/ir_1.rst)) | sign-off `ir`, full_2 |
-| DRC, LVS, routing | clean | pass; the deck ran on 120 of 600 windows | sign-off `drc`, `lvs`, `routing`, full_2 |
-| SLVT share | at most 35% of cells | 7.2% of 49,576 placed cells | `scripts/design_figures.tcl` on full_2 |
-| flops behind clock gates | at least 92% | 99.0% of 12,450 flops | `scripts/design_figures.tcl` on full_2 |
-| idle power / full load | at most 15% | 4.75% (TT) | `make power-ratio` on the final netlist of full_2 |
-| quarter-rate power / full load | at most 40% | 49.96% (TT), over the limit (full_1: 44.05%) | `make power-ratio` on the final netlist of full_2 |
-| idle macro enables | none | 0 enabled cycles in 3,257 idle cycles | `make macro-power`, RTL of a9b45c9 |
-| static IR drop per BIST group | at most 2.4% | 1.44% worst, grid only | `make ir-grid` on the floorplan with full_2's power report |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 (80%) | sign-off `mutants`, full_2 |
-| coverage | 90% of lines and of branches | 99.4% (900 of 905) and 98.6% (476 of 483) | sign-off `coverage`, full_2 |
-| scan shift through every chain | all 16 chains | 16 chains, 944 shifts, no wrong bit, on the final netlist | `make scan-shift` on full_2 |
-| gate-level bench, equivalence, structure, crossings | pass | gatesim 24 of 24, equiv 6 of 6, structure 7 of 7, crossings 14 of 14 | sign-off, full_2 |
+| read lines per cycle, four banks | at least 0.99 | 1.0 | sign-off `bench` on e7cdb6f |
+| hit latency, no contention | at most 7 cycles | 5 | sign-off `bench` on e7cdb6f |
+| setup, all modes, SS | slack at least 0 | full_2 (sign-off): -167.7 ps on 145 endpoints, output setup -154.1 ps (`vict_addr`); cts_6 at global routing (flow): -232.4 ps, outputs within 25 ps, the home-agent inputs worst | sign-off `slack` of full_2; flow report of cts_6 |
+| hold, SS and FF | slack at least 0 | full_2 (sign-off): -24.4 ps at SS, -39.1 ps at FF (1,672 endpoints); cts_6 after repair (flow): +1.1 ps with 2,824 hold buffers against 6,485 | sign-off `slack` of full_2; flow report of cts_6 |
+| slew | at most 320 ps | 655 ps worst, 45 pins over at SS; the ECO stage mends them to 4 pins on estimated wires, not routed | sign-off `electrical` of full_2; [eco_2](runs/eco_2.rst) |
+| clock tree: port registers from the mean, clock-pin slew | 50 ps, 60 ps at TT | not judged by sign-off (time-out); the project's clock report reads -69.8 to +54.4 ps at SS on full_2 | `scripts/clock_report.tcl` on full_2 |
+| static IR drop per rail | at most 2.4% at the workload's power | 1.97% VDD, 1.95% VSS | sign-off `ir` of full_2 |
+| static IR drop at three loads | at most 2.4% | 1.37/1.38% full, 1.00/1.01% quarter, 0.31/0.25% idle (VDD/VSS) | `make ir-loads` on full_2, [power_1](runs/power_1.rst) |
+| static IR drop per BIST group | at most 2.4% | 1.29% VDD, 1.28% VSS worst, on the routed database | `make ir-loads` on full_2 |
+| DRC, LVS, routing | clean | pass; the deck ran on 120 of 600 windows | sign-off `drc`, `lvs`, `routing` of full_2 |
+| die area (goal) | at most 58,201 um2 | 58,200 um2, the outline fixed at 197.645 x 294.468 um | `make check-floorplan` on cts_6 |
+| SLVT share | at most 35% of cells | 7.2% of 51,155 placed cells | `scripts/design_figures.tcl` on cts_6 |
+| flops behind clock gates | at least 92% | 99.0% of 12,513 flops | `scripts/design_figures.tcl` on cts_6 |
+| idle power / full load | at most 15% | 8.67% over whole runs, 4.65% over the load phases (TT) | `make power-ratio` on full_2, [power_1](runs/power_1.rst) |
+| quarter-rate power / full load | at most 40% | 55.82% over whole runs, 49.73% over the load phases (TT), over the limit | `make power-ratio` on full_2 |
+| idle macro enables | none | 0 enabled cycles in 3,307 idle cycles | `make macro-power` |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 15 of 20 (75%) | sign-off `mutants` on e7cdb6f |
+| coverage | 90% of lines and of branches | 99.45% and 98.6% | sign-off `coverage` on e7cdb6f |
+| scan shift through every chain | all 16 chains | 16 chains, 944 shifts, no wrong bit | `make scan-shift` on full_2, [bist_1](runs/bist_1.rst) |
+| memory BIST on the final netlist | every macro | 14 of 14 pass; a stuck bit planted in one macro fails that macro alone | `make bist-netlist` on full_2, [bist_1](runs/bist_1.rst) |
+| four-state reset simulation | no control output unknown | 4 of 4 cases on the RTL and on the final netlist | `make reset-sim` on e7cdb6f and on full_2 |
+| hand-off views | read back as a chip would | pins, abstract, access and GDS pass; the timing model puts `scan_out[0]` 34 to 37 ps early | `make views-check` on full_2, [views_1](runs/views_1.rst) |
+| gate-level bench, equivalence, structure, crossings | pass | gatesim 24 of 24, equiv 6 of 6, structure 7 of 7, crossings 14 of 14 | sign-off of full_2 |
 
 ## Closed and open
 
-Closed: the specification, the interface and the review table; the Murphi models of the messages and the pipeline; the RTL at full size with its reference model and twelve-run bench, which passes, with mutants and coverage over their bars; the four-state reset simulation; constraints by mode; synthesis, floorplan, power grid, scan with 16 chains, placement, a clock tree with balanced gated branches, hold repair, routing with no DRC violation, GDS, and whole sign-off runs. Static IR drop passes since the macro power given to sign-off no longer counts each macro's liberty power twice ([ir_1](runs/ir_1.rst)).
+Closed: the specification, the interface and the two reviews; the Murphi models; the RTL at full size with its reference model and bench, which passes, with mutants and coverage over their bars and the macro probes; the four-state reset simulation on RTL and netlist; constraints by mode; synthesis, floorplan, power grid, scan with 16 chains, placement, the clock tree, routing with no DRC violation, GDS and whole sign-off runs (full_1, full_2); power and IR at three loads and per BIST group; memory BIST on the final netlist; the hand-off views and their load test; the ECO as a stage of `make`.
 
 Open, each with its row in `signoff/pending`:
 
-- Setup misses by up to 168 ps at SS on 145 endpoints, against 2,068 in full_1. 80 are write-data pins of the data macros, which the balancing clocks about 50 ps ahead of the registers; 20 start at `fill_valid`, whose budget leaves 450 ps to reach the enables of the copied skid gates, whose clock pins sit about 140 ps ahead of their registers; 18 are response slots still fed from the bank read select. The victim outputs miss their budget by up to 154 ps from the victim head pointer.
-- Hold misses by up to 39 ps at FF on 1,672 endpoints, most of them scan links inside the response queue entries, whose copied gates still have subtrees of three levels with about 60 ps of spread at FF.
-- 45 pins over the slew limit, at repeaters of long wires that no repair after global routing mends. `flow/eco.tcl` mends slew and hold on the routed database and reached -69.5 ps of setup before routing on full_1's database ([eco_1](runs/eco_1.rst)); its detailed routing has not finished, so it is not part of `make`.
-- The audit timing session of sign-off (mode `func`, SS) did not finish within 60 minutes in full_2, so `clocks`, `sdc`, `constrained` and `exceptions` were not judged; in full_1 the same session finished in 69 minutes on a quieter machine and `sdc`, `constrained` and `exceptions` passed. The project's clock report puts the port registers up to 70 ps from the mean at SS, against 50 ps.
-- Standard-cell power at a quarter of the request rate is 49.96% of full load against 40%. The 723 balancing buffers ahead of the gates run whenever the root gate is open and add nearly the same clock power at both loads.
-- `make signoff` has not yet been run as one command from a clean checkout. For runs full_1 and full_2 its steps ran one by one on the same build.
-
-The placed count after the clock tree is 49,576 cells, of which 6,485 are hold buffers and 723 balancing buffers. The trace-array depth T is 8.
+- Setup. In full_2 the misses came from the clock tree, a wide output select and control registers fanning out to every data macro. The RTL now drives every output from a flop and keeps per-slice and per-macro copies of that control, and the tree copies the gates behind ports to the leaves and balances below the gates ([cts_5](runs/cts_5.rst)). At global routing of cts_6 the outputs are met or within 25 ps, and the worst paths are now the home-agent inputs: `vict_ready` into the hold select of the 550 victim slot flops and `fill_valid` into the fill-skid gate copies, because placement puts those structures in the data channels up to 200 um from their pins. A placement region for the south band is being tried; over the whole band it stopped detailed placement (DPL-0036), and over its lower 18 um it passed.
+- Hold is met at global routing of cts_6 with 2,824 hold buffers, but not yet routed.
+- 45 slew pins in full_2. The ECO stage (`make eco`, between `route` and `final`) mends slew and hold on the routed database, but its detailed routing has not finished in a run yet ([eco_2](runs/eco_2.rst)).
+- `clocks`, `sdc`, `constrained` and `exceptions` were not judged in full_2. The audit timing session searches from each of 1,188 inputs alone, twice, for 62 to 75 minutes at SS ([audit_1](runs/audit_1.rst)); the configuration now sets `patience = 2`, which has not been run yet.
+- Standard-cell power at a quarter of the request rate is 55.82% of full load over whole runs against 40%. The clock network ahead of the group gates draws 4.03 mW at both loads, since the root gate stays open at that rate ([power_1](runs/power_1.rst)). Three attempts have missed it: full_1 (44.05% by the older measurement), full_2's balancing ahead of the gates (49.96%), and the balancing below the gates of cts_5, whose power has not been measured on a routed netlist.
+- The timing model of `scan_out[0]` reads 34 to 37 ps early, because its last buffer drives 228.7 um of wire to the pin.
+- `make signoff` has not yet been run as one command from a clean checkout.
 
 ## RTL freeze
 
-The RTL is frozen at commit a9b45c9 (the last commit that changed `rtl/`), with the bench, mutants and coverage over their bars on it. From here on, a change to `rtl/` needs a reason from a report, a review finding or a failing test, written in its commit message.
+The RTL was frozen at a9b45c9. The changes since then each give their reason from a report, a review finding or a failing test in their commit message: slot A and slot B on both output channels, the kept control copies, and the APB crossing's reset fixes. A fresh review of the changed clock gating (R15 to R19 in the design review) took the skid entries back to their accept strobes.
 
 ## Known weaknesses
 
-- A core reset too short to be seen in the `pclk` domain can let an APB read of a core register return stale data without `pslverr`.
-- An APB reset in the middle of a handshake can make the core take that message twice; every message is safe to repeat.
 - The port assertions of `rtl/llc_checks.sv` do not parse in Icarus, so the four-state reset simulation runs without them.
-- The bench does not check the order of victims of different sets, and `tdo` is driven low outside the shift states rather than released.
+- The bench does not check the order of victims of different sets. `tdo` is driven low outside the shift states rather than released, since the kit has no three-state cell and the port list is fixed, so it must go point to point (*Interface of llc_bank*, Test access port).
+- A core reset must be seen by `pclk` for the APB side to refuse accesses in reset; `presetn` must stay low for three `pclk` cycles after `rst_n` falls at power-up (*Interface of llc_bank*, Resets).
 - The pipeline Murphi model holds one set, so the set compare of the victim-buffer hold is exercised only in its matching case; neither model holds parity, the monitor, resets or BIST.
-- Sign-off takes one macro power per macro type, so every data macro is given bank 0's figure (4.1 mW), the busiest in the workload.
-- In the power-ratio script, logic fed only by macro outputs (about 4,100 cell outputs) takes no activity from the trace and counts at zero power.
+- Sign-off takes one macro power per macro type, so every data macro is given bank 0's figure, the busiest in the workload. Sign-off adds a macro's liberty power (about 2.7 mW for an SRAM and 5.2 mW for a register file, almost the same at any access rate) to the macro power that it is given, so its IR analysis overstates the counter file ([ir_1](runs/ir_1.rst)).
+- Seven of the eight surviving mutants of sign-off's `mutants` check are caught only by `make macro-probe`, whose probes look inside the macros, which the bench given to sign-off may not do. One survivor (a message window register loaded every cycle) is equivalent at the specified clocks.
+- Power comes from simulations without cell delays, so glitch power is not counted, and the BIST netlist simulation has no timing annotation (Verilator reads no SDF).
 - The flops of `llc_sync` have no reset, so their outputs are unknown for two cycles after power-up.
-- The power-ratio script gives 19.7 mW of standard-cell power at full load on the final netlist of full_1, against 17.3 mW for the standard cells in sign-off's power report of the same workload. The two use different trace windows and activity sources; the difference of 14% has not been traced further.
-- Sign-off adds a macro's liberty power (about 2.7 mW for an SRAM and 5.2 mW for a register file, almost the same at any access rate) to the macro power that it is given. The 64x64 counter file's liberty power alone exceeds its rated power at its rate (5.23 against 0.91 mW), so the IR analysis overstates that macro ([ir_1](runs/ir_1.rst)).
 
 ## Documents
 
@@ -78,6 +80,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
     make ci            # the test command: bench, mutants, coverage, reset simulation, macro probes, global placement, early sign-off, floorplan check
     make model         # Murphi models of the messages and the pipeline (outside CI, about five minutes)
     make gds           # synthesis through routing and GDS under build/flow
+    make eco           # the ECO stage on the routed database (between route and final)
     make signoff       # the whole flow, the signoff command, the project's scripts and the hand-off views
     make clock-report  # insertion delay, skew, port registers and macro clock pins of the final database
 
