@@ -321,20 +321,26 @@ Power
 -----
 
 The power of the block at full load, at a quarter of the request rate and
-idle is given in *Power of llc_bank*, which is produced from the final netlist
-of run full_2.
+idle is derived in *Power and static IR drop of llc_bank* from the final
+netlist of run full_2, at TT with sign-off's TT extraction. The macro figure
+is the specification's rated power at each macro's measured access rate and
+is an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - load
-     - power (mW)
+     - standard cells (mW)
+     - macros, rated (mW)
    * - full load (the workload run)
-     - see *Power of llc_bank*
+     - 18.098
+     - 37.578
    * - a quarter of the request rate
-     - see *Power of llc_bank*
+     - 10.103
+     - 12.211
    * - idle
-     - see *Power of llc_bank*
+     - 1.569
+     - 0.857
 
 Supply and bumps
 ----------------
