@@ -360,7 +360,9 @@ the block's own grid the whole of the specification's limit (3% per rail at
 1.25 times the full-load power). The bumps must therefore land on the block's
 M9 straps directly, with no chip-level grid between them, and the drop in
 bumps and package is outside that limit. Run full_2 reads 1.97% on ``VDD``
-and 1.95% on ``VSS`` at the workload's power, against 2.4%. The macro power
+and 1.95% on ``VSS`` at the workload's power, against 2.4%, so the block
+takes about four fifths of the budget and leaves 0.43 points (3.0 mV at
+0.7 V) for any drop between the bumps and its straps. The macro power
 behind the limit is derived in *Specification of llc_bank*, section
 Derivations.
 
