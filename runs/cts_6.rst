@@ -113,7 +113,7 @@ Next
 ----
 
 The fill skid and the victim buffer must sit in the south band beside
-their pins. Run place_5 below tries it with a placement region.
+their pins. Runs place_5 and place_6 below try it with a placement region.
 
 place_5: a region for the south band
 ------------------------------------
@@ -129,6 +129,42 @@ and the victim buffer, stopped detailed placement::
 The failing cells were repeaters and gates that global placement had put
 just above the band, in the 3.5 um gap between the two data columns at
 x 96 um, where there are no rows, and which the legalizer would not move
-into the region's rows. With the region cut to the lower 18 um of the band,
-detailed placement passed (``Found 0 cells in wrong regions``); its clock
-tree and global route are recorded below when they finish.
+into the region's rows.
+
+place_6: the region over the lower 18 um of the band
+----------------------------------------------------
+
+With the region cut to the lower 18 um of the band, leaving its top rows
+free, detailed placement passed (``Found 0 cells in wrong regions``). The
+fill data flops moved from the data channels (y 107 to 211 um) to y 4 to
+20 um, and the fill skid's control flops to y 19 um. The same clock tree
+then gave, against cts_6 (flow figures after the tree, and the classes from
+the same STA session on the tree's database)::
+
+                                             cts_6      place_6
+   setup WNS / TNS after repair (ps)         -293.3     -164.3 / -21,829
+   worst hold after repair (ps)              +1.1       -48.0, 6,635 hold buffers
+   victim slot A data (512 endpoints)        -293       -111
+   fill-skid gate copies, ENA                -220       -90
+   request-skid gate copies, ENA             -130       -93
+   fill_ready_q, victim credits, root enable   > -113   -131 to -139
+   response slot A data                      -67        -59
+
+The region fixes the class it was made for, but two costs came with it.
+The fill skid's control flops (ready, counts, pointers), which were in the
+region, and the victim slot valids now sit 200 um from the issue logic and
+the credit counters that they feed, so those paths took their place among
+the worst. And hold repair after the tree stopped at -48 ps with 6,635
+buffers, against +1.1 ps with 2,824, on the response queue, the write stage
+and the BIST controller, which this run has not yet explained. A second
+variant, whose region holds only the fill entries and the victim buffer's
+data, header and slot gates, was started from placement at the end of this
+session. The region is not in the committed flow.
+
+The region as placed (``flow/floorplan.tcl``, appended after the macros)::
+
+   set south_band [odb::dbRegion_create $block south_band]
+   $south_band setRegionType INCLUSIVE
+   odb::dbBox_create $south_band [dbu $core_lx] [dbu $core_ly] [dbu $core_ux] [dbu [expr {$core_ly + 18.0}]]
+   set south_group [odb::dbGroup_create $south_band south_band]
+   # members: u_core.u_intake.g_fill_entry*, u_core.u_intake.fill_*, u_core.u_victim_buffer.*
