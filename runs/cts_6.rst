@@ -147,7 +147,9 @@ the same STA session on the tree's database)::
    victim slot A data (512 endpoints)        -293       -111
    fill-skid gate copies, ENA                -220       -90
    request-skid gate copies, ENA             -130       -93
-   fill_ready_q, victim credits, root enable   > -113   -131 to -139
+   victim credits / fill_ready_q / root enable
+                                             -84 / -59 / -0.5
+                                                        -139 / -131 / -138
    response slot A data                      -67        -59
 
 The region fixes the class it was made for, but two costs came with it.
