@@ -208,8 +208,8 @@ again put ``x2`` buffers ahead of eight macros (24 buffers in all, against
 39). Its balancing printed the same target to within 1.2 ps (655.1 ps at SS,
 389.4 ps at FF), 133 buffers ahead of register gates and 287 below.
 
-The third pass (commit a842ae6) ran ``make cts`` in 26 min 48 s; its
-``make grt`` had not finished when this record was written. The balancing
+The third pass (commit a842ae6) ran ``make cts`` in 26 min 48 s and
+``make grt`` in 21 min. The balancing
 printed the same branch figures as the second pass and::
 
    clock balance: 133 buffers ahead of register gates, 287 below gates, 24 ahead of 14 macros
@@ -273,6 +273,23 @@ printed the same branch figures as the second pass and::
      - 9.25
      - 8.97
      - 9.37
+   * - setup WNS / TNS after global routing, flow (ps)
+     - -213.1 / -6,893
+     - -122.5 / -16,261
+     - -161.7 / -20,438
+   * - worst hold after global routing, flow (ps)
+     - -50.4 (FF)
+     - -35.0 (FF)
+     - -27.0 (FF)
+   * - global-route overflow, wire length
+     - 0, 945,043 um
+     - 0, 963,070 um
+     - 0, 953,863 um
+
+At global routing the third pass's worst setup path runs from
+``u_mbist.bist_active`` into the write data of ``g_data[0].u_low_mem``
+(-161.7 ps), a select that fans out to every data macro, and its worst
+hold path from ``scan_in[9]`` into the write stage (-27.0 ps at FF).
 
 The ``x8`` gate closed the request-skid enables, and hold is met at both
 corners with as many buffers as full_2, now spent on port inputs of the
@@ -290,9 +307,8 @@ Open
 * The enables of the gates behind ports still miss setup at SS. Setup
   repair could not shorten the enable path, and the remaining cure is in the
   placement of the enable logic or the RTL, not in the tree.
-* The third pass's global route had not finished when this record was
-  written (``build/grt_5c.log``), so its figures at global routing are
-  missing, and the fix of commit c8d995d has not been run at all.
+* The fix of commit c8d995d has not been run, and ``make scan-shift`` was
+  run on the first pass's netlist only.
 * The lead that a macro may keep is judged on slack before repair, with a
   margin of 6 ps; the delayed data macros still took 348 hold buffers, so
   that margin is too small, or the judgement belongs after setup repair.

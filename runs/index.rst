@@ -131,11 +131,11 @@ full_2 give sign-off's figures on the extracted layout.
      - 32,756 after the tree, before repair
    * - `cts_5 <cts_5.rst>`_
      - a9b45c9, flow of 42ff4ca (first pass) and a842ae6 (third pass)
-     - clock tree with leaf gates behind ports, balancing at both corners, chains by leaf, repair; global route of the first pass
+     - clock tree with leaf gates behind ports, balancing at both corners, chains by leaf, repair, global route
      - 51,348 (first), 49,073 (third)
-     - -114.0 (first), -120.7 (third) after the tree; -122.5 at global route (first)
-     - -40,467 (first), -43,623 (third) after the tree; -16,261 at global route (first)
-     - -1.5 after 8,894 hold buffers (first), +1.3 after 6,538 (third); -35.0 at FF at global route (first)
-     - 0 (first)
+     - -114.0 (first), -120.7 (third) after the tree; -122.5 (first), -161.7 (third) at global route
+     - -40,467 (first), -43,623 (third) after the tree; -16,261 (first), -20,438 (third) at global route
+     - -1.5 after 8,894 hold buffers (first), +1.3 after 6,538 (third); -35.0 (first), -27.0 (third) at FF at global route
+     - 0
      - not routed
      - 32,807 after the tree, before repair
