@@ -54,3 +54,23 @@ foreach inst [[ord::get_db_block] getInsts] {
     error "macro [$inst getName] ([[$inst getMaster] getName]) has no place in the floorplan"
   }
 }
+
+# fill skid and victim buffer in the lower part of the south band, beside their ports; placed freely, the fill
+# entries sat in the data channels up to 210 um from fill_valid, whose budget then could not reach their gate
+# enables. the band's top rows stay free for the repeaters at the channel mouths, which the legalizer cannot
+# place inside the region (run place_5: DPL-0036 on 242 cells with the whole band as the region)
+set block [ord::get_db_block]
+set south_band [odb::dbRegion_create $block south_band]
+$south_band setRegionType INCLUSIVE
+odb::dbBox_create $south_band [dbu $core_lx] [dbu $core_ly] [dbu $core_ux] [dbu [expr {$core_ly + 18.0}]]
+set south_group [odb::dbGroup_create $south_band south_band]
+set south_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_core.u_intake.g_fill_entry* $name] || [string match u_core.u_intake.fill_* $name] \
+      || [string match u_core.u_victim_buffer.* $name]} {
+    $south_group addInst $inst
+    incr south_count
+  }
+}
+puts "floorplan: $south_count cells of the fill skid and the victim buffer in the south band"

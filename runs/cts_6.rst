@@ -161,7 +161,33 @@ buffers, against +1.1 ps with 2,824, on the response queue, the write stage
 and the BIST controller, which this run has not yet explained. A second
 variant, whose region holds only the fill entries and the victim buffer's
 data, header and slot gates, was started from placement at the end of this
-session. The region is not in the committed flow.
+session.
+
+Its global route (flow figures with global-route parasitics) halved the
+setup miss of cts_6, with no overflow and 9% more wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global routing
+     - cts_6
+     - place_6
+   * - setup WNS / TNS (ps)
+     - -232.4 / -100,202
+     - -116.1 / -41,162
+   * - worst hold, FF (ps)
+     - not reported
+     - -43.0, ``fill_data[17]`` into its fill entry flop
+   * - overflow, wire length
+     - 0, 956,417 um
+     - 0, 1,041,805 um
+
+The worst hold path is an input port into a flop that now sits beside its
+pin, with no wire between them to delay it. The region is taken into the
+flow (``flow/floorplan.tcl``) on this evidence. The make target of this
+global route stopped after writing its database, because a second global
+route started by mistake in the same folder had taken its log file; the
+database and report were complete.
 
 The region as placed (``flow/floorplan.tcl``, appended after the macros)::
 

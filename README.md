@@ -38,7 +38,7 @@ Closed: the specification, the interface and the two reviews; the Murphi models;
 
 Open, each with its row in `signoff/pending`:
 
-- Setup. In full_2 the misses came from the clock tree, a wide output select and control registers fanning out to every data macro. The RTL now drives every output from a flop and keeps per-slice and per-macro copies of that control, and the tree copies the gates behind ports to the leaves and balances below the gates ([cts_5](runs/cts_5.rst)). At global routing of cts_6 the outputs are met or within 25 ps, and the worst paths are now the home-agent inputs: `vict_ready` into the hold select of the 550 victim slot flops and `fill_valid` into the fill-skid gate copies, because placement puts those structures in the data channels up to 200 um from their pins. A placement region that holds them in the south band was tried ([cts_6](runs/cts_6.rst), place_5 and place_6): over the whole band it stopped detailed placement (DPL-0036); over its lower 18 um it took those classes from -293 and -220 ps to -111 and -90 ps after the tree, but moved the fill skid's control 200 um from the issue logic and left hold at -48 ps, so it is not yet in the flow.
+- Setup. In full_2 the misses came from the clock tree, a wide output select and control registers fanning out to every data macro. The RTL now drives every output from a flop and keeps per-slice and per-macro copies of that control, and the tree copies the gates behind ports to the leaves and balances below the gates ([cts_5](runs/cts_5.rst)). At global routing of cts_6 the outputs are met or within 25 ps, and the worst paths are now the home-agent inputs: `vict_ready` into the hold select of the 550 victim slot flops and `fill_valid` into the fill-skid gate copies, because placement puts those structures in the data channels up to 200 um from their pins. A placement region that holds them in the south band was tried ([cts_6](runs/cts_6.rst), place_5 and place_6): over the whole band it stopped detailed placement (DPL-0036); over its lower 18 um it took those classes from -293 and -220 ps to -111 and -90 ps after the tree, but moved the fill skid's control 200 um from the issue logic and left hold at -48 ps, which the next run must mend; at global routing it halved the setup miss (-116.1 ps against -232.4 ps), so it is now in the flow.
 - Hold is met at global routing of cts_6 with 2,824 hold buffers, but not yet routed.
 - 45 slew pins in full_2. The ECO stage (`make eco`, between `route` and `final`) mends slew and hold on the routed database, but its detailed routing has not finished in a run yet ([eco_2](runs/eco_2.rst)).
 - `clocks`, `sdc`, `constrained` and `exceptions` were not judged in full_2. The audit timing session searches from each of 1,188 inputs alone, twice, for 62 to 75 minutes at SS ([audit_1](runs/audit_1.rst)); the configuration now sets `patience = 2`, which has not been run yet.
