@@ -169,6 +169,16 @@ full_2 give sign-off's figures on the extracted layout.
      - 0
      - not routed
      - 33,029 after the tree
+   * - `place_6 <cts_6.rst>`_
+     - RTL of e7cdb6f, flow of c321e4c with the south-band region
+     - the fill skid and victim buffer in a region over the lower 18 um of the south band, through global routing
+     - not counted
+     - -164.3 after the tree; -116.1 at global route
+     - -21,829 after the tree; -41,162 at global route
+     - -48.0 after 6,635 hold buffers; -43.0 at FF at global route
+     - 0
+     - not routed
+     - not recorded
 
 Records of checks on the layout of full_2 that are not flow runs:
 
