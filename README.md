@@ -10,8 +10,8 @@ The design is **not signed off**. The last routed run with a whole sign-off run 
 |---|---|---|---|
 | read lines per cycle, four banks | at least 0.99 | 1.0 | sign-off `bench` on e7cdb6f |
 | hit latency, no contention | at most 7 cycles | 5 | sign-off `bench` on e7cdb6f |
-| setup, all modes, SS | slack at least 0 | full_2 (sign-off): -167.7 ps on 145 endpoints, output setup -154.1 ps (`vict_addr`); cts_6 at global routing (flow): -232.4 ps, outputs within 25 ps, the home-agent inputs worst | sign-off `slack` of full_2; flow report of cts_6 |
-| hold, SS and FF | slack at least 0 | full_2 (sign-off): -24.4 ps at SS, -39.1 ps at FF (1,672 endpoints); cts_6 after repair (flow): +1.1 ps with 2,824 hold buffers against 6,485 | sign-off `slack` of full_2; flow report of cts_6 |
+| setup, all modes, SS | slack at least 0 | full_2 (sign-off): -167.7 ps on 145 endpoints, output setup -154.1 ps (`vict_addr`); cts_6 at global routing (flow): -232.4 ps, outputs within 25 ps, the home-agent inputs worst; with the south-band region (place_6): -116.1 ps | sign-off `slack` of full_2; flow reports of cts_6 and place_6 |
+| hold, SS and FF | slack at least 0 | full_2 (sign-off): -24.4 ps at SS, -39.1 ps at FF (1,672 endpoints); cts_6 after repair (flow): +1.1 ps with 2,824 hold buffers against 6,485; place_6 at global routing: -43.0 ps at FF | sign-off `slack` of full_2; flow report of cts_6 |
 | slew | at most 320 ps | 655 ps worst, 45 pins over at SS; the ECO stage mends them to 4 pins on estimated wires, not routed | sign-off `electrical` of full_2; [eco_2](runs/eco_2.rst) |
 | clock tree: port registers from the mean, clock-pin slew | 50 ps, 60 ps at TT | not judged by sign-off (time-out); the project's clock report reads -69.8 to +54.4 ps at SS on full_2 | `scripts/clock_report.tcl` on full_2 |
 | static IR drop per rail | at most 2.4% at the workload's power | 1.97% VDD, 1.95% VSS | sign-off `ir` of full_2 |
@@ -39,7 +39,7 @@ Closed: the specification, the interface and the two reviews; the Murphi models;
 Open, each with its row in `signoff/pending`:
 
 - Setup. In full_2 the misses came from the clock tree, a wide output select and control registers fanning out to every data macro. The RTL now drives every output from a flop and keeps per-slice and per-macro copies of that control, and the tree copies the gates behind ports to the leaves and balances below the gates ([cts_5](runs/cts_5.rst)). At global routing of cts_6 the outputs are met or within 25 ps, and the worst paths are now the home-agent inputs: `vict_ready` into the hold select of the 550 victim slot flops and `fill_valid` into the fill-skid gate copies, because placement puts those structures in the data channels up to 200 um from their pins. A placement region that holds them in the south band was tried ([cts_6](runs/cts_6.rst), place_5 and place_6): over the whole band it stopped detailed placement (DPL-0036); over its lower 18 um it took those classes from -293 and -220 ps to -111 and -90 ps after the tree, but moved the fill skid's control 200 um from the issue logic and left hold at -48 ps, which the next run must mend; at global routing it halved the setup miss (-116.1 ps against -232.4 ps), so it is now in the flow.
-- Hold is met at global routing of cts_6 with 2,824 hold buffers, but not yet routed.
+- Hold was met after the tree of cts_6 with 2,824 hold buffers. With the south-band region (place_6) it misses by 43 ps at FF at global routing, from `fill_data` into fill entry flops that now sit beside their pins. Nothing of the changed design is routed yet.
 - 45 slew pins in full_2. The ECO stage (`make eco`, between `route` and `final`) mends slew and hold on the routed database, but its detailed routing has not finished in a run yet ([eco_2](runs/eco_2.rst)).
 - `clocks`, `sdc`, `constrained` and `exceptions` were not judged in full_2. The audit timing session searches from each of 1,188 inputs alone, twice, for 62 to 75 minutes at SS ([audit_1](runs/audit_1.rst)); the configuration now sets `patience = 2`, which has not been run yet.
 - Standard-cell power at a quarter of the request rate is 55.82% of full load over whole runs against 40%. The clock network ahead of the group gates draws 4.03 mW at both loads, since the root gate stays open at that rate ([power_1](runs/power_1.rst)). Three attempts have missed it: full_1 (44.05% by the older measurement), full_2's balancing ahead of the gates (49.96%), and the balancing below the gates of cts_5, whose power has not been measured on a routed netlist.
