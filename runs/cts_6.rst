@@ -161,7 +161,7 @@ buffers, against +1.1 ps with 2,824, on the response queue, the write stage
 and the BIST controller, which this run has not yet explained. A second
 variant, whose region holds only the fill entries and the victim buffer's
 data, header and slot gates, was started from placement at the end of this
-session.
+session and stopped in setup repair after its tree, so it gave no figure.
 
 Its global route (flow figures with global-route parasitics) halved the
 setup miss of cts_6, with no overflow and 9% more wire:
