@@ -149,7 +149,10 @@ and every later cycle t+k ends at edge e+k+1.
 Issue
    In cycle t the issue logic takes nothing if the slot is reserved, else the
    oldest waiting FILL if it may issue, else the oldest request if it may
-   issue. Every term it reads is a flop output.
+   issue. Every term it reads is a flop output. The request's terms are
+   evaluated for both request skid entries, and the skid's read pointer
+   selects among the two results, so that the pointer does not pass through
+   the set compares on its way to the issue decision.
 
    .. list-table::
       :header-rows: 1

@@ -110,6 +110,9 @@ module llc_core (
   logic [3:0]        req_head_id;
   logic [41:6]       req_head_line;
   logic [511:0]      req_head_wdata;
+  logic              req_pointer;
+  logic [1:0][1:0]   req_entry_opcodes;
+  logic [1:0][6:0]   req_entry_sets;
   logic [3:0]        fill_head_id;
   logic [41:6]       fill_head_line;
   logic [1:0]        fill_head_state;
@@ -148,6 +151,9 @@ module llc_core (
     .req_head_id     (req_head_id),
     .req_head_line   (req_head_line),
     .req_head_wdata  (req_head_wdata),
+    .req_pointer     (req_pointer),
+    .req_entry_opcodes (req_entry_opcodes),
+    .req_entry_sets  (req_entry_sets),
     .fill_head_id    (fill_head_id),
     .fill_head_line  (fill_head_line),
     .fill_head_state (fill_head_state),
@@ -180,8 +186,9 @@ module llc_core (
     .rst_n              (rst_n),
     .issue_enable       (~init_running),
     .req_waiting        (req_waiting),
-    .req_opcode         (req_head_opcode),
-    .req_set            (req_head_line[12:6]),
+    .req_pointer        (req_pointer),
+    .req_opcodes        (req_entry_opcodes),
+    .req_sets           (req_entry_sets),
     .fill_waiting       (fill_waiting),
     .fill_set           (fill_head_line[12:6]),
     .reserved           (reserved),

@@ -28,6 +28,9 @@ module llc_intake (
   output logic [3:0]        req_head_id,
   output logic [41:6]       req_head_line,
   output logic [511:0]      req_head_wdata,
+  output logic              req_pointer,
+  output logic [1:0][1:0]   req_entry_opcodes,
+  output logic [1:0][6:0]   req_entry_sets,
 
   output logic [3:0]        fill_head_id,
   output logic [41:6]       fill_head_line,
@@ -134,6 +137,13 @@ module llc_intake (
   assign req_head_id     = req_entry_id[req_read_pointer_q];
   assign req_head_line   = req_entry_line[req_read_pointer_q];
   assign req_head_wdata  = req_entry_wdata[req_read_pointer_q];
+
+  // both entries for the issue checks, which select by the pointer after their compares
+  assign req_pointer       = req_read_pointer_q;
+  assign req_entry_opcodes = req_entry_opcode;
+  for (genvar i = 0; i < 2; i++) begin : g_req_set
+    assign req_entry_sets[i] = req_entry_line[i][12:6];
+  end
 
   // fill skid control
   // an entry stays allocated until its data is written, so the entry doubles as the fill data buffer

@@ -4,8 +4,9 @@ module llc_issue (
   input  logic       issue_enable,
 
   input  logic       req_waiting,
-  input  logic [1:0] req_opcode,
-  input  logic [6:0] req_set,
+  input  logic       req_pointer,
+  input  logic [1:0][1:0] req_opcodes,
+  input  logic [1:0][6:0] req_sets,
   input  logic       fill_waiting,
   input  logic [6:0] fill_set,
 
@@ -38,30 +39,44 @@ module llc_issue (
 
   // same-set block, decided by opcode of the previous slot
   logic fill_same_set;
-  logic req_same_set;
 
   assign fill_same_set = stage1_modify & (stage1_set == fill_set);
-  assign req_same_set  = stage1_modify & (stage1_set == req_set);
 
-  // victim hold on the request set
-  logic [2:0] pending_match;
-  logic [1:0] queued_match;
-  logic       victim_hold;
+  // The request checks (same-set block, victim hold on the set, victim credit for an INVALIDATE) are made for both
+  // request skid entries and the read pointer selects among the results, so that the pointer does not pass through
+  // the set compares: through the head-set select the pointer reached the write-stage gate enables and the tag
+  // macro enables in about 900 ps at SS.
+  logic [1:0] req_blocked;
 
-  for (genvar i = 0; i < 3; i++) begin : g_pending
-    assign pending_match[i] = victim_pending[i] & (victim_pending_set[i] == req_set);
+  for (genvar e = 0; e < 2; e++) begin : g_req_check
+    logic       same_set;
+    logic [2:0] pending_match;
+    logic [1:0] queued_match;
+    logic       needs_victim;
+
+    assign same_set = stage1_modify & (stage1_set == req_sets[e]);
+
+    // victim hold on the request set
+    for (genvar i = 0; i < 3; i++) begin : g_pending
+      assign pending_match[i] = victim_pending[i] & (victim_pending_set[i] == req_sets[e]);
+    end
+
+    for (genvar i = 0; i < 2; i++) begin : g_queued
+      assign queued_match[i] = victim_queued[i] & (victim_queued_set[i] == req_sets[e]);
+    end
+
+    assign needs_victim = req_opcodes[e] == OpInvalidate;
+
+    assign req_blocked[e] = same_set
+                          | (|pending_match)
+                          | (|queued_match)
+                          | (needs_victim & ~victim_credit_available);
   end
-
-  for (genvar i = 0; i < 2; i++) begin : g_queued
-    assign queued_match[i] = victim_queued[i] & (victim_queued_set[i] == req_set);
-  end
-
-  assign victim_hold = (|pending_match) | (|queued_match);
 
   // reserved slot first, then fill, then request
   logic req_needs_victim;
 
-  assign req_needs_victim = req_opcode == OpInvalidate;
+  assign req_needs_victim = req_opcodes[req_pointer] == OpInvalidate;
 
   assign issue_fill = issue_enable
                     & fill_waiting
@@ -73,10 +88,8 @@ module llc_issue (
                    & req_waiting
                    & ~fill_waiting
                    & ~reserved
-                   & ~req_same_set
-                   & ~victim_hold
                    & response_credit_available
-                   & (~req_needs_victim | victim_credit_available);
+                   & ~req_blocked[req_pointer];
 
   assign issue = issue_fill | issue_req;
 
