@@ -195,15 +195,16 @@ set ::balance_added 0
 set above 0
 set below 0
 
-# gates enabled from ports drive their registers with no buffer below them, so the builder's buffers there go
-set port_gates [dict keys [port_enable_gates]]
+# gates enabled from ports, and those that the tree script copied to leaf clusters for their late enables, drive
+# their registers with no buffer below them, so the builder's buffers there go
+set port_gates [lsort -unique [concat [dict keys [port_enable_gates]] $::leaf_gates]]
 set stripped 0
 set ::balance_pure [dict create]
 foreach name $port_gates {
   set gate [$block findInst $name]
   set gated_net [[$gate findITerm GCLK] getNet]
   if {![register_net $gated_net]} {
-    puts "clock balance: $name is enabled from a port but also clocks gates or macros, so its tree stays"
+    puts "clock balance: $name drives leaf clusters but also clocks gates or macros, so its tree stays"
     continue
   }
   set pending [input_loads $gated_net]
@@ -229,7 +230,7 @@ foreach name $port_gates {
     incr stripped
   }
 }
-puts "clock balance: $stripped tree cells removed below [llength $port_gates] gates enabled from ports"
+puts "clock balance: $stripped tree cells removed below [llength $port_gates] gates enabled from ports or late registers"
 
 # registers: a gate that feeds registers only is delayed as a whole, ahead of its clock pin; where its enable has
 # setup slack to spare, the chain goes below it instead, so that it toggles only while the gate is open

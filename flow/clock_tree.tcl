@@ -74,8 +74,33 @@ proc port_enable_gates {} {
 
 set port_gates [port_enable_gates]
 dict unset port_gates [$root_gate getName]
+
+# gates whose enable comes late from registers: a gate copied to groups of branch_size hangs a subtree below it and
+# leads its registers by that subtree (165 ps at SS for the write-stage entry gates in run place_6, whose enables had
+# 71 to 78 ps of slack with ideal clocks and missed by 164 ps after the tree), so a gate whose enable has less slack
+# than such a lead with ideal clocks is copied down to leaf clusters like a gate behind a port
+set enable_slack_limit 150.0
+proc tight_enable_gates {limit} {
+  estimate_parasitics -placement
+  set found [dict create]
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm GCLK] getNet] eq "NULL"} continue
+    set slack [get_property [sta::find_pin "[$gate getName]/ENA"] slack_max]
+    if {$slack < $limit} {
+      dict set found [$gate getName] [format "registers, %.1f ps of enable slack with ideal clocks" $slack]
+    }
+  }
+  return $found
+}
+foreach {name reason} [tight_enable_gates $enable_slack_limit] {
+  if {$name ne [$root_gate getName] && ![dict exists $port_gates $name]} {
+    dict set port_gates $name $reason
+  }
+}
 set leaf_size 20
 set port_count 0
+# every gate and copy that drives a leaf cluster, for the balancing after the tree
+set ::leaf_gates {}
 
 set cloned 0
 foreach gate [$block getInsts] {
@@ -100,6 +125,7 @@ foreach gate [$block getInsts] {
     $gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
     incr port_count
     puts "clock: [$gate getName] enabled from [dict get $port_gates [$gate getName]], [llength $sinks] registers"
+    lappend ::leaf_gates [$gate getName]
   }
   if {[llength $sinks] <= 1.25 * $group_size} {
     continue
@@ -133,10 +159,13 @@ foreach gate [$block getInsts] {
         $iterm connect $copy_net
       }
       incr cloned
+      if {$port_gate} {
+        lappend ::leaf_gates [$copy getName]
+      }
     }
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     incr index
   }
 }
-puts "clock: $cloned clock gate copies; $port_count gates enabled from ports copied to leaves of $leaf_size registers"
+puts "clock: $cloned clock gate copies; $port_count gates enabled from ports or with late enables copied to leaves of $leaf_size registers"
