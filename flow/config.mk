@@ -64,5 +64,8 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# repair after global routing spent over 20 minutes on clock-gate enables that it cannot mend, so it is skipped
-export SKIP_INCREMENTAL_REPAIR = 1
+# repair after global routing, on global-route parasitics: once skipped because it spent over 20 minutes on
+# clock-gate enables that it could not mend; with the issue change of 89575b4 those paths meet, and the repair took
+# setup at global routing from -82.2 to -31.2 ps and the first hold path from -37.9 to -20.8 ps; the stage took
+# 51 minutes (runs cts_7c and cts_7g)
+export SKIP_INCREMENTAL_REPAIR = 0
