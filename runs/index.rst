@@ -179,6 +179,86 @@ full_2 give sign-off's figures on the extracted layout.
      - 0
      - not routed
      - not recorded
+   * - `cts_7 <cts_7.rst>`_ (place_6 rebuilt)
+     - 64d0a74
+     - place_6 rebuilt from the committed files through global routing; same figures
+     - 54,996 at global route, taps excluded
+     - -164.3 after the tree; -116.1 at global route
+     - -21,829 after the tree; -41,162 at global route
+     - -48.0 after 6,635 hold buffers; -33.3 first hold path at global route
+     - 0
+     - not routed
+     - not recorded
+   * - `cts_7a <cts_7.rst>`_
+     - 64d0a74, tree of 6c47b82
+     - place_6's placement; gates with late enables copied to leaf clusters
+     - 56,883 at global route, taps excluded
+     - -137.0 after the tree; -113.1 at global route
+     - -22,346 after the tree; -31,231 at global route
+     - -32.9 after 8,383 hold buffers; -24.0 at global route
+     - 0
+     - not routed
+     - not recorded
+   * - `cts_7b <cts_7.rst>`_
+     - as cts_7a, with leaf buffers (not committed)
+     - place_6's placement; leaf buffers on wide register nets
+     - 57,024 at global route, taps excluded
+     - -157.9 after the tree; -146.0 at global route
+     - -16,344 after the tree; -49,788 at global route
+     - +3.4 after 8,378 hold buffers; -34.7 at global route
+     - 0
+     - not routed
+     - not recorded
+   * - `cts_7c <cts_7.rst>`_
+     - RTL of 89575b4, flow of 6c47b82
+     - the changed issue logic through global routing
+     - 57,346 at global route, taps excluded
+     - -22.8 after the tree; -82.2 at global route
+     - -478 after the tree; -15,975 at global route
+     - -6.2 after 8,978 hold buffers; -37.9 at global route
+     - 0
+     - not routed
+     - not recorded
+   * - `cts_7d <cts_7.rst>`_
+     - as cts_7c, with leaf buffers and a shorter builder chain (not committed)
+     - cts_7c's placement
+     - 57,406 at global route, taps excluded
+     - -49.6 after the tree; -88.3 at global route
+     - -1,017 after the tree; -20,747 at global route
+     - -22.2 after 8,967 hold buffers; -61.8 at global route
+     - 0
+     - not routed
+     - not recorded
+   * - `cts_7e <cts_7.rst>`_
+     - as cts_7c, with the root gate on the pin's net (not committed)
+     - cts_7c's placement; tree and global route
+     - 54,805 at global route, taps excluded
+     - -57.0 after the tree; -97.0 at global route
+     - -109 after the tree; -10,874 at global route
+     - +2.9 after 6,495 hold buffers; -35.9 at global route
+     - 0
+     - not routed
+     - not recorded
+   * - `cts_7f <cts_7.rst>`_
+     - as cts_7e, with repair after global routing (not committed)
+     - cts_7e's tree; global route stopped by the router's internal error GRT-0183
+     - no database
+     - -3.8 after the repair, before the error
+     - not reported
+     - -14.0 after the repair, before the error
+     - not reported
+     - not routed
+     - not recorded
+   * - `cts_7g <cts_7.rst>`_
+     - RTL of 89575b4, flow of 06e294d
+     - cts_7c's tree; global route with repair after it
+     - 58,089 at global route, taps excluded
+     - -31.2 at global route
+     - -847 at global route
+     - -20.8 at global route after 9,675 hold buffers
+     - 0
+     - not routed
+     - not recorded
 
 Records of checks on the layout of full_2 that are not flow runs:
 
