@@ -4,14 +4,14 @@
 
 ![llc_bank after routing, run full_2](runs/full_2.png)
 
-The design is **not signed off**. The last routed run with a whole sign-off run is [full_2](runs/full_2.rst) (RTL of a9b45c9, flow of 643fbe5, macro power of c6ae694): SIGNOFF FAIL, 22 checks passed, `slack` and `electrical` open, and the audit timing session behind `clocks`, `sdc`, `constrained` and `exceptions` did not finish within sign-off's 60-minute time-out. Since then the RTL, the clock tree and the outline have changed to close the misses that full_2 left, and the changed design has been taken through global routing only ([cts_6](runs/cts_6.rst), RTL of e7cdb6f, flow of c321e4c). It has no routed database and no sign-off run yet. Each miss has a row in `signoff/pending`. The table gives each target and the figure measured, with the run and commit that produced it.
+The design is **not signed off**. The last routed run with a whole sign-off run is [full_2](runs/full_2.rst) (RTL of a9b45c9, flow of 643fbe5, macro power of c6ae694): SIGNOFF FAIL, 22 checks passed, `slack` and `electrical` open, and the audit timing session behind `clocks`, `sdc`, `constrained` and `exceptions` did not finish within sign-off's 60-minute time-out. Since then the RTL, the clock tree and the outline have changed to close the misses that full_2 left. The current design (RTL of 89575b4, flow of 06e294d) has been taken through global routing only ([cts_7g](runs/cts_7.rst)): setup -31.2 ps and hold -20.8 ps there, against -116.1 ps and -33.3 ps for the design before the issue change (place_6, rebuilt in cts_7 with the same figures). It has no routed database and no sign-off run yet. Each miss has a row in `signoff/pending`. The table gives each target and the figure measured, with the run and commit that produced it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | read lines per cycle, four banks | at least 0.99 | 1.0 | sign-off `bench` on e7cdb6f |
 | hit latency, no contention | at most 7 cycles | 5 | sign-off `bench` on e7cdb6f |
-| setup, all modes, SS | slack at least 0 | full_2 (sign-off): -167.7 ps on 145 endpoints, output setup -154.1 ps (`vict_addr`); cts_6 at global routing (flow): -232.4 ps, outputs within 25 ps, the home-agent inputs worst; with the south-band region (place_6): -116.1 ps | sign-off `slack` of full_2; flow reports of cts_6 and place_6 |
-| hold, SS and FF | slack at least 0 | full_2 (sign-off): -24.4 ps at SS, -39.1 ps at FF (1,672 endpoints); cts_6 after repair (flow): +1.1 ps with 2,824 hold buffers against 6,485; place_6 at global routing: -43.0 ps at FF | sign-off `slack` of full_2; flow report of cts_6 |
+| setup, all modes, SS | slack at least 0 | full_2 (sign-off): -167.7 ps on 145 endpoints, output setup -154.1 ps (`vict_addr`); current design at global routing (flow): -31.2 ps, TNS -847 ps | sign-off `slack` of full_2; flow report of [cts_7g](runs/cts_7.rst) on 89575b4, flow of 06e294d |
+| hold, SS and FF | slack at least 0 | full_2 (sign-off): -24.4 ps at SS, -39.1 ps at FF (1,672 endpoints); current design at global routing (flow): -20.8 ps on the report's first hold path, with 9,675 hold buffers | sign-off `slack` of full_2; flow report of cts_7g |
 | slew | at most 320 ps | 655 ps worst, 45 pins over at SS; the ECO stage mends them to 4 pins on estimated wires, not routed | sign-off `electrical` of full_2; [eco_2](runs/eco_2.rst) |
 | clock tree: port registers from the mean, clock-pin slew | 50 ps, 60 ps at TT | not judged by sign-off (time-out); the project's clock report reads -69.8 to +54.4 ps at SS on full_2 | `scripts/clock_report.tcl` on full_2 |
 | static IR drop per rail | at most 2.4% at the workload's power | 1.97% VDD, 1.95% VSS | sign-off `ir` of full_2 |
@@ -19,8 +19,8 @@ The design is **not signed off**. The last routed run with a whole sign-off run 
 | static IR drop per BIST group | at most 2.4% | 1.29% VDD, 1.28% VSS worst, on the routed database | `make ir-loads` on full_2 |
 | DRC, LVS, routing | clean | pass; the deck ran on 120 of 600 windows | sign-off `drc`, `lvs`, `routing` of full_2 |
 | die area (goal) | at most 58,201 um2 | 58,200 um2, the outline fixed at 197.645 x 294.468 um | `make check-floorplan` on cts_6 |
-| SLVT share | at most 35% of cells | 7.2% of 51,155 placed cells | `scripts/design_figures.tcl` on cts_6 |
-| flops behind clock gates | at least 92% | 99.0% of 12,513 flops | `scripts/design_figures.tcl` on cts_6 |
+| SLVT share | at most 35% of cells | 6.6% of 58,075 placed cells (60.3% utilization) at global routing | `scripts/design_figures.tcl` on cts_7g |
+| flops behind clock gates | at least 92% | 99.0% of 12,513 flops | `scripts/design_figures.tcl` on cts_7g |
 | idle power / full load | at most 15% | 8.67% over whole runs, 4.65% over the load phases (TT) | `make power-ratio` on full_2, [power_1](runs/power_1.rst) |
 | quarter-rate power / full load | at most 40% | 55.82% over whole runs, 49.73% over the load phases (TT), over the limit | `make power-ratio` on full_2 |
 | idle macro enables | none | 0 enabled cycles in 3,307 idle cycles | `make macro-power` |
@@ -38,8 +38,8 @@ Closed: the specification, the interface and the two reviews; the Murphi models;
 
 Open, each with its row in `signoff/pending`:
 
-- Setup. In full_2 the misses came from the clock tree, a wide output select and control registers fanning out to every data macro. The RTL now drives every output from a flop and keeps per-slice and per-macro copies of that control, and the tree copies the gates behind ports to the leaves and balances below the gates ([cts_5](runs/cts_5.rst)). At global routing of cts_6 the outputs are met or within 25 ps, and the worst paths are now the home-agent inputs: `vict_ready` into the hold select of the 550 victim slot flops and `fill_valid` into the fill-skid gate copies, because placement puts those structures in the data channels up to 200 um from their pins. A placement region that holds them in the south band was tried ([cts_6](runs/cts_6.rst), place_5 and place_6): over the whole band it stopped detailed placement (DPL-0036); over its lower 18 um it took those classes from -293 and -220 ps to -111 and -90 ps after the tree, but moved the fill skid's control 200 um from the issue logic and left hold at -48 ps, which the next run must mend; at global routing it halved the setup miss (-116.1 ps against -232.4 ps), so it is now in the flow.
-- Hold was met after the tree of cts_6 with 2,824 hold buffers. With the south-band region (place_6) it misses by 43 ps at FF at global routing, from `fill_data` into fill entry flops that now sit beside their pins. Nothing of the changed design is routed yet.
+- Setup. In full_2 the misses came from the clock tree, a wide output select and control registers fanning out to every data macro. The RTL now drives every output from a flop and keeps per-slice and per-macro copies of that control, the tree copies the gates behind ports to the leaves and balances below the gates ([cts_5](runs/cts_5.rst)), and a placement region holds the fill skid and the victim buffer in the south band beside their pins ([cts_6](runs/cts_6.rst), place_6: -116.1 ps at global routing). In place_6 every worst class started at the request skid's read pointer, which selected the head entry's set before six set compares of the issue logic; the issue logic now compares both entries and selects the result (89575b4, proved equivalent), and the repair after global routing is back on. At global routing of [cts_7g](runs/cts_7.rst) setup misses by 31.2 ps (TNS -847 ps), with no overflow. A variant that gives the root gate the clock pin's net alone cut the tree's insertion delay from 877 to 643 ps and met hold after the tree with 2,483 fewer hold buffers, but the global router stopped on it with an internal error (GRT-0183), so it is not in the flow (cts_7e, cts_7f).
+- Hold misses by 20.8 ps at global routing of cts_7g, where `vict_ready` reaches the victim buffer's slot A data; 9,675 hold buffers (17% of the cells) are spent, most on inputs into skid-entry flops clocked well after the port registers' mean. Nothing of the changed design is routed yet: detailed routing of cts_7g was started at the end of this work and stopped unfinished (cts_7).
 - 45 slew pins in full_2. The ECO stage (`make eco`, between `route` and `final`) mends slew and hold on the routed database, but its detailed routing has not finished in a run yet ([eco_2](runs/eco_2.rst)).
 - `clocks`, `sdc`, `constrained` and `exceptions` were not judged in full_2. The audit timing session searches from each of 1,188 inputs alone, twice, for 62 to 75 minutes at SS ([audit_1](runs/audit_1.rst)); the configuration now sets `patience = 2`, which has not been run yet.
 - Standard-cell power at a quarter of the request rate is 55.82% of full load over whole runs against 40%. The clock network ahead of the group gates draws 4.03 mW at both loads, since the root gate stays open at that rate ([power_1](runs/power_1.rst)). Three attempts have missed it: full_1 (44.05% by the older measurement), full_2's balancing ahead of the gates (49.96%), and the balancing below the gates of cts_5, whose power has not been measured on a routed netlist.
@@ -48,7 +48,7 @@ Open, each with its row in `signoff/pending`:
 
 ## RTL freeze
 
-The RTL was frozen at a9b45c9. The changes since then each give their reason from a report, a review finding or a failing test in their commit message: slot A and slot B on both output channels, the kept control copies, and the APB crossing's reset fixes. A fresh review of the changed clock gating (R15 to R19 in the design review) took the skid entries back to their accept strobes.
+The RTL was frozen at a9b45c9. The changes since then each give their reason from a report, a review finding or a failing test in their commit message: slot A and slot B on both output channels, the kept control copies, the APB crossing's reset fixes, and the issue logic's request checks made for both skid entries and selected by the read pointer (89575b4; pipeline and clock gating unchanged, proved equivalent to the logic before it). A fresh review of the changed clock gating (R15 to R19 in the design review) took the skid entries back to their accept strobes.
 
 ## Known weaknesses
 
