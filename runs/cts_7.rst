@@ -393,4 +393,6 @@ What is left at global routing of cts_7g
   worst hold was -161.4 ps, at the request skid's data flops, whose inputs
   have a minimum delay of 0 from the mean arrival of the port registers;
   the tree's insertion delay is 877 ps at SS.
-* No detailed routing, no ECO, no sign-off run of this design yet.
+* No detailed routing, no ECO, no sign-off run of this design yet. ``make
+  route`` on cts_7g was started at 14 threads and stopped during pin
+  access after 15 minutes, to free the machine for the test command's run.
