@@ -395,4 +395,4 @@ What is left at global routing of cts_7g
   the tree's insertion delay is 877 ps at SS.
 * No detailed routing, no ECO, no sign-off run of this design yet. ``make
   route`` on cts_7g was started at 14 threads and stopped during pin
-  access after 15 minutes, to free the machine for the test command's run.
+  access after about 3 minutes, to free the machine for the test command's run.
