@@ -386,6 +386,14 @@ gate is placed, was::
 What is left at global routing of cts_7g
 ----------------------------------------
 
+.. image:: cts_7g.png
+
+The placed cells of cts_7g's global-routed database (``scripts/picture_dump.tcl``
+and ``scripts/picture_draw.py``): tag, recency and counter macros in the
+north band, the eight data macros in two rows, the cells in the north band,
+the two data channels and the south band.
+
+
 * Setup: -31.2 ps, TNS -847 ps. Hold: -20.8 ps where ``vict_ready`` reaches
   the victim buffer's slot A data, whose hold and setup the repair could not
   both meet.
