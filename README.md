@@ -8,8 +8,8 @@ The design is **not signed off**. The last routed run with a whole sign-off run 
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| read lines per cycle, four banks | at least 0.99 | 1.0 | sign-off `bench` on e7cdb6f |
-| hit latency, no contention | at most 7 cycles | 5 | sign-off `bench` on e7cdb6f |
+| read lines per cycle, four banks | at least 0.99 | 1.0 | sign-off `bench` on 89575b4 (`make ci` of 5d4ec3a, which passed) |
+| hit latency, no contention | at most 7 cycles | 5 | sign-off `bench` on 89575b4 |
 | setup, all modes, SS | slack at least 0 | full_2 (sign-off): -167.7 ps on 145 endpoints, output setup -154.1 ps (`vict_addr`); current design at global routing (flow): -31.2 ps, TNS -847 ps | sign-off `slack` of full_2; flow report of [cts_7g](runs/cts_7.rst) on 89575b4, flow of 06e294d |
 | hold, SS and FF | slack at least 0 | full_2 (sign-off): -24.4 ps at SS, -39.1 ps at FF (1,672 endpoints); current design at global routing (flow): -20.8 ps on the report's first hold path, with 9,675 hold buffers | sign-off `slack` of full_2; flow report of cts_7g |
 | slew | at most 320 ps | 655 ps worst, 45 pins over at SS; the ECO stage mends them to 4 pins on estimated wires, not routed | sign-off `electrical` of full_2; [eco_2](runs/eco_2.rst) |
@@ -24,11 +24,11 @@ The design is **not signed off**. The last routed run with a whole sign-off run 
 | idle power / full load | at most 15% | 8.67% over whole runs, 4.65% over the load phases (TT) | `make power-ratio` on full_2, [power_1](runs/power_1.rst) |
 | quarter-rate power / full load | at most 40% | 55.82% over whole runs, 49.73% over the load phases (TT), over the limit | `make power-ratio` on full_2 |
 | idle macro enables | none | 0 enabled cycles in 3,307 idle cycles | `make macro-power` |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 15 of 20 (75%) | sign-off `mutants` on e7cdb6f |
-| coverage | 90% of lines and of branches | 99.45% and 98.6% | sign-off `coverage` on e7cdb6f |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 15 of 20 (75%) | sign-off `mutants` on 89575b4 |
+| coverage | 90% of lines and of branches | 99.45% and 98.6% | sign-off `coverage` on 89575b4 |
 | scan shift through every chain | all 16 chains | 16 chains, 944 shifts, no wrong bit | `make scan-shift` on full_2, [bist_1](runs/bist_1.rst) |
 | memory BIST on the final netlist | every macro | 14 of 14 pass; a stuck bit planted in one macro fails that macro alone | `make bist-netlist` on full_2, [bist_1](runs/bist_1.rst) |
-| four-state reset simulation | no control output unknown | 4 of 4 cases on the RTL and on the final netlist | `make reset-sim` on e7cdb6f and on full_2 |
+| four-state reset simulation | no control output unknown | 4 of 4 cases on the RTL and on the final netlist | `make reset-sim` on 89575b4 (RTL) and on full_2 (netlist) |
 | hand-off views | read back as a chip would | pins, abstract, access and GDS pass; the timing model puts `scan_out[0]` 34 to 37 ps early | `make views-check` on full_2, [views_1](runs/views_1.rst) |
 | gate-level bench, equivalence, structure, crossings | pass | gatesim 24 of 24, equiv 6 of 6, structure 7 of 7, crossings 14 of 14 | sign-off of full_2 |
 
