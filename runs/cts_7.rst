@@ -127,15 +127,15 @@ from the committed files at eight threads (flow of 64d0a74): synthesis
 minutes. It repeated place_6 to the last digit: WNS -116.11 ps, TNS
 -41,161.92 ps at global routing, 6,635 hold buffers, hold -48.04 ps after
 the tree. Every variant below starts from this placement (cts_7a, cts_7b) or
-from the placement of the changed issue logic (cts_7c to cts_7e), and runs
+from the placement of the changed issue logic (cts_7c to cts_7g), and runs
 the tree stage and global route at eight threads.
 
 The worst paths after the tree
 ------------------------------
 
 An STA session on the tree's database (placement estimates, clock wires at
-M5, SS) gave three classes that all start at the request skid's read
-pointer::
+M5, SS) gave four classes, three of which start at the request skid's
+read pointer::
 
    -164.3  u_core.u_write_stage.g_entry[*].u_gate copies, ENA
     -95.1  g_tag[*].u_tag_mem.u_ram/ce_in
@@ -165,8 +165,8 @@ gate whose enable has less than 150 ps of slack with ideal clocks, here the
 two write-stage entry gates (86 and 95 ps) and the stage-1 gate of the
 lookup (89 ps), and the balancing strips the builder's buffers below them.
 The gates' clock pins moved from 560 to 729 ps, but the launch moved too:
-the balancing target rose from 725.7 to 774.4 ps at SS, and the enable net,
-now with 55 gate loads, took about 100 ps more.
+the balancing target rose from 725.7 to 774.4 ps at SS, and each entry's enable
+net, now with 26 gate copies as loads, took about 100 ps more.
 
 .. list-table::
    :header-rows: 1
