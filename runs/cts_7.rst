@@ -330,7 +330,8 @@ router stopped in its incremental pass after the hold repair::
    Error: global_route.tcl, 121 GRT-0183
 
 so it wrote no database. This is an internal error of the installed global
-router on one clock net; it was not run again.
+router on one clock net. Run again from the same tree database, it stopped
+with the same error on the same net at the same point, after 40 minutes.
 
 cts_7g (the tree of cts_7c) finished in 51 minutes at eight threads:
 
