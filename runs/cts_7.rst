@@ -404,4 +404,8 @@ the two data channels and the south band.
   the tree's insertion delay is 877 ps at SS.
 * No detailed routing, no ECO, no sign-off run of this design yet. ``make
   route`` on cts_7g was started at 14 threads and stopped during pin
-  access after about 3 minutes, to free the machine for the test command's run.
+  access after about 3 minutes, to free the machine for the test command's
+  run. Started again after it, it finished pin access in about 13 minutes,
+  and its first pass stood at 60% with 10,067 violations (50%: 5,740) after
+  about 22 minutes, when it was stopped at the end of this work. Run full_2's
+  first pass ended at 19,785 and place_6's at 25,060.

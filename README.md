@@ -39,7 +39,7 @@ Closed: the specification, the interface and the two reviews; the Murphi models;
 Open, each with its row in `signoff/pending`:
 
 - Setup. In full_2 the misses came from the clock tree, a wide output select and control registers fanning out to every data macro. The RTL now drives every output from a flop and keeps per-slice and per-macro copies of that control, the tree copies the gates behind ports to the leaves and balances below the gates ([cts_5](runs/cts_5.rst)), and a placement region holds the fill skid and the victim buffer in the south band beside their pins ([cts_6](runs/cts_6.rst), place_6: -116.1 ps at global routing). In place_6 every worst class started at the request skid's read pointer, which selected the head entry's set before six set compares of the issue logic; the issue logic now compares both entries and selects the result (89575b4, proved equivalent), and the repair after global routing is back on. At global routing of [cts_7g](runs/cts_7.rst) setup misses by 31.2 ps (TNS -847 ps), with no overflow. A variant that gives the root gate the clock pin's net alone cut the tree's insertion delay from 877 to 643 ps and met hold after the tree with 2,483 fewer hold buffers, but the global router stopped on it with an internal error (GRT-0183), so it is not in the flow (cts_7e, cts_7f).
-- Hold misses by 20.8 ps at global routing of cts_7g, where `vict_ready` reaches the victim buffer's slot A data; 9,675 hold buffers (17% of the cells) are spent, most on inputs into skid-entry flops clocked well after the port registers' mean. Nothing of the changed design is routed yet: detailed routing of cts_7g was started and stopped during pin access, to free the machine for the test command's run.
+- Hold misses by 20.8 ps at global routing of cts_7g, where `vict_ready` reaches the victim buffer's slot A data; 9,675 hold buffers (17% of the cells) are spent, most on inputs into skid-entry flops clocked well after the port registers' mean. Nothing of the changed design is routed yet: detailed routing of cts_7g was started and stopped at 60% of its first pass (10,067 violations), at the end of this work.
 - 45 slew pins in full_2. The ECO stage (`make eco`, between `route` and `final`) mends slew and hold on the routed database, but its detailed routing has not finished in a run yet ([eco_2](runs/eco_2.rst)).
 - `clocks`, `sdc`, `constrained` and `exceptions` were not judged in full_2. The audit timing session searches from each of 1,188 inputs alone, twice, for 62 to 75 minutes at SS ([audit_1](runs/audit_1.rst)); the configuration now sets `patience = 2`, which has not been run yet.
 - Standard-cell power at a quarter of the request rate is 55.82% of full load over whole runs against 40%. The clock network ahead of the group gates draws 4.03 mW at both loads, since the root gate stays open at that rate ([power_1](runs/power_1.rst)). Three attempts have missed it: full_1 (44.05% by the older measurement), full_2's balancing ahead of the gates (49.96%), and the balancing below the gates of cts_5, whose power has not been measured on a routed netlist.
