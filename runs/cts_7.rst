@@ -72,8 +72,8 @@ The worst paths of place_6 at global routing (flow report, SS):
 * hold, -33.3 ps at SS (-43.0 ps at FF): ``u_core.u_victim_buffer.b_valid_q``,
   whose clock arrives at 607 ps through two of the builder's repair buffers.
 
-Variant h11: a leaf buffer beside each group of registers
----------------------------------------------------------
+Variant leaves_1: a leaf buffer beside each group of registers
+--------------------------------------------------------------
 
 A script run after the tree and before the slew repair and balancing
 removed the builder's repair buffers on register-only clock nets and then
@@ -87,7 +87,7 @@ placement (flow figures after the tree):
 
    * - after the tree
      - place_6
-     - h11
+     - leaves_1
    * - setup WNS / TNS (ps)
      - -164.3 / -21,829
      - -206.1 / -20,051
@@ -105,8 +105,8 @@ write-stage gate enable (-178.6 ps). The leaf buffers of one net arrive at
 different times and the balancing that follows moves only whole nets. Not
 adopted.
 
-Variant h11b: the builder's clustering options
-----------------------------------------------
+Variant leaves_2: the builder's clustering options
+--------------------------------------------------
 
 ``CTS_CLUSTER_SIZE = 8`` and ``CTS_CLUSTER_DIAMETER = 40`` (passed to
 ``clock_tree_synthesis`` as ``-sink_clustering_size 8
@@ -114,7 +114,7 @@ Variant h11b: the builder's clustering options
 same stop criterion: these options do not change the sparse trees. Not
 adopted.
 
-Variant h11c, leaf buffers of one net balanced among themselves at SS
+Variant leaves_3, leaf buffers of one net balanced among themselves at SS
 before the whole-net balancing, was written then and is run below as
 cts_7b.
 
@@ -205,7 +205,7 @@ A small gain; the rule is kept in the flow as a guard (commit 6c47b82).
 cts_7b: cts_7a with leaf buffers on wide register nets
 ------------------------------------------------------
 
-cts_7a with the leaf buffers of h11 and, new here, BUFx2 chains ahead of the
+cts_7a with the leaf buffers of leaves_1 and, new here, BUFx2 chains ahead of the
 early leaf buffers of each net up to its latest one at SS (5 repair buffers
 removed, 141 leaf buffers on 42 nets, 54 chain buffers). Hold after the tree
 was met (+3.4 ps), but the read pointer's leaf buffer was reached over a long
