@@ -18,6 +18,26 @@ $root_gate setLocation [dbu [expr {$core_lx + 2.0}]] [dbu $y]
 $root_gate setPlacementStatus PLACED
 puts "clock: root gate [$root_gate getName] at [format {%.2f %.2f} [expr {$core_lx + 2.0}] $y]"
 
+# The raw clock also drives the gates behind ports, copied to about 150 leaf clusters over the block, and the ungated
+# control registers, so the builder spread an H-tree over them and hung the root gate from one of its leaves: 265 ps
+# at SS in run place_6 and 322 ps in cts_7c, ahead of the whole gated tree, whose target then came to 877 ps. The
+# root gate now takes the pin's net alone with one buffer beside it, and every other sink of the raw clock goes
+# behind that buffer, whose net gets a tree of its own.
+set clock_net [[$block findBTerm clk] getNet]
+set ungated [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clock_ungated_root]
+set ungated_net [odb::dbNet_create $block clock_ungated]
+$ungated_net setSigType CLOCK
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getInst] eq $root_gate} continue
+  $iterm disconnect
+  $iterm connect $ungated_net
+}
+[$ungated findITerm A] connect $clock_net
+[$ungated findITerm Y] connect $ungated_net
+$ungated setLocation [dbu [expr {$core_lx + 2.0}]] [dbu [expr {$y + $row_height}]]
+$ungated setPlacementStatus PLACED
+puts "clock: [llength [$ungated_net getITerms]] pins of the raw clock behind [$ungated getName]"
+
 # the rtl's gates are the kit's weakest; the first tree buffer behind a gate can sit tens of microns away, and an
 # x1 gate took 100 to 150 ps there, so every gate is upsized and the root gate more
 foreach inst [$block getInsts] {

@@ -5,3 +5,15 @@
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.20
+
+# the tree builder gives its root nets a non-default rule (double spacing); with it, the global router stopped in the
+# re-route after repair with GRT-0183 (heap underflow during 3D maze routing) on such a net, twice in the same place
+# (run cts_7f). Clock nets are routed with the default rule instead.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "grt: non-default rule taken off $ndr_nets nets"

@@ -384,6 +384,57 @@ gate is placed, was::
    $ungated setLocation [dbu [expr {$core_lx + 2.0}]] [dbu [expr {$y + $row_height}]]
    $ungated setPlacementStatus PLACED
 
+cts_7h: the tree of cts_7e, its clock nets routed without the non-default rule
+------------------------------------------------------------------------------
+
+The tree builder gives its root nets a non-default rule (double spacing on
+this kit), and the net on which the global router stopped in cts_7f is one
+of them. From the tree database of cts_7e, ``flow/grt.tcl`` (sourced before
+global routing) took the rule off every net that had one, 544 nets, and the
+global route ran again with the repair after it, at one thread beside the
+detailed routing of cts_7g (1 h 59 min, 3.0 GB). The router passed the
+incremental re-route after the hold repair without an error, and the stage
+wrote its database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global routing
+     - cts_7g (in the flow)
+     - cts_7h
+   * - balancing target, SS (ps)
+     - 877.2
+     - 642.5
+   * - setup WNS / TNS (ps)
+     - -31.2 / -847
+     - -12.0 / -40.2, at ``u_core.root_enable`` (D)
+   * - first hold path of the report (ps)
+     - -20.8
+     - +2.1, ``fill_data[383]`` into ``g_fill_entry[0].data_q[383]``, FF
+   * - slew over 320 ps after repair
+     - not listed
+     - 2 pins, ``scan_out_buffer_5`` (324.1 ps) and ``scan_out_buffer_1`` (320.05 ps)
+   * - hold buffers (cells named ``hold*``)
+     - 9,675
+     - 7,045
+   * - placed cells (``scripts/design_figures.tcl``)
+     - 58,075
+     - 55,394
+   * - utilization, SLVT share, gated flops
+     - 60.3%, 6.6%, 99.0%
+     - 59.9%, 6.2%, 99.0%
+   * - overflow, wire length
+     - 0
+     - 0 after 8 extra iterations, 1,031,376 um
+
+The repair after global routing inserted 303 hold buffers and left setup at
+-11.4 ps on ``root_enable``, the register that drives the root gate's
+enable (``RSZ-0062``). The clock nets lose their double spacing, which
+sign-off does not judge; their coupling is not analysed by any check here.
+cts_7h was not routed in this session: the detailed routing of cts_7g was
+already in its second pass when cts_7h's global route ended, and the two
+routes do not fit in the machine's memory side by side.
+
 What is left at global routing of cts_7g
 ----------------------------------------
 

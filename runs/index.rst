@@ -259,6 +259,16 @@ full_2 give sign-off's figures on the extracted layout.
      - 0
      - not routed
      - not recorded
+   * - `cts_7h <cts_7.rst>`_
+     - RTL of 89575b4, flow of the commit that adds this row
+     - cts_7e's tree; clock nets without the non-default rule; global route with repair after it
+     - 55,394 placed at global route
+     - -12.0 at global route
+     - -40.2 at global route
+     - +2.1 at global route after 7,045 hold buffers
+     - 0
+     - not routed
+     - not recorded
 
 Records of checks on the layout of full_2 that are not flow runs:
 
