@@ -90,8 +90,9 @@ $(FLOW_WORK)/cts.odb: $(FLOW_WORK)/cts.sha
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
 $(FLOW_WORK)/grt.odb: $(FLOW_WORK)/grt.sha
+	# the router writes a congestion report only when overflow remains, so an earlier run's report goes first
+	rm -f $(FLOW_REPORTS)/congestion.rpt $(FLOW_WORK)/congestion.rpt
 	$(FLOW_ORFS) do-5_1_grt
-	# the router writes a congestion report only when overflow remains
 	if [ -f $(FLOW_REPORTS)/congestion.rpt ]; then cp $(FLOW_REPORTS)/congestion.rpt $(FLOW_WORK)/congestion.rpt; fi
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_WORK)/grt.sdc
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@
