@@ -269,6 +269,16 @@ full_2 give sign-off's figures on the extracted layout.
      - 0
      - not routed
      - not recorded
+   * - `route_2 <route_2.rst>`_
+     - RTL of 89575b4, flow of 06e294d
+     - detailed routing of cts_7g at 14 threads, clean after 5 h 26 min; finishing steps on the routed database
+     - 58,075 placed
+     - -31.2 at global route
+     - -847 at global route
+     - -20.8 at global route
+     - 0
+     - 0
+     - not recorded
 
 Records of checks on the layout of full_2 that are not flow runs:
 

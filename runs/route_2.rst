@@ -1,0 +1,84 @@
+route_2: detailed routing of cts_7g
+===================================
+
+``make route`` on the global route of run cts_7g (RTL of 89575b4, flow of
+06e294d; setup -31.2 ps, TNS -847 ps and first hold path -20.8 ps at global
+routing, 58,075 placed cells), at 14 threads (``ROUTE_CORES``) with nothing
+else on the machine but the one-thread global route of cts_7h. It finished
+clean (0 violations) after 5 h 25 min 54 s in all (detailed routing 5 h 15
+min 23 s, peak 36.5 GB), and wrote ``build/flow/route.odb``. The ECO stage
+and a sign-off run did not fit in the time left; the flow's finishing steps
+ran on the routed database (below).
+
+Passes
+------
+
+From the router's log (``DRT-0199`` and ``DRT-0267`` lines):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations at its end
+     - time
+     - full_2, for comparison
+   * - pin access
+     - 
+     - 8 min 18 s
+     - 
+   * - 0
+     - 26,635
+     - 54 min 13 s
+     - 19,785 in 44 min
+   * - 1
+     - 4,060
+     - 1 h 39 min 17 s
+     - 2,121 in 61 min
+   * - 2
+     - 2,832
+     - 58 min 26 s
+     - 1,343 in 32 min
+   * - 3
+     - 326
+     - 36 min 34 s
+     - 65 in 16 min
+   * - 4
+     - 46
+     - 9 min 10 s
+     - 
+   * - 5, guides tiles
+     - 25
+     - 7 min 18 s
+     - 5 in 2 min
+   * - 6, guides tiles
+     - 25
+     - 7 min 11 s
+     - 
+   * - 7, stubborn tiles
+     - 4
+     - 37 min 45 s
+     - 0 in 4 min
+   * - 8, guides tiles
+     - 1 (a short on M3)
+     - 27 s
+     - 
+   * - 9, stubborn tiles
+     - 0
+     - 4 min 53 s
+     - 
+
+The router's peak was 35,607 MB, as in full_2. Wire length at the end was
+926,644 um with 693,860 vias (full_2: 834,425 um). ``check_antennas`` found
+no violation. The last 25 violations of the fifth and sixth passes were the same
+count twice, all on M2 to M4: spacing, end-of-line and shorts, 9 of them on
+M2 and 12 on M3 (the log lists them by layer and type only).
+
+Reading
+-------
+
+Every pass took longer and left more violations than full_2's, on a
+design with about 3,700 more placed cells, most of them the 9,675 hold
+buffers of cts_7g, at the same outline. Of the first pass's 26,635
+violations, 12,503 were on M2 and 6,914 on M3 (73%), as in route_1. The tree of cts_7h, which is
+now the flow's, has 2,630 fewer hold buffers and 2,681 fewer placed cells
+at global routing (runs/cts_7.rst), and is the next design to route.

@@ -4,14 +4,14 @@
 
 ![llc_bank after routing, run full_2](runs/full_2.png)
 
-The design is **not signed off**. The last routed run with a whole sign-off run is [full_2](runs/full_2.rst) (RTL of a9b45c9, flow of 643fbe5, macro power of c6ae694): SIGNOFF FAIL, 22 checks passed, `slack` and `electrical` open, and the audit timing session behind `clocks`, `sdc`, `constrained` and `exceptions` did not finish within sign-off's 60-minute time-out. Since then the RTL, the clock tree and the outline have changed to close the misses that full_2 left. The current design (RTL of 89575b4, flow of 06e294d) has been taken through global routing only ([cts_7g](runs/cts_7.rst)): setup -31.2 ps and hold -20.8 ps there, against -116.1 ps and -33.3 ps for the design before the issue change (place_6, rebuilt in cts_7 with the same figures). It has no routed database and no sign-off run yet. Each miss has a row in `signoff/pending`. The table gives each target and the figure measured, with the run and commit that produced it.
+The design is **not signed off**. The last routed run with a whole sign-off run is [full_2](runs/full_2.rst) (RTL of a9b45c9, flow of 643fbe5, macro power of c6ae694): SIGNOFF FAIL, 22 checks passed, `slack` and `electrical` open, and the audit timing session behind `clocks`, `sdc`, `constrained` and `exceptions` did not finish within sign-off's 60-minute time-out. Since then the RTL, the clock tree and the outline have changed to close the misses that full_2 left. The current design (RTL of 89575b4, flow of 2ea036d) has been taken through global routing only ([cts_7h](runs/cts_7.rst)): setup -12.0 ps (TNS -40.2 ps) and the first hold path +2.1 ps there, with 7,045 hold buffers, against -31.2 ps and -20.8 ps with 9,675 hold buffers for the tree before it (cts_7g) and -116.1 ps and -33.3 ps for the design before the issue change (place_6). Detailed routing of cts_7g finished with no violation after 5 h 26 min at 14 threads ([route_2](runs/route_2.rst)); the ECO stage and a sign-off run of it did not fit in the time left. No design after full_2 has a sign-off run yet. Each miss has a row in `signoff/pending`. The table gives each target and the figure measured, with the run and commit that produced it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | read lines per cycle, four banks | at least 0.99 | 1.0 | sign-off `bench` on 89575b4 (`make ci` of 5d4ec3a, which passed) |
 | hit latency, no contention | at most 7 cycles | 5 | sign-off `bench` on 89575b4 |
-| setup, all modes, SS | slack at least 0 | full_2 (sign-off): -167.7 ps on 145 endpoints, output setup -154.1 ps (`vict_addr`); current design at global routing (flow): -31.2 ps, TNS -847 ps | sign-off `slack` of full_2; flow report of [cts_7g](runs/cts_7.rst) on 89575b4, flow of 06e294d |
-| hold, SS and FF | slack at least 0 | full_2 (sign-off): -24.4 ps at SS, -39.1 ps at FF (1,672 endpoints); current design at global routing (flow): -20.8 ps on the report's first hold path, with 9,675 hold buffers | sign-off `slack` of full_2; flow report of cts_7g |
+| setup, all modes, SS | slack at least 0 | full_2 (sign-off): -167.7 ps on 145 endpoints, output setup -154.1 ps (`vict_addr`); current design at global routing (flow): -12.0 ps, TNS -40.2 ps | sign-off `slack` of full_2; flow report of [cts_7h](runs/cts_7.rst) on 89575b4, flow of 2ea036d |
+| hold, SS and FF | slack at least 0 | full_2 (sign-off): -24.4 ps at SS, -39.1 ps at FF (1,672 endpoints); current design at global routing (flow): +2.1 ps on the report's first hold path, with 7,045 hold buffers | sign-off `slack` of full_2; flow report of cts_7h |
 | slew | at most 320 ps | 655 ps worst, 45 pins over at SS; the ECO stage mends them to 4 pins on estimated wires, not routed | sign-off `electrical` of full_2; [eco_2](runs/eco_2.rst) |
 | clock tree: port registers from the mean, clock-pin slew | 50 ps, 60 ps at TT | not judged by sign-off (time-out); the project's clock report reads -69.8 to +54.4 ps at SS on full_2 | `scripts/clock_report.tcl` on full_2 |
 | static IR drop per rail | at most 2.4% at the workload's power | 1.97% VDD, 1.95% VSS | sign-off `ir` of full_2 |
@@ -19,8 +19,8 @@ The design is **not signed off**. The last routed run with a whole sign-off run 
 | static IR drop per BIST group | at most 2.4% | 1.29% VDD, 1.28% VSS worst, on the routed database | `make ir-loads` on full_2 |
 | DRC, LVS, routing | clean | pass; the deck ran on 120 of 600 windows | sign-off `drc`, `lvs`, `routing` of full_2 |
 | die area (goal) | at most 58,201 um2 | 58,200 um2, the outline fixed at 197.645 x 294.468 um | `make check-floorplan` on cts_6 |
-| SLVT share | at most 35% of cells | 6.6% of 58,075 placed cells (60.3% utilization) at global routing | `scripts/design_figures.tcl` on cts_7g |
-| flops behind clock gates | at least 92% | 99.0% of 12,513 flops | `scripts/design_figures.tcl` on cts_7g |
+| SLVT share | at most 35% of cells | 6.2% of 55,394 placed cells (59.9% utilization) at global routing | `scripts/design_figures.tcl` on cts_7h |
+| flops behind clock gates | at least 92% | 99.0% of 12,513 flops | `scripts/design_figures.tcl` on cts_7h |
 | idle power / full load | at most 15% | 8.67% over whole runs, 4.65% over the load phases (TT) | `make power-ratio` on full_2, [power_1](runs/power_1.rst) |
 | quarter-rate power / full load | at most 40% | 55.82% over whole runs, 49.73% over the load phases (TT), over the limit | `make power-ratio` on full_2 |
 | idle macro enables | none | 0 enabled cycles in 3,307 idle cycles | `make macro-power` |
@@ -38,8 +38,8 @@ Closed: the specification, the interface and the two reviews; the Murphi models;
 
 Open, each with its row in `signoff/pending`:
 
-- Setup. In full_2 the misses came from the clock tree, a wide output select and control registers fanning out to every data macro. The RTL now drives every output from a flop and keeps per-slice and per-macro copies of that control, the tree copies the gates behind ports to the leaves and balances below the gates ([cts_5](runs/cts_5.rst)), and a placement region holds the fill skid and the victim buffer in the south band beside their pins ([cts_6](runs/cts_6.rst), place_6: -116.1 ps at global routing). In place_6 every worst class started at the request skid's read pointer, which selected the head entry's set before six set compares of the issue logic; the issue logic now compares both entries and selects the result (89575b4, proved equivalent), and the repair after global routing is back on. At global routing of [cts_7g](runs/cts_7.rst) setup misses by 31.2 ps (TNS -847 ps), with no overflow. A variant that gives the root gate the clock pin's net alone cut the tree's insertion delay from 877 to 643 ps and met hold after the tree with 2,483 fewer hold buffers, but the global router stopped on it with an internal error (GRT-0183), so it is not in the flow (cts_7e, cts_7f).
-- Hold misses by 20.8 ps at global routing of cts_7g, where `vict_ready` reaches the victim buffer's slot A data; 9,675 hold buffers (17% of the cells) are spent, most on inputs into skid-entry flops clocked well after the port registers' mean. Nothing of the changed design is routed yet: detailed routing of cts_7g was started and stopped at 60% of its first pass (10,067 violations), at the end of this work.
+- Setup. In full_2 the misses came from the clock tree, a wide output select and control registers fanning out to every data macro. The RTL now drives every output from a flop and keeps per-slice and per-macro copies of that control, the tree copies the gates behind ports to the leaves and balances below the gates ([cts_5](runs/cts_5.rst)), and a placement region holds the fill skid and the victim buffer in the south band beside their pins ([cts_6](runs/cts_6.rst), place_6: -116.1 ps at global routing). In place_6 every worst class started at the request skid's read pointer, which selected the head entry's set before six set compares of the issue logic; the issue logic now compares both entries and selects the result (89575b4, proved equivalent), and the repair after global routing is back on. The root gate now takes the clock pin's net alone, which cut the tree's insertion delay from 877 to 643 ps at SS (cts_7e); the global router's internal error on that tree (GRT-0183, cts_7f) went away once the clock nets lost the tree's non-default rule. At global routing of [cts_7h](runs/cts_7.rst) setup misses by 12.0 ps (TNS -40.2 ps) at `root_enable`, the register behind the root gate's enable, with no overflow.
+- Hold is met on the first hold path at global routing of cts_7h (+2.1 ps at FF), with 7,045 hold buffers (13% of the placed cells), most on inputs into skid-entry flops clocked after the port registers' mean; no sign-off hold figure exists for it. Detailed routing of cts_7g finished clean in 5 h 26 min ([route_2](runs/route_2.rst)), against 2 h 52 min for full_2; its ECO stage and sign-off have not been run. cts_7h, now the flow's tree, is next.
 - 45 slew pins in full_2. The ECO stage (`make eco`, between `route` and `final`) mends slew and hold on the routed database, but its detailed routing has not finished in a run yet ([eco_2](runs/eco_2.rst)).
 - `clocks`, `sdc`, `constrained` and `exceptions` were not judged in full_2. The audit timing session searches from each of 1,188 inputs alone, twice, for 62 to 75 minutes at SS ([audit_1](runs/audit_1.rst)); the configuration now sets `patience = 2`, which has not been run yet.
 - Standard-cell power at a quarter of the request rate is 55.82% of full load over whole runs against 40%. The clock network ahead of the group gates draws 4.03 mW at both loads, since the root gate stays open at that rate ([power_1](runs/power_1.rst)). Three attempts have missed it: full_1 (44.05% by the older measurement), full_2's balancing ahead of the gates (49.96%), and the balancing below the gates of cts_5, whose power has not been measured on a routed netlist.
