@@ -82,3 +82,49 @@ buffers of cts_7g, at the same outline. Of the first pass's 26,635
 violations, 12,503 were on M2 and 6,914 on M3 (73%), as in route_1. The tree of cts_7h, which is
 now the flow's, has 2,630 fewer hold buffers and 2,681 fewer placed cells
 at global routing (runs/cts_7.rst), and is the next design to route.
+
+Finishing steps
+---------------
+
+.. image:: route_2.png
+
+The routed layout as the flow's final report draws it (its routing view,
+``final_routing``).
+
+The ECO stage was not run. The flow's finishing steps (``do-finish``, then
+``do-gds``) ran on the routed database in variant ``eco`` of a scratch work
+folder at eight threads, with the files of commit f1d5070, as ``make final``
+does with the ECO's result. The final report (the flow's own extraction,
+not sign-off) gave, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - at global routing (cts_7g)
+     - routed, final report
+   * - setup WNS / TNS
+     - -31.2 / -847
+     - -83.8 / -3,246, 216 endpoints
+   * - worst setup path
+     - 
+     - ``u_core.u_lookup.stage4_fill_index_q`` into the write data of ``g_data[0].u_low_mem.u_ram``
+   * - hold
+     - -20.8 first path
+     - -23.0 first path, ``scan_in[0]`` into ``g_fill_entry[1].data_q[6]``; 537 endpoints
+   * - slew over 320 ps
+     - 22 nets repaired
+     - 124 pins, worst 575.2 ps at ``_58860_/B``
+   * - standard-cell area, utilization
+     - 
+     - 52,011 um2 (167,414 instances with fill), 60%
+
+Setup got worse by 52.6 ps from global to detailed routing, where the
+sign-off command's closing notes (asap7, at 20,000 cells and more) report it
+20 to 45 ps better on other designs: the
+worst path is the class that cts_7e's global route showed before repair
+(C3, the fill index fanning out to every data macro's write data through a
+wide buffer), and the routed wires of that net are longer than the global
+router's estimate. The hold figure includes shift paths, since the flow's
+constraints leave ``scan_en`` free. These are the ECO stage's inputs: it
+has not been run on them.
