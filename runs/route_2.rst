@@ -127,4 +127,39 @@ worst path is the class that cts_7e's global route showed before repair
 wide buffer), and the routed wires of that net are longer than the global
 router's estimate. The hold figure includes shift paths, since the flow's
 constraints leave ``scan_en`` free. These are the ECO stage's inputs: it
-has not been run on them.
+has not been run on them. ``do-gds`` then wrote the GDS in about a minute;
+no sign-off check had read it when this record was written.
+
+Sign-off timing checks
+----------------------
+
+``signoff run signoff/llc_bank.toml --only parasitics,slack,electrical -j 8``
+ran on that final database (files of f1d5070) in about 10 minutes and ended
+``SIGNOFF PARTIAL``: ``parasitics`` passed; ``slack`` and ``electrical``
+open (their rows in ``signoff/pending``). No other check was run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - full_2
+     - route_2 without ECO
+   * - setup, func, SS
+     - -167.7 ps, 145 endpoints
+     - -83.8 ps, 241 of 27,839 endpoints, 3.918 ns in all; ``stage4_fill_index_q`` to ``g_data[0].u_low_mem.u_ram/wd_in[162]``
+   * - hold, func, SS
+     - -24.4 ps, 180 endpoints
+     - -9.1 ps, 6 endpoints; ``scan_in[0]`` to ``g_fill_entry[1].data_q[6]/SI``
+   * - hold, func, TT
+     - 
+     - -7.3 ps, 2 endpoints; ``vict_ready`` to ``u_victim_buffer.out_data[89]``
+   * - hold, func, FF
+     - -39.1 ps, 1,672 endpoints
+     - -13.7 ps, 175 endpoints, 0.498 ns in all; ``g_req_entry[1].wdata_q[376]`` to ``u_write_stage.g_entry[1].data_q[376]``
+   * - slew over 320 ps
+     - 45 pins at SS, worst 655 ps
+     - 124 pins at SS, 40 at TT, 42 at FF; worst 575.2 ps at ``_58860_/B``
+
+The shift and bist modes give the same worst figures. The check notes that
+paths touching the macros are estimates, since their timing views are
+typical only.
