@@ -4,15 +4,15 @@
 
 ![llc_bank after routing, run full_2](runs/full_2.png)
 
-The design is **not signed off**. The last routed run with a whole sign-off run is [full_2](runs/full_2.rst) (RTL of a9b45c9, flow of 643fbe5, macro power of c6ae694): SIGNOFF FAIL, 22 checks passed, `slack` and `electrical` open, and the audit timing session behind `clocks`, `sdc`, `constrained` and `exceptions` did not finish within sign-off's 60-minute time-out. Since then the RTL, the clock tree and the outline have changed to close the misses that full_2 left. The current design (RTL of 89575b4, flow of 2ea036d) has been taken through global routing only ([cts_7h](runs/cts_7.rst)): setup -12.0 ps (TNS -40.2 ps) and the first hold path +2.1 ps there, with 7,045 hold buffers, against -31.2 ps and -20.8 ps with 9,675 hold buffers for the tree before it (cts_7g) and -116.1 ps and -33.3 ps for the design before the issue change (place_6). Detailed routing of cts_7g finished with no violation after 5 h 26 min at 14 threads ([route_2](runs/route_2.rst)); the ECO stage and a sign-off run of it did not fit in the time left. No design after full_2 has a sign-off run yet. Each miss has a row in `signoff/pending`. The table gives each target and the figure measured, with the run and commit that produced it.
+The design is **not signed off**. The last routed run with a whole sign-off run is [full_2](runs/full_2.rst) (RTL of a9b45c9, flow of 643fbe5, macro power of c6ae694): SIGNOFF FAIL, 22 checks passed, `slack` and `electrical` open, and the audit timing session behind `clocks`, `sdc`, `constrained` and `exceptions` did not finish within sign-off's 60-minute time-out. Since then the RTL, the clock tree and the outline have changed to close the misses that full_2 left. The current design (RTL of 89575b4, flow of 2ea036d) has been taken through global routing only ([cts_7h](runs/cts_7.rst)): setup -12.0 ps (TNS -40.2 ps) and the first hold path +2.1 ps there, with 7,045 hold buffers, against -31.2 ps and -20.8 ps with 9,675 hold buffers for the tree before it (cts_7g) and -116.1 ps and -33.3 ps for the design before the issue change (place_6). Detailed routing of cts_7g finished with no violation after 5 h 26 min at 14 threads ([route_2](runs/route_2.rst)); without the ECO stage, sign-off's `slack` and `electrical` checks alone on it gave setup -83.8 ps at SS (241 endpoints, the fill index into the data macros' write data), hold -13.7 ps at FF (175 endpoints) and 124 pins over the slew limit. No design after full_2 has a whole sign-off run yet. Each miss has a row in `signoff/pending`. The table gives each target and the figure measured, with the run and commit that produced it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | read lines per cycle, four banks | at least 0.99 | 1.0 | sign-off `bench` on 89575b4 (`make ci` of 5d4ec3a, which passed) |
 | hit latency, no contention | at most 7 cycles | 5 | sign-off `bench` on 89575b4 |
-| setup, all modes, SS | slack at least 0 | full_2 (sign-off): -167.7 ps on 145 endpoints, output setup -154.1 ps (`vict_addr`); current design at global routing (flow): -12.0 ps, TNS -40.2 ps | sign-off `slack` of full_2; flow report of [cts_7h](runs/cts_7.rst) on 89575b4, flow of 2ea036d |
-| hold, SS and FF | slack at least 0 | full_2 (sign-off): -24.4 ps at SS, -39.1 ps at FF (1,672 endpoints); current design at global routing (flow): +2.1 ps on the report's first hold path, with 7,045 hold buffers | sign-off `slack` of full_2; flow report of cts_7h |
-| slew | at most 320 ps | 655 ps worst, 45 pins over at SS; the ECO stage mends them to 4 pins on estimated wires, not routed | sign-off `electrical` of full_2; [eco_2](runs/eco_2.rst) |
+| setup, all modes, SS | slack at least 0 | full_2 (sign-off): -167.7 ps on 145 endpoints, output setup -154.1 ps (`vict_addr`); routed cts_7g without ECO (sign-off `slack` alone): -83.8 ps on 241 endpoints; current design at global routing (flow): -12.0 ps, TNS -40.2 ps | sign-off `slack` of full_2 and of [route_2](runs/route_2.rst); flow report of [cts_7h](runs/cts_7.rst) on 89575b4, flow of 2ea036d |
+| hold, SS and FF | slack at least 0 | full_2 (sign-off): -24.4 ps at SS, -39.1 ps at FF (1,672 endpoints); routed cts_7g without ECO (sign-off): -9.1 ps at SS, -13.7 ps at FF (175 endpoints); current design at global routing (flow): +2.1 ps on the report's first hold path, with 7,045 hold buffers | sign-off `slack` of full_2 and of route_2; flow report of cts_7h |
+| slew | at most 320 ps | 655 ps worst, 45 pins over at SS (full_2); 575 ps worst, 124 pins on the routed cts_7g without ECO (route_2); the ECO stage mends them to 4 pins on estimated wires, not routed | sign-off `electrical` of full_2; [eco_2](runs/eco_2.rst) |
 | clock tree: port registers from the mean, clock-pin slew | 50 ps, 60 ps at TT | not judged by sign-off (time-out); the project's clock report reads -69.8 to +54.4 ps at SS on full_2 | `scripts/clock_report.tcl` on full_2 |
 | static IR drop per rail | at most 2.4% at the workload's power | 1.97% VDD, 1.95% VSS | sign-off `ir` of full_2 |
 | static IR drop at three loads | at most 2.4% | 1.37/1.38% full, 1.00/1.01% quarter, 0.31/0.25% idle (VDD/VSS) | `make ir-loads` on full_2, [power_1](runs/power_1.rst) |
