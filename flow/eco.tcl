@@ -84,6 +84,11 @@ foreach port $bare_ports {
   incr index
 }
 
+# registers on port paths clocked too far ahead of the mean get buffers at their clock pins, ahead of hold repair
+source [file join [file dirname [info script]] eco_clock.tcl]
+eco_report "clock offsets, unrouted nets estimated"
+eco_step "clock offsets"
+
 # slew, capacitance and hold
 repair_design
 eco_report "repair_design, unrouted nets estimated"
