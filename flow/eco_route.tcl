@@ -7,54 +7,14 @@ read_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 eco_step "read"
 
-# Nets that keep their wires are held as special nets, whose wires the router takes as fixed shapes. Left as
-# ordinary routed nets, they were checked again in every tile of the first pass: after 18 minutes at four threads it
-# had not reached a tenth of the die and had grown to 10.5 GB.
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set held {}
-foreach net [[ord::get_db_block] getNets] {
-  set wire [$net getWire]
-  if {[$net getSigType] ni {SIGNAL CLOCK} || $wire eq "NULL" || [llength [$net getGuides]] > 0} continue
-  set special_wire [odb::dbSWire_create $net ROUTED]
-  set shapes [odb::dbWirePathItr]
-  $shapes begin $wire
-  while {[$shapes getNextPath $path]} {
-    while {[$shapes getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set via_box [$via getBBox]
-        odb::dbSBox_create $special_wire $via [expr {[$shape xMin] - [$via_box xMin]}] \
-          [expr {[$shape yMin] - [$via_box yMin]}] NONE
-      } else {
-        odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-    }
-  }
-  $wire detach
-  $net setSpecial
-  lappend held $net $wire
-}
-eco_note "nets held: [expr {[llength $held] / 2}]"
-eco_step "held nets"
-
+# Nets that keep their wires are routed nets like any other, which the router may rip up where a new cell needs
+# room. In run full_3 they were held as special nets, whose wires the router takes as fixed shapes: the first pass
+# then ran fast, but 73 violations stayed from the sixth pass on, and the session grew to 46 GB at 14 threads, so it
+# was stopped.
 set drc_report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 eco_step "detailed route"
-
-# held nets get their own wires back
-foreach {net wire} $held {
-  foreach special_wire [$net getSWires] {
-    odb::dbSWire_destroy $special_wire
-  }
-  $net clearSpecial
-  $wire attach $net
-}
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
