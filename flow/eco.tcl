@@ -194,15 +194,31 @@ foreach net [routed_nets] {
   }
   incr changed_nets
 }
-eco_note "nets to route: $new_nets new, $changed_nets changed that lose their wires"
+eco_note "nets to route: $new_nets new, $changed_nets changed"
 global_route -end_incremental
 
-# With every guide kept, the router laid tracks for wired nets too and saw 860,000 violations a quarter into its first
-# pass, so nets that keep their wires lose their guides.
+# Every net is then routed again in detail from its guide: the global route keeps the guides of the nets that did
+# not change and lays new ones for the rest. With the old wires kept, the router's sessions outgrew the machine: held
+# as fixed special wires, 73 violations stayed from the sixth pass on and the session reached 46 GB at 14 threads;
+# as ordinary wires, the first pass took 25 GB at 6 threads a tenth of the way in (run full_3). A route from guides
+# alone is the route stage's own task, which took 1 h 22 min and 33 GB at 14 threads on the same database.
+set stripped 0
 foreach net [routed_nets] {
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stripped
   }
+}
+set unguided 0
+foreach net [routed_nets] {
+  if {[llength [$net getGuides]] == 0 && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr unguided
+  }
+}
+eco_note "wires removed from $stripped nets; $unguided nets with pins and no guide"
+if {$unguided > 0} {
+  error "eco: $unguided nets have no global route guide"
 }
 eco_step "global route"
 

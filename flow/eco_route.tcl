@@ -7,10 +7,7 @@ read_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 eco_step "read"
 
-# Nets that keep their wires are routed nets like any other, which the router may rip up where a new cell needs
-# room. In run full_3 they were held as special nets, whose wires the router takes as fixed shapes: the first pass
-# then ran fast, but 73 violations stayed from the sixth pass on, and the session grew to 46 GB at 14 threads, so it
-# was stopped.
+# every net is routed from its guide, as in the route stage (flow/eco.tcl says why)
 set drc_report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
