@@ -30,10 +30,14 @@ was run once on a deliberately bad input to see it fail.
      - ``bist-netlist``
      - the bench's BIST run on the final netlist in Verilator, with the
        cells' Liberty functions and no delay; every ``MBIST_STATUS`` word is
-       followed at the TAP pins, and both runs must end with done set and
-       all 14 macro fail bits clear, with ``BENCH PASS``
+       followed at the TAP pins, and every run on good memories must end
+       with done set and all 14 macro fail bits clear, with ``BENCH PASS``;
+       the bench's own run with a stuck cell in tag macro 0, between its
+       ``BIST PLANTED`` marker lines, must end with ``MBIST_STATUS`` 0007
+       (tag macro 0 alone)
      - a read bit stuck at 1 in data bank 2 low (``BIST_FAULT``), reported
-       as that macro alone
+       as that macro alone; a copy of a passing log with the planted run's
+       last status changed to 0005, and one without the end marker
    * - ``scripts/scan_shift.py``
      - ``scan-shift``
      - a pattern flushed through all 16 chains of a netlist, with each

@@ -2294,6 +2294,8 @@ package llc_bench_pkg;
         stuck_bit = 45;
         stuck_value = 1'b1;
         stuck_macro = 0;
+        // the netlist BIST report (scripts/bist_netlist/bist_report.py) tells this run from the runs on good memories
+        $display("BIST PLANTED START: stuck cell in tag macro 0");
         bist_start(start_cycles);
         polls = 0;
         do begin
@@ -2304,6 +2306,7 @@ package llc_bench_pkg;
         if (status != 16'h0007)
           fail($sformatf("MBIST_STATUS %h after a run with a stuck cell in tag macro 0", status));
         stuck_macro = -1;
+        $display("BIST PLANTED END");
         bist_stop();
         core_reset(4, 1'b0);
         bist_status(status);

@@ -34,11 +34,27 @@ def main():
     problems = []
     if args.fault and not faults:
         problems.append(f"the planted fault {args.fault} matched no macro")
+    # The bench plants a stuck cell in tag macro 0 for one run of its own, between two marker lines, and fails
+    # unless that run names tag macro 0 alone; those reads are judged apart from the runs on good memories.
     reads = []
+    planted = []
+    inside = False
     for line in lines:
+        if line.startswith("BIST PLANTED START"):
+            inside = True
+        elif line.startswith("BIST PLANTED END"):
+            inside = False
         match = STATUS.match(line)
         if match:
-            reads.append((match.group(1), float(match.group(2))))
+            (planted if inside else reads).append((match.group(1), float(match.group(2))))
+    if inside:
+        problems.append("the bench's planted run has no end marker")
+    planted_done = [word for word, _ in planted if not re.search(r"[xz]", word, re.I) and int(word, 16) & 1]
+    if planted or any(line.startswith("BIST PLANTED") for line in lines):
+        print(f"planted run of the bench (stuck cell in tag 0): {len(planted)} reads, finished "
+              + (planted_done[-1] if planted_done else "never"))
+        if not planted_done or int(planted_done[-1], 16) != 0x0007:
+            problems.append("the bench's planted run did not end with MBIST_STATUS 0007 (tag 0 alone)")
     if any(re.search(r"[xz]", word, re.I) for word, _ in reads):
         problems.append("MBIST_STATUS shifted out an unknown bit")
     finished = [(int(word, 16), time) for word, time in reads if not re.search(r"[xz]", word, re.I) and int(word, 16) & 1]
