@@ -205,7 +205,9 @@ Surviving mutants
 The ``mutants`` check of sign-off, run on the RTL of c539c3f with the bench
 of 566d117, caught 26 of 30 mutants over all modules (86.7%) and 16 of 20 in
 control logic (80%), against bars of 26 and 14. The survivors are the same
-eight as in run full_2.
+eight as in run full_2. In run full_3 (RTL of 89575b4) it caught 26 of 30
+(one more proved equivalent) and 15 of 20, and listed a ninth survivor,
+mutant 90, at the end of the table; it has not been analysed.
 
 Seven of them change only what a macro sees on its pins, or whether the root
 gate stops the clock, and nothing at the ports. The bench that sign-off runs
@@ -289,3 +291,8 @@ counts only when it runs.
        assertions off (``+verilator+noassert``) the probes catch it alone:
        ``macro 5 enabled for 6 reads and 0 writes, expected 0 and 0`` in
        ``idle`` and 953 reads against 320 in ``bist``.
+   * - 90
+     - ``llc_line_queue.sv``: ``slot_free`` stuck at 1 in ``slot_free &
+       (enqueue | ~ring_empty)``, the victim buffer's ``incoming``
+     - Survives the bench in run full_3. Not analysed: no test has been
+       written for it and no argument for equivalence made.

@@ -279,6 +279,16 @@ full_2 give sign-off's figures on the extracted layout.
      - 0
      - 0
      - not recorded
+   * - `full_3 <full_3.rst>`_
+     - RTL of 89575b4, flow of 2ea036d to routing, files of 5cccde6 for the finishing steps and sign-off
+     - cts_7h routed at 14 threads, clean after 1 h 34 min; finishing steps without the ECO stage; whole sign-off run
+     - 55,394 placed
+     - -39.7 (sign-off, SS)
+     - -1,469 (sign-off, SS)
+     - -20.6 (sign-off, FF)
+     - 0
+     - 0
+     - 33,677 (flow report, 60% utilization)
 
 Records of checks on the layout of full_2 that are not flow runs:
 
