@@ -302,6 +302,35 @@ Open
   slews): a scratch measurement right after the tree builder, with wires
   estimated on M5, read 805 register clock pins over 60 ps at SS with either
   setting. Why the setting had no effect was not found.
+* A trial for the clock-pin slew: ``flow/clock_leaves.tcl`` (not yet
+  sourced by the flow) gives every leaf net whose registers spread over more
+  than 20 um, number more than 12, or sit more than 20 um from their driver,
+  a buffer at each compact group of them; the builder's dummy loads and the
+  clock gates stay on the old net. Run in a scratch session right after the
+  tree builder on the placed database of cts_7h (one thread, wires
+  estimated on M5 as the tree script sets them), before the balancing:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - after the tree builder
+       - stock
+       - with the leaf buffers
+     * - buffers added
+       - 0
+       - 838 on 416 leaf nets
+     * - register clock-pin slew at SS, worst / 99th percentile (ps)
+       - 215.7 / 153.1
+       - 84.2 / 44.1
+     * - register clock pins over 60 ps at SS
+       - 798 of 12,513
+       - 6
+
+  The six left are on one leaf whose loads are not registers alone
+  (``clkbuf_2_1_0_clk_core_regs``, 64 um wide). Nothing of this has been
+  through the balancing, routing or extraction, and the clock power that
+  838 buffers add has not been measured (part of them toggle whenever the
+  root gate is open, which weighs on the quarter-rate power).
 * The four-state reset simulation on the netlists (above).
 * ``make power-ratio``, ``ir-loads`` and the views were not run on this
   database.
