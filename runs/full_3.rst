@@ -253,7 +253,10 @@ Routing the ECO. Three ways were tried:
      - every wire removed, each net routed from its guide, as in the route
        stage
      - 8
-     - started after the sign-off run; its first pass stood at 60% with 6,436 violations after about 25 minutes of routing, at 23 GB
+     - started during the sign-off run; pin access 10 min 55 s, first pass
+       20,354 violations in 34 min 30 s (peak 28.8 GB), second pass at 90%
+       with 5,936 after 34 min 34 s (30.4 GB); not finished when this record
+       was written
 
 The routing of every net from its guide is the route stage's own task, which
 ended clean on this database; the repair session checks that every net with
