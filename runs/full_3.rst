@@ -3,8 +3,8 @@ full_3: cts_7h routed, and a whole sign-off run without the ECO stage
 
 The global-routed database of run cts_7h (RTL of 89575b4, flow of 2ea036d)
 went through ``make route`` at 14 threads on the main build. The ECO stage
-was started on the routed database three times (below); none of its routing
-sessions finished within this run, so the flow's finishing steps
+was started on the routed database three times (below); the third finished
+only after the sign-off run had ended, so the flow's finishing steps
 (``do-finish``, ``do-gds``) ran on the route stage's database in variant
 ``eco`` of a scratch work folder at eight threads, with the files of commit
 5cccde6, as ``make final`` does with the ECO's result. The signoff command
@@ -253,10 +253,22 @@ Routing the ECO. Three ways were tried:
      - every wire removed, each net routed from its guide, as in the route
        stage
      - 8
-     - started during the sign-off run; pin access 10 min 55 s, first pass
-       20,354 violations in 34 min 30 s (peak 28.8 GB), second pass at 90%
-       with 5,936 after 34 min 34 s (30.4 GB); not finished when this record
-       was written
+     - clean: pin access 10 min 55 s, then 20,354, 2,909, 1,936, 117, 7, 1
+       and 0 violations (first pass 34 min 30 s); detailed routing 110.8
+       min, peak 30.6 GB, part of it beside the sign-off run
+
+After that routing, the stage's own extraction and report (flow
+figures, not sign-off), in ps::
+
+   after: slow setup -54.1 ps 140, fast setup 0.0 ps 0, slow hold 0.0 ps 0,
+   fast hold -7.7 ps 1, slew 3 pins
+
+Hold and slew came out nearly clean, but setup is 14.4 ps worse than on the
+routed database before the ECO (-39.7 ps): the setup repair worked on
+estimated wires for the nets that it changed, and every net was then routed
+anew. A second round of setup repair on the extracted result is the next
+step. ``make final``, ``gds`` and sign-off have not run on this result; its
+database is ``build/flow/eco.odb`` of the main build.
 
 The routing of every net from its guide is the route stage's own task, which
 ended clean on this database; the repair session checks that every net with
@@ -291,9 +303,8 @@ scratch work folder.
 Open
 ----
 
-* The ECO stage's routing of every net from its guide: the result of
-  attempt 3 is given above; ``final``, ``gds`` and sign-off have not run on
-  an ECO result.
+* The ECO stage: its result routes clean, but reads setup -54.1 ps on the
+  flow's extraction; ``final``, ``gds`` and sign-off have not run on it.
 * ``clocks``: the skid entries are the latest port registers, and long leaf
   nets (the response-queue entries' leaves span up to 80 by 70 um with 10
   registers, on the project's clock report at global routing) give register

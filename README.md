@@ -4,7 +4,7 @@
 
 ![llc_bank after routing, run full_3](runs/full_3.png)
 
-The design is **not signed off**. The last routed run with a whole sign-off run is [full_3](runs/full_3.rst): the RTL of 89575b4, the tree of run cts_7h (flow of 2ea036d), routed clean by `make route` in 1 h 34 min at 14 threads, finished without the ECO stage and signed off with the files of 5cccde6. It ended SIGNOFF FAIL with 22 checks passed and `slack`, `clocks` and `electrical` open; `sdc`, `constrained` and `exceptions` passed every item of their own and failed only on pending rows that no longer applied, which are removed. The misses: setup -39.7 ps at SS (120 endpoints, the fill index into the data macros' write data), hold -20.6 ps at FF (844 endpoints, inputs into the skid entries), 51 pins over the slew limit, the skid entries clocked up to 62.7 ps after the mean against 50 ps, and register clock pins at up to 161.4 ps of slew at TT against 60 ps. The ECO stage's repair takes setup, hold and slew to 0, 0 and 8 pins on estimated wires; its routing session now routes every net from its guide, as the route stage does, and has not finished in a run yet. Each miss has a row in `signoff/pending`. The table gives each target and the figure measured, with the run and commit that produced it.
+The design is **not signed off**. The last routed run with a whole sign-off run is [full_3](runs/full_3.rst): the RTL of 89575b4, the tree of run cts_7h (flow of 2ea036d), routed clean by `make route` in 1 h 34 min at 14 threads, finished without the ECO stage and signed off with the files of 5cccde6. It ended SIGNOFF FAIL with 22 checks passed and `slack`, `clocks` and `electrical` open; `sdc`, `constrained` and `exceptions` passed every item of their own and failed only on pending rows that no longer applied, which are removed. The misses: setup -39.7 ps at SS (120 endpoints, the fill index into the data macros' write data), hold -20.6 ps at FF (844 endpoints, inputs into the skid entries), 51 pins over the slew limit, the skid entries clocked up to 62.7 ps after the mean against 50 ps, and register clock pins at up to 161.4 ps of slew at TT against 60 ps. The ECO stage's repair takes setup, hold and slew to 0, 0 and 8 pins on estimated wires; its routing session now routes every net from its guide, as the route stage does, and finished clean in 111 minutes at 8 threads, after which the flow's extraction read setup -54.1 ps (140 endpoints), hold -7.7 ps at FF on one endpoint and 3 slew pins; sign-off has not run on that result. Each miss has a row in `signoff/pending`. The table gives each target and the figure measured, with the run and commit that produced it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -38,10 +38,10 @@ Closed: the specification, the interface and the two reviews; the Murphi models;
 
 Open, each with its row in `signoff/pending`:
 
-- Setup, -39.7 ps at SS on 120 endpoints in full_3, 100 of them from `u_core.u_lookup.stage4_fill_index_q` into the data macros' write data (C3); the rest are macro reads into the response queue (-29.2 ps), `fill_valid` into `root_enable` and `core_drained` (-26.4 ps) and `vict_ready` into the victim buffer (-6.5 ps). At global routing of cts_7h the flow's own estimate read -12.0 ps. The ECO stage's repair takes it to 0 on estimated wires.
-- Hold, -20.6 ps at FF on 844 endpoints in full_3, 796 of them inputs into the skid entries, which the tree clocks up to 54 ps after the mean at FF; the ECO stage's repair takes it to 0 on estimated wires with 1,421 new cells.
-- Slew, 51 pins over 320 ps in full_3 (worst 461 ps); 8 remain after the ECO stage's repair on estimated wires.
-- The ECO stage has not routed in a run: keeping the routed wires (as fixed special wires or as ordinary nets) outgrew the machine's 47 GB, so it now routes every net from its guide like the route stage ([full_3](runs/full_3.rst)); that routing has not finished yet.
+- Setup, -39.7 ps at SS on 120 endpoints in full_3, 100 of them from `u_core.u_lookup.stage4_fill_index_q` into the data macros' write data (C3); the rest are macro reads into the response queue (-29.2 ps), `fill_valid` into `root_enable` and `core_drained` (-26.4 ps) and `vict_ready` into the victim buffer (-6.5 ps). At global routing of cts_7h the flow's own estimate read -12.0 ps. The ECO stage's repair takes it to 0 on estimated wires, and -54.1 ps after its reroute (flow extraction).
+- Hold, -20.6 ps at FF on 844 endpoints in full_3, 796 of them inputs into the skid entries, which the tree clocks up to 54 ps after the mean at FF; the ECO stage's repair takes it to 0 on estimated wires with 1,421 new cells, and -7.7 ps on one endpoint after its reroute (flow extraction).
+- Slew, 51 pins over 320 ps in full_3 (worst 461 ps); 8 remain after the ECO stage's repair on estimated wires, 3 after its reroute (flow extraction).
+- The ECO stage: keeping the routed wires (as fixed special wires or as ordinary nets) outgrew the machine's 47 GB, so it now routes every net from its guide like the route stage; that routing finished clean, but setup came out at -54.1 ps on the flow's extraction, since the repair had judged the changed nets on estimates ([full_3](runs/full_3.rst)). A second setup repair on the extracted result, `final`, `gds` and sign-off on it are next.
 - `clocks`: the skid entries behind the copied port gates are the latest port registers (62.7 ps after the mean at SS against 50 ps), and long leaf nets of the tree give register clock pins up to 161.4 ps of slew at TT against 60 ps (717 pins, worst in the response-queue entries). The ECO stage delays port registers more than 40 ps early; the late ones and the leaf nets need the tree itself.
 - The four-state reset simulation fails all four cases on the final netlist of full_3 and on the synthesized netlist of the same RTL, with the APB crossing's core-side gate enable unknown; the RTL passes and full_2's netlist passed. The cause has not been found.
 - Standard-cell power at a quarter of the request rate is 55.82% of full load over whole runs against 40% (full_2). The clock network ahead of the group gates draws 4.03 mW at both loads, since the root gate stays open at that rate ([power_1](runs/power_1.rst)). Three attempts have missed it: full_1 (44.05% by the older measurement), full_2's balancing ahead of the gates (49.96%), and the balancing below the gates of cts_5, whose power has not been measured on a routed netlist (full_3 is the first; `make power-ratio` has not run on it).
