@@ -10,7 +10,11 @@ file delete $::eco_report_file
 read_db $::env(ECO_DATABASE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+# The placement estimate first: the estimator that later times the nets changed here is set up by it alone (a net
+# estimated without it crashed the session), and the extraction's parasitics then replace it on every net they have.
+estimate_parasitics -placement
 eco_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
+eco_parasitics_baseline
 set_dont_use $::env(DONT_USE_CELLS)
 eco_step "read and extraction"
 
@@ -91,6 +95,7 @@ eco_step "clock offsets"
 
 # slew, capacitance and hold
 repair_design
+eco_note "[eco_estimate_changed] changed nets estimated"
 eco_report "repair_design, unrouted nets estimated"
 
 # repair_design judges a routed net by its own layer estimate and passes over long wires laid on thin layers, so each
@@ -132,15 +137,20 @@ foreach net $slew_nets {
   incr index
 }
 repair_design
+eco_note "[eco_estimate_changed] changed nets estimated"
 eco_report "slew buffers on $index nets, unrouted nets estimated"
 eco_step repair_design
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+eco_note "[eco_estimate_changed] changed nets estimated"
 eco_report "hold repair, unrouted nets estimated"
 eco_step "hold repair"
 
-# bounded setup pass, then hold again for what it undid
-repair_timing -setup -setup_margin 0 -max_passes 20 -skip_pin_swap
+# bounded setup pass, then hold again for what it undid. The nets that the repair changes are estimated, and their
+# routes come out different: the routed result of run full_3's ECO read -54.1 ps where the repair had left 0 (when
+# the changed nets were still timed with pin loads only), so the repair aims 15 ps above zero.
+repair_timing -setup -setup_margin 15 -max_passes 20 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+eco_note "[eco_estimate_changed] changed nets estimated"
 eco_report "setup repair, unrouted nets estimated"
 eco_step "setup repair"
 

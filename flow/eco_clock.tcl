@@ -4,8 +4,8 @@
 # cts_7h the project's clock report still put the ungated control registers behind the raw clock's own buffer
 # (clock_ungated_root) 57 to 68 ps ahead of the mean at SS. A register on a port path that is further ahead of the
 # mean than the limit below, at either corner, gets a chain of buffers right ahead of its clock pin, shared by the
-# registers of one clock net that need the same count. A late register is reported and left alone: it would need a
-# shorter tree above it, not a cell at its pin.
+# registers of one clock net that need the same count. Late registers are mended first, by a shorter tree above
+# them (below).
 #
 # sourced by flow/eco.tcl after global_route -start_incremental and before hold repair, since a later capture clock
 # moves hold slack into the register
@@ -82,6 +82,181 @@ proc eco_clock_count {row} {
 }
 
 set eco_clock_ports [eco_clock_port_pins]
+foreach clock [all_clocks] {
+  if {[$clock is_virtual]} continue
+  set offsets [eco_clock_offsets [sta::get_name $clock] $eco_clock_ports]
+  if {[dict size $offsets] == 0} continue
+  lassign [eco_clock_range $offsets] low high count
+  eco_note [format "clock %s before: %d port registers from %.1f to %+.1f ps of the mean" [sta::get_name $clock] $count $low $high]
+}
+
+# Late registers. The copied port gates of the fill skid entries drive their registers with no buffer below them and
+# hang from chains of balancing buffers that the tree script judged on wires estimated on M5; on the routed cts_7h
+# their chains came out slow and the entries were 50 to 63 ps after the mean at SS (the project's clock report at
+# global routing had put them 10 to 20 ps after it). The victim buffer's registers, two tree levels below their
+# gate, were 50 to 56 ps after it. A late register is brought earlier by moving one clock pin on its path (its own, a
+# gate's or a buffer's) from the net of a buffer up to that buffer's input net, which takes the buffer's stage out of
+# that pin's path alone. The gain is the stage's delay as extracted, at each corner. Of the pins on the path whose
+# move leaves every port register below it within the limit at both corners, the one with the most late registers
+# below it is moved, and of those the one with the fewest registers below it, as long as no more registers that are
+# not late move with them than late ones: the first trial took a delay buffer of the tree builder out above 720
+# registers, of which 190 were late. The new driver, if weaker than an x12 buffer, is upsized, since it takes a load
+# that may lie tens of microns away.
+proc eco_clock_arrival {iterm} {
+  set pin [eco_clock_sta_pin $iterm]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set row [dict create]
+  foreach clock_times [dict values $times] {
+    dict for {corner time} $clock_times {
+      dict set row $corner [expr {$time * 1e12}]
+    }
+  }
+  return $row
+}
+
+proc eco_clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# register clock pins below a pin, by full name
+proc eco_clock_below {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return {}
+  }
+  if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    return [list [get_full_name [eco_clock_sta_pin $iterm]]]
+  }
+  set found {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend found {*}[eco_clock_below $load]
+      }
+    }
+  }
+  return $found
+}
+
+proc eco_clock_advance {clock_name offsets limit} {
+  set moved 0
+  set upsized 0
+  set done [dict create]
+  # worst first
+  set order {}
+  dict for {name row} $offsets {
+    lappend order [list $name [tcl::mathfunc::max {*}[dict values $row]]]
+  }
+  foreach entry [lsort -real -decreasing -index 1 $order] {
+    lassign $entry name worst
+    if {$worst <= $limit} break
+    if {[tcl::mathfunc::max {*}[dict values [dict get $offsets $name]]] <= $limit} continue
+    set pin [get_pins $name]
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+    set best ""
+    # a register's own pin is not moved: moved onto a trunk net, it took 40 to 60 ps more clock slew in a trial
+    set skip [$iterm getId]
+    for {set level 0} {$level < 6 && $iterm ne "NULL"} {incr level} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} break
+      set driver_term [$net getFirstOutput]
+      if {$driver_term eq "NULL"} break
+      set driver [$driver_term getInst]
+      set driver_input [eco_clock_input $driver]
+      if {$driver_input eq "NULL" || [$driver_input getNet] eq "NULL"} break
+      if {[string match BUF* [[$driver getMaster] getName]] && ![dict exists $done [$iterm getId]] && [$iterm getId] != $skip} {
+        set here [eco_clock_arrival $iterm]
+        set above [eco_clock_arrival $driver_input]
+        set gain [dict create]
+        dict for {corner time} $here {
+          dict set gain $corner [expr {$time - [dict get $above $corner]}]
+        }
+        set ok 1
+        set late 0
+        set total 0
+        foreach below [eco_clock_below $iterm] {
+          incr total
+          if {![dict exists $offsets $below]} continue
+          set is_late 0
+          dict for {corner offset} [dict get $offsets $below] {
+            set after [expr {$offset - [dict get $gain $corner]}]
+            if {$after < -$limit || $after > $limit} {
+              set ok 0
+            }
+            if {$offset > $limit} {
+              set is_late 1
+            }
+          }
+          incr late $is_late
+        }
+        if {$ok && $late > 0 && $total <= 2 * $late && ($best eq "" || $late > [lindex $best 1] || \
+            ($late == [lindex $best 1] && $total < [lindex $best 2]))} {
+          set best [list $iterm $late $total $gain $driver_input]
+        }
+      }
+      set iterm $driver_input
+    }
+    if {$best eq ""} {
+      eco_note [format "clock %s: no pin above %s can move within the limit" $clock_name $name]
+      continue
+    }
+    lassign $best iterm late total gain driver_input
+    set old_net [$iterm getNet]
+    set new_net [$driver_input getNet]
+    set below [eco_clock_below $iterm]
+    $iterm disconnect
+    $iterm connect $new_net
+    dict set done [$iterm getId] 1
+    incr moved
+    foreach load $below {
+      if {![dict exists $offsets $load]} continue
+      dict set offsets $load [dict map {corner offset} [dict get $offsets $load] {
+        expr {$offset - [dict get $gain $corner]}
+      }]
+    }
+    set new_driver [[$new_net getFirstOutput] getInst]
+    if {[string match BUFx2* [[$new_driver getMaster] getName]] || [string match BUFx4* [[$new_driver getMaster] getName]]} {
+      $new_driver swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+      incr upsized
+    }
+    eco_note [format "clock %s: %s/%s moved from %s to %s, %d late of %d registers below, gain %s ps" \
+      $clock_name [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$old_net getName] [$new_net getName] \
+      $late $total [join [dict values [dict map {corner time} $gain {format %.1f $time}]] /]]
+  }
+  return [list $moved $upsized]
+}
+
+# late registers first, in passes, each judged on the nets that the pass before changed, estimated
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set pass_moved 0
+  foreach clock [all_clocks] {
+    if {[$clock is_virtual]} continue
+    set clock_name [sta::get_name $clock]
+    set offsets [eco_clock_offsets $clock_name $eco_clock_ports]
+    if {[dict size $offsets] == 0} continue
+    lassign [eco_clock_advance $clock_name $offsets $eco_clock_limit] moved upsized
+    eco_note "clock $clock_name pass $pass: $moved clock pins moved up the tree, $upsized drivers upsized"
+    incr pass_moved $moved
+  }
+  if {$pass_moved == 0} break
+  eco_note "clock pass $pass: [eco_refresh_parasitics] changed nets estimated"
+  foreach clock [all_clocks] {
+    if {[$clock is_virtual]} continue
+    set offsets [eco_clock_offsets [sta::get_name $clock] $eco_clock_ports]
+    if {[dict size $offsets] == 0} continue
+    lassign [eco_clock_range $offsets] low high count
+    eco_note [format "clock %s after pass %d: %d port registers from %.1f to %+.1f ps of the mean" [sta::get_name $clock] \
+      $pass $count $low $high]
+  }
+}
+
 set eco_clock_chains 0
 set eco_clock_buffers 0
 foreach clock [all_clocks] {
@@ -90,7 +265,7 @@ foreach clock [all_clocks] {
   set offsets [eco_clock_offsets $clock_name $eco_clock_ports]
   if {[dict size $offsets] == 0} continue
   lassign [eco_clock_range $offsets] low high count
-  eco_note [format "clock %s before: %d port registers from %.1f to %+.1f ps of the mean" $clock_name $count $low $high]
+  eco_note [format "clock %s before the early chains: %d port registers from %.1f to %+.1f ps of the mean" $clock_name $count $low $high]
 
   # early registers grouped by clock net and buffer count
   set groups [dict create]
@@ -164,11 +339,12 @@ foreach clock [all_clocks] {
     eco_note "clock $clock_name: $buffers buffers ahead of $loads registers on $net"
   }
 }
+eco_note "clock chains: [eco_estimate_changed] changed nets estimated"
 foreach clock [all_clocks] {
   if {[$clock is_virtual]} continue
   set offsets [eco_clock_offsets [sta::get_name $clock] $eco_clock_ports]
   if {[dict size $offsets] == 0} continue
   lassign [eco_clock_range $offsets] low high count
-  eco_note [format "clock %s after %d chains, %d buffers (new nets estimated): %d port registers from %.1f to %+.1f ps of the mean" \
+  eco_note [format "clock %s after %d chains, %d buffers : %d port registers from %.1f to %+.1f ps of the mean" \
     [sta::get_name $clock] $eco_clock_chains $eco_clock_buffers $count $low $high]
 }
