@@ -289,6 +289,16 @@ full_2 give sign-off's figures on the extracted layout.
      - 0
      - 0
      - 33,677 (flow report, 60% utilization)
+   * - `eco_3 <eco_3.rst>`_
+     - flow of fdbe040 for the ECO stage, 6a98852 for the finishing steps and sign-off
+     - ECO stage on the routed cts_7h (every net rerouted, clean), finishing steps, whole sign-off run
+     - 56,815 placed
+     - -54.1 (sign-off, SS)
+     - -2,021 (sign-off, SS)
+     - -7.7 (sign-off, FF)
+     - 0
+     - 0
+     - 33,616 (sign-off, 60.1% utilization)
 
 Records of checks on the layout of full_2 that are not flow runs:
 
