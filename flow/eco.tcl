@@ -145,10 +145,10 @@ eco_note "[eco_estimate_changed] changed nets estimated"
 eco_report "hold repair, unrouted nets estimated"
 eco_step "hold repair"
 
-# bounded setup pass, then hold again for what it undid. The nets that the repair changes are estimated, and their
-# routes come out different: the routed result of run full_3's ECO read -54.1 ps where the repair had left 0 (when
-# the changed nets were still timed with pin loads only), so the repair aims 15 ps above zero.
-repair_timing -setup -setup_margin 15 -max_passes 20 -skip_pin_swap
+# bounded setup pass, then hold again for what it undid. A margin of 15 ps was tried for the difference between
+# estimated and routed nets: repair_timing then stopped with GRT-0703 (no routing segment at a pin) on the routed
+# cts_7h, so the repair aims at zero, as in the trial that passed.
+repair_timing -setup -setup_margin 0 -max_passes 20 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 eco_note "[eco_estimate_changed] changed nets estimated"
 eco_report "setup repair, unrouted nets estimated"
