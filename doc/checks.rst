@@ -207,7 +207,8 @@ of 566d117, caught 26 of 30 mutants over all modules (86.7%) and 16 of 20 in
 control logic (80%), against bars of 26 and 14. The survivors are the same
 eight as in run full_2. In run full_3 (RTL of 89575b4) it caught 26 of 30
 (one more proved equivalent) and 15 of 20, and listed a ninth survivor,
-mutant 90, at the end of the table; it has not been analysed.
+mutant 90, at the end of the table, which is equivalent to the design (the
+argument is in its row); run eco_3 listed the same nine.
 
 Seven of them change only what a macro sees on its pins, or whether the root
 gate stops the clock, and nothing at the ports. The bench that sign-off runs
@@ -294,5 +295,16 @@ counts only when it runs.
    * - 90
      - ``llc_line_queue.sv``: ``slot_free`` stuck at 1 in ``slot_free &
        (enqueue | ~ring_empty)``, the victim buffer's ``incoming``
-     - Survives the bench in run full_3. Not analysed: no test has been
-       written for it and no argument for equivalence made.
+     - Equivalent to the design, by the argument below; no test can catch
+       it. The victim buffer is built with ``DEPTH = 1``, so it has no
+       ring and ``ring_empty`` is 1, and ``incoming`` is ``slot_free &
+       enqueue`` in the design and ``enqueue`` in the mutant: the two differ
+       only when an entry is enqueued while both slots hold one. The victim
+       credit of ``llc_issue.sv`` starts at 2, is taken by every FILL and
+       INVALIDATE that issues, and comes back when stage 2 finds no victim
+       (``victim_release``) or when the victim leaves the buffer
+       (``victim_dequeue``); a victim is enqueued only for an operation that
+       holds a credit. The entries in the buffer are therefore never more
+       than the credits taken and not returned, at most 2, and no enqueue
+       meets two full slots. The argument was made by reading the RTL of
+       89575b4; no formal proof or assertion checks it.
