@@ -134,3 +134,46 @@ Diagnosis
 * ``clocks``: the ECO stage of fdbe040 delayed early port registers only;
   the late ones (the skid entries behind the copied port gates, +59.5 ps)
   stay, and the clock-pin slew is untouched by it.
+
+Power at three loads
+--------------------
+
+``make power-ratio`` on this database (``ACTIVITY_DB`` and ``POWER_SIGNOFF``
+set to copies of its final database and of this sign-off run's outputs,
+two threads), with the parasitics of sign-off's TT extraction and the
+activity of the bench's runs on the final netlist; standard-cell power in
+mW, TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - standard cells
+     - clock ahead of the root gate
+     - clock between the root gate and the group gates
+     - clock below a group gate
+     - ratio to full load
+   * - full (sign-off's workload)
+     - 20.290
+     - 1.667
+     - 2.667
+     - 1.823
+     -
+   * - quarter of the request rate
+     - 9.972
+     - 1.573
+     - 2.669
+     - 0.542
+     - 49.15% (limit 40%, over)
+   * - idle
+     - 2.355
+     - 1.524
+     - 0.184
+     - 0.172
+     - 11.61% (limit 15%)
+
+At a quarter of the request rate the root gate stays open, so the 488
+clock cells between it and the group gates draw the same 2.67 mW as at
+full load; with the 398 cells ahead of the root gate (1.57 mW at every
+load) they are 42% of the quarter-rate figure. full_2 read 55.82% by the
+same script. ``make ir-loads`` did not run on this database.
