@@ -3,9 +3,9 @@
 # pins reached up to 161.4 ps, on leaves whose buffer the builder left at the tree's tap, up to 80 um from its
 # registers, and on leaves of registers spread over the die (clock_ungated_regs).
 #
-# Not yet sourced by the flow: tried only in scratch sessions right after the tree builder on the placed database of
-# cts_7h, with wires estimated on M5 (runs/full_3.rst). It is meant for flow/post_cts.tcl, ahead of the balancing,
-# which then evens out the buffer level that it adds.
+# Sourced by flow/post_cts.tcl after the tree builder and ahead of the balancing, which then evens out the buffer
+# level that it adds. Tried first in scratch sessions right after the tree builder on the placed database of cts_7h,
+# with wires estimated on M5 (runs/full_3.rst).
 set leaf_span 20.0
 set leaf_group 12
 

@@ -21,7 +21,7 @@ FLOW_INPUTS_synth = $(FLOW_RTL) $(FLOW_SDC)
 FLOW_INPUTS_floorplan = $(FLOW_WORK)/synth.v flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 FLOW_INPUTS_place = $(FLOW_WORK)/floorplan.sha $(FLOW_SDC) flow/scan_stitch.tcl
 FLOW_INPUTS_cts = $(FLOW_WORK)/place.sha $(FLOW_SDC) flow/clock_tree.tcl flow/clock_balance.tcl flow/scan_restitch.tcl \
-  flow/post_cts.tcl
+  flow/post_cts.tcl flow/clock_leaves.tcl
 FLOW_INPUTS_grt = $(FLOW_WORK)/cts.sha flow/grt.tcl
 FLOW_INPUTS_route = $(FLOW_WORK)/grt.sha
 FLOW_INPUTS_eco = $(FLOW_WORK)/route.sha $(FLOW_SDC) flow/setup.tcl flow/grt.tcl flow/eco.tcl flow/eco_route.tcl \

@@ -9,6 +9,10 @@ estimate_parasitics -placement
 # share their enables
 repair_design_helper
 
+# leaf buffers for the clock-pin slew, ahead of the balancing, which evens out the level that they add
+source [file join [file dirname [info script]] clock_leaves.tcl]
+estimate_parasitics -placement
+
 source [file join [file dirname [info script]] clock_balance.tcl]
 source $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -226,10 +226,18 @@ module llc_apb #(
 
   // The request toggle is cleared only while the core is in reset as well, where the acknowledge
   // follows it. Cleared alone, it could flip back under a message that the core had already taken.
+  // The clear comes ahead of the toggle in a block of its own, so that the next state is 0 outright
+  // while both resets are low: written as a hold with a nested clear, synthesis built it as Q & ~Q,
+  // which a four-state simulation of the netlist reads as unknown for a flop that starts unknown.
+  always_ff @(posedge pgclk) begin
+    if (!prst_n && !core_up)
+      req_toggle_q <= 1'b0;
+    else if (prst_n && launch)
+      req_toggle_q <= ~req_toggle_q;
+  end
+
   always_ff @(posedge pgclk) begin
     if (!prst_n) begin
-      if (!core_up)
-        req_toggle_q <= 1'b0;
       window_q         <= WINDOW_RESET;
       lambda_q         <= LAMBDA_RESET;
       send_config_q    <= 1'b1;
@@ -255,10 +263,8 @@ module llc_apb #(
       if (write_config && index == REG_MON_LAMBDA)
         lambda_q <= pwdata[4:0];
 
-      if (launch) begin
-        req_toggle_q  <= ~req_toggle_q;
+      if (launch)
         send_config_q <= 1'b0;
-      end
 
       if (launch_access)
         own_q <= 1'b1;

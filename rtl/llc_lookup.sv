@@ -509,7 +509,6 @@ module llc_lookup (
   logic       stage4_fill_write_q;
   logic [3:0] stage4_bank_q;
   logic       stage4_way_high_q;
-  logic       stage4_fill_index_q;
 
   llc_clock_gate u_stage4_gate (
     .clk     (clk),
@@ -524,7 +523,6 @@ module llc_lookup (
     stage4_fill_q       <= stage3_fill_q;
     stage4_bank_q       <= stage3_bank_q;
     stage4_way_high_q   <= stage3_way_high_q;
-    stage4_fill_index_q <= stage3_fill_index_q;
   end
 
   // the fill write of stage 4 is registered together with its stage valid, once for the bank enables and address
@@ -603,8 +601,11 @@ module llc_lookup (
 
   assign bank_addr = fill_write_now ? {stage4_way_high_q, stage4_set_q} : {way_high, stage2_set_q};
 
+  // the fill index, which picks one of the two fill entries for the write data, is copied for each slice too: one
+  // register for all 512 bits missed setup by 54 ps at SS into the data macros' write data in run eco_3
   for (genvar s = 0; s < 8; s++) begin : g_write_slice
     logic fill_write_q;
+    logic fill_index_q;
     logic slice_fill_write;
 
     (* keep *)
@@ -615,9 +616,14 @@ module llc_lookup (
         fill_write_q <= stage3_valid_q & stage3_fill_write_q;
     end
 
+    (* keep *)
+    always_ff @(posedge stage4_clock) begin
+      fill_index_q <= stage3_fill_index_q;
+    end
+
     assign slice_fill_write = fill_write_q;
-    assign write_select[s]  = {slice_fill_write & stage4_fill_index_q,
-                               slice_fill_write & ~stage4_fill_index_q,
+    assign write_select[s]  = {slice_fill_write & fill_index_q,
+                               slice_fill_write & ~fill_index_q,
                                ~slice_fill_write & stage2_write_pointer_q,
                                ~slice_fill_write & ~stage2_write_pointer_q};
   end
