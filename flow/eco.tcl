@@ -147,8 +147,10 @@ eco_step "hold repair"
 
 # bounded setup pass, then hold again for what it undid. A margin of 15 ps was tried for the difference between
 # estimated and routed nets: repair_timing then stopped with GRT-0703 (no routing segment at a pin) on the routed
-# cts_7h, so the repair aims at zero, as in the trial that passed.
-repair_timing -setup -setup_margin 0 -max_passes 20 -skip_pin_swap
+# cts_7h, so the repair aims at zero, as in the trial that passed. At zero it stopped the same way in its first
+# iteration on the routed full_4 (RTL of a5efe38): a removed buffer merges two nets, and the incremental global
+# router then finds no segment of the merged route at the pin that moved. Buffer removal is left out for that.
+repair_timing -setup -setup_margin 0 -max_passes 20 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 eco_note "[eco_estimate_changed] changed nets estimated"
 eco_report "setup repair, unrouted nets estimated"

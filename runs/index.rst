@@ -299,6 +299,26 @@ full_2 give sign-off's figures on the extracted layout.
      - 0
      - 0
      - 33,616 (sign-off, 60.1% utilization)
+   * - `eco_4 <eco_4.rst>`_
+     - flow of 8c99332
+     - ECO stage on the routed cts_7h (clock-pin moves for port registers, every net rerouted, clean), finishing steps; sign-off cut off by a machine stop
+     - 934 cells added by repair
+     - -52.4 (flow extraction, SS)
+     - -2,789.8 (flow extraction, SS)
+     - -2.2 (flow extraction, FF)
+     - 0
+     - 0
+     - not recorded
+   * - `full_4 <full_4.rst>`_
+     - a5efe38 from an empty build; ECO trial with the setup repair of the next commit
+     - synthesis to routing (clean), finishing steps without the ECO stage, whole sign-off run; ECO on a copy (flow figures)
+     - not counted
+     - -97.6 (sign-off, SS); -102.3 after the ECO (flow extraction)
+     - -2,362 (sign-off, SS)
+     - -18.0 (sign-off, FF); 0 after the ECO (flow extraction)
+     - 0
+     - 0
+     - not recorded
 
 Records of checks on the layout of full_2 that are not flow runs:
 
