@@ -199,6 +199,16 @@ on the input given.
      - an RTL copy whose core reset leaves ``done`` set (``MBIST_STATUS``
        0001 after the core reset)
 
+RTL assertions
+--------------
+
+Besides the port and macro-enable properties of ``rtl/llc_checks.sv``, the
+issue logic carries ``queued_block_covers``: the registered victim hold of
+each request skid entry covers every match of the entry's set with a
+victim-buffer slot. It fails on an RTL copy whose hold leaves out the victim
+being enqueued (``bench`` failed in ``idle``, ``hazards``, ``fills`` and five
+more runs).
+
 Surviving mutants
 -----------------
 

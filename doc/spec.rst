@@ -211,9 +211,15 @@ Recency bypass
    positions.
 
 Write data and fill data
-   A WRITE's line is copied from its skid entry into write-data staging at
-   issue and moves with the operation to its bank write at t+2, because the
-   skid entry is free again from e+1 and can be rewritten before t+2. A FILL
+   A WRITE's line is copied from its skid entry into write-data staging and
+   moves with the operation to its bank write at t+2, because the skid entry
+   is free again from e+1 and can be rewritten before t+2. Staging has two
+   entries used in turn. The entry under the staging pointer takes the head's
+   line in every cycle in which the head is a WRITE, issued or not, and the
+   pointer moves on when the WRITE issues. That entry's last WRITE issued
+   before the other entry's, at least two cycles earlier, so its bank write
+   is done by the time it is overwritten. The gate enables are then skid
+   registers alone, with no term from the issue checks. A FILL
    keeps its skid entry until its data write at t+4, so the fill skid entries
    are also the fill data buffer.
 
@@ -246,21 +252,27 @@ Victim-buffer hold
    before the dirty victim reaches the home agent, and the requester would
    fetch stale data. The hold ends when ``vict_valid`` and ``vict_ready``
    transfer the victim, which is why the home agent must accept victims
-   without waiting for a response.
+   without waiting for a response. The hold on a victim in the buffer is a
+   register per skid entry, formed a cycle ahead from the buffer's two slots
+   and the victim being enqueued. An entry that is being written is held for
+   its first cycle whenever the buffer holds or takes any victim, so that no
+   port reaches the set compare. The hold leaves out that cycle's dequeue, so
+   it ends one cycle after the transfer.
 
 Bank datapath
    Each data column handles one half-line. Its bank write data are the
    staged WRITE line (from the north band) or the fill line (from the south
-   band). The outputs of its four macros are combined by the bank selects of
-   t+2, registered, into response data going north and victim data going
-   south. These four 256-bit buses run north to south in the column's
+   band). The outputs of its four macros are combined by a response select
+   and a victim select, each registered at t+2 from the bank vector and the
+   operation's need for the data, into response data going north and victim
+   data going south, one and-or level each. These four 256-bit buses run north to south in the column's
    channel.
 
    The column is cut into four slices of 64 bits. Because a macro's pins lie
    in bit order along its edge, a slice occupies about a quarter of the pin
-   edge of every macro. Each slice has its own registered copy of the bank
-   read select, of the response and victim keeps and of the fill-write flag
-   behind the write select, eight copies of each. A further copy of the fill-write flag drives the bank
+   edge of every macro. Each slice has its own registered copy of the
+   response select, of the victim select and of the fill-write flag behind
+   the write select, eight copies of each. A further copy of the fill-write flag drives the bank
    enables and the bank address. The copies carry the ``keep`` attribute,
    which stops synthesis from merging registers with equal inputs, so no
    register drives a select over the whole line.
@@ -441,7 +453,7 @@ Group gates
       * - recency row register
         - stage 1 holds anything but a LOOKUP
       * - write-data staging
-        - a WRITE moves into the stage
+        - the request head is a WRITE (entry under the staging pointer)
       * - response and victim ring entries
         - write of the entry
       * - response and victim slot A

@@ -113,6 +113,7 @@ module llc_core (
   logic              req_pointer;
   logic [1:0][1:0]   req_entry_opcodes;
   logic [1:0][6:0]   req_entry_sets;
+  logic [1:0]        req_entry_write;
   logic [3:0]        fill_head_id;
   logic [41:6]       fill_head_line;
   logic [1:0]        fill_head_state;
@@ -154,6 +155,7 @@ module llc_core (
     .req_pointer     (req_pointer),
     .req_entry_opcodes (req_entry_opcodes),
     .req_entry_sets  (req_entry_sets),
+    .req_entry_write (req_entry_write),
     .fill_head_id    (fill_head_id),
     .fill_head_line  (fill_head_line),
     .fill_head_state (fill_head_state),
@@ -176,6 +178,8 @@ module llc_core (
   logic              response_dequeue;
   logic              victim_dequeue;
   logic              victim_release;
+  logic              victim_enqueue;
+  logic [37:0]       victim_header;
 
   for (genvar i = 0; i < 2; i++) begin : g_victim_set
     assign victim_queued_set[i] = victim_queued_header[i][8:2];
@@ -189,6 +193,7 @@ module llc_core (
     .req_pointer        (req_pointer),
     .req_opcodes        (req_entry_opcodes),
     .req_sets           (req_entry_sets),
+    .req_entry_write    (req_entry_write),
     .fill_waiting       (fill_waiting),
     .fill_set           (fill_head_line[12:6]),
     .reserved           (reserved),
@@ -198,6 +203,8 @@ module llc_core (
     .victim_pending_set (victim_pending_set),
     .victim_queued      (victim_queued),
     .victim_queued_set  (victim_queued_set),
+    .victim_enqueue     (victim_enqueue),
+    .victim_enqueue_set (victim_header[8:2]),
     .response_dequeue   (response_dequeue),
     .victim_dequeue     (victim_dequeue),
     .victim_release     (victim_release),
@@ -214,7 +221,8 @@ module llc_core (
     .clk        (clk_core),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .capture    (issue_req & (req_head_opcode == OpWrite)),
+    .capture    (req_waiting & (req_head_opcode == OpWrite)),
+    .advance    (issue_req & (req_head_opcode == OpWrite)),
     .wdata      (req_head_wdata),
     .pointer    (write_pointer),
     .entry_data (staged_data)
@@ -228,11 +236,8 @@ module llc_core (
   logic [7:0][3:0] write_select;
   logic            response_enqueue;
   logic [9:0]      response_header;
-  logic [7:0][3:0] read_select;
-  logic [7:0]      response_keep;
-  logic            victim_enqueue;
-  logic [37:0]     victim_header;
-  logic [7:0]      victim_keep;
+  logic [7:0][3:0] response_select;
+  logic [7:0][3:0] victim_select;
   logic            pipeline_busy;
 
   llc_lookup u_lookup (
@@ -269,11 +274,10 @@ module llc_core (
     .write_select       (write_select),
     .response_enqueue   (response_enqueue),
     .response_header    (response_header),
-    .read_select        (read_select),
-    .response_keep      (response_keep),
+    .response_select    (response_select),
     .victim_enqueue     (victim_enqueue),
     .victim_header      (victim_header),
-    .victim_keep        (victim_keep),
+    .victim_select      (victim_select),
     .smp_valid          (smp_valid),
     .smp_id             (smp_id),
     .smp_ptag           (smp_ptag),
@@ -299,9 +303,8 @@ module llc_core (
 
   llc_datapath u_datapath_low (
     .bank_rdata      (data_low_rdata),
-    .read_select     (read_select[3:0]),
-    .response_keep   (response_keep[3:0]),
-    .victim_keep     (victim_keep[3:0]),
+    .response_select (response_select[3:0]),
+    .victim_select   (victim_select[3:0]),
     .write_select    (write_select[3:0]),
     .staged_data     ({staged_data[1][255:0], staged_data[0][255:0]}),
     .fill_data       ({fill_entry_data[1][255:0], fill_entry_data[0][255:0]}),
@@ -312,9 +315,8 @@ module llc_core (
 
   llc_datapath u_datapath_high (
     .bank_rdata      (data_high_rdata),
-    .read_select     (read_select[7:4]),
-    .response_keep   (response_keep[7:4]),
-    .victim_keep     (victim_keep[7:4]),
+    .response_select (response_select[7:4]),
+    .victim_select   (victim_select[7:4]),
     .write_select    (write_select[7:4]),
     .staged_data     ({staged_data[1][511:256], staged_data[0][511:256]}),
     .fill_data       ({fill_entry_data[1][511:256], fill_entry_data[0][511:256]}),

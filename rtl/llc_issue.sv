@@ -7,6 +7,7 @@ module llc_issue (
   input  logic       req_pointer,
   input  logic [1:0][1:0] req_opcodes,
   input  logic [1:0][6:0] req_sets,
+  input  logic [1:0] req_entry_write,
   input  logic       fill_waiting,
   input  logic [6:0] fill_set,
 
@@ -17,6 +18,8 @@ module llc_issue (
   input  logic [2:0][6:0] victim_pending_set,
   input  logic [1:0] victim_queued,
   input  logic [1:0][6:0] victim_queued_set,
+  input  logic       victim_enqueue,
+  input  logic [6:0] victim_enqueue_set,
 
   input  logic       response_dequeue,
   input  logic       victim_dequeue,
@@ -48,29 +51,62 @@ module llc_issue (
   // macro enables in about 900 ps at SS.
   logic [1:0] req_blocked;
 
+  // The hold on a set whose victim is in the buffer is registered a cycle early, since the buffer's header registers
+  // sit on the south edge and their compare reached the write-stage gate enables and the tag and recency enables
+  // too late (run full_4, -97.6 ps at SS). In the next cycle the buffer holds a subset of its two slots now and the
+  // victim enqueued now. An entry written now holds a new request, whose set is not compared, so that no port
+  // reaches the compare: it waits one cycle whenever a victim is in the buffer or entering it. The flag ignores
+  // this cycle's dequeue, so a request waits one cycle longer after its set's victim has left.
+  logic       victim_next;
+  logic [1:0] queued_block_q;
+
+  assign victim_next = victim_queued[0] | victim_queued[1] | victim_enqueue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued_block_q <= 2'b00;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        queued_block_q[e] <= req_entry_write[e]
+                           ? victim_next
+                           : (victim_queued[0] & (victim_queued_set[0] == req_sets[e]))
+                             | (victim_queued[1] & (victim_queued_set[1] == req_sets[e]))
+                             | (victim_enqueue & (victim_enqueue_set == req_sets[e]));
+      end
+    end
+  end
+
   for (genvar e = 0; e < 2; e++) begin : g_req_check
     logic       same_set;
     logic [2:0] pending_match;
-    logic [1:0] queued_match;
     logic       needs_victim;
 
     assign same_set = stage1_modify & (stage1_set == req_sets[e]);
 
-    // victim hold on the request set
+    // victim hold on the request set while the victim is in the pipeline
     for (genvar i = 0; i < 3; i++) begin : g_pending
       assign pending_match[i] = victim_pending[i] & (victim_pending_set[i] == req_sets[e]);
-    end
-
-    for (genvar i = 0; i < 2; i++) begin : g_queued
-      assign queued_match[i] = victim_queued[i] & (victim_queued_set[i] == req_sets[e]);
     end
 
     assign needs_victim = req_opcodes[e] == OpInvalidate;
 
     assign req_blocked[e] = same_set
                           | (|pending_match)
-                          | (|queued_match)
+                          | queued_block_q[e]
                           | (needs_victim & ~victim_credit_available);
+
+    // the registered flag covers every match with the buffer's slots as they are now (a check, no logic)
+    logic [1:0] queued_match;
+
+    for (genvar i = 0; i < 2; i++) begin : g_queued
+      assign queued_match[i] = victim_queued[i] & (victim_queued_set[i] == req_sets[e]);
+    end
+
+    always @(posedge clk) begin
+      if (rst_n) begin
+        queued_block_covers: assert (~|queued_match || queued_block_q[e]);
+      end
+    end
   end
 
   // reserved slot first, then fill, then request

@@ -38,12 +38,11 @@ module llc_lookup (
 
   output logic                 response_enqueue,
   output logic [9:0]           response_header,
-  output logic [7:0][3:0]      read_select,
-  output logic [7:0]           response_keep,
+  output logic [7:0][3:0]      response_select,
 
   output logic                 victim_enqueue,
   output logic [37:0]          victim_header,
-  output logic [7:0]           victim_keep,
+  output logic [7:0][3:0]      victim_select,
 
   output logic                 smp_valid,
   output logic [3:0]           smp_id,
@@ -483,23 +482,22 @@ module llc_lookup (
     stage3_fill_index_q      <= stage2_fill_index_q;
   end
 
-  // every 64-bit slice of the datapath has its own copy of the read select and of the response and victim keeps,
-  // kept from merging in synthesis, so that no register drives the select of the whole line
+  // every 64-bit slice of the datapath has its own copy of the response and victim read selects, kept from merging
+  // in synthesis, so that no register drives the select of the whole line. Each select has its keep folded in, so
+  // that the bank data passes one and-or on its way to the response queue or victim buffer (run full_4: the read
+  // select with a keep after it missed by 41.9 ps at SS into the response queue's output slot)
   for (genvar s = 0; s < 8; s++) begin : g_read_slice
-    logic [3:0] read_select_q;
-    logic       response_keep_q;
-    logic       victim_keep_q;
+    logic [3:0] response_select_q;
+    logic [3:0] victim_select_q;
 
     (* keep *)
     always_ff @(posedge stage3_clock) begin
-      read_select_q   <= bank_vector & {4{bank_access & ~write_hit}};
-      response_keep_q <= read_hit;
-      victim_keep_q   <= victim_read | invalidate_dirty;
+      response_select_q <= bank_vector & {4{bank_access & ~write_hit & read_hit}};
+      victim_select_q   <= bank_vector & {4{bank_access & ~write_hit & (victim_read | invalidate_dirty)}};
     end
 
-    assign read_select[s]   = read_select_q;
-    assign response_keep[s] = response_keep_q;
-    assign victim_keep[s]   = victim_keep_q;
+    assign response_select[s] = response_select_q;
+    assign victim_select[s]   = victim_select_q;
   end
 
   // stage 4 registers

@@ -3,18 +3,24 @@ module llc_write_stage (
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              capture,
+  input  logic              advance,
   input  logic [511:0]      wdata,
   output logic              pointer,
   output logic [1:0][511:0] entry_data
 );
 
-  // two entries used in turn, each held until its bank cycle two slots later
+  // Two entries used in turn, each held until its bank cycle two slots later. The entry under the pointer takes the
+  // head's write data in every cycle in which the head is a WRITE, whether or not it issues, and the pointer moves
+  // on when it issues. The entry under the pointer is free: its last write issued before the other entry's, at
+  // least two cycles ago, which is the earliest that an issue-timed capture could have overwritten it too. So the
+  // gate enables are decided by skid registers alone, not by the issue checks (run full_4: the issue decision
+  // reached these enables 97.6 ps late at SS).
   logic pointer_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer_q <= 1'b0;
-    end else if (capture) begin
+    end else if (advance) begin
       pointer_q <= ~pointer_q;
     end
   end
