@@ -113,7 +113,6 @@ module llc_core (
   logic              req_pointer;
   logic [1:0][1:0]   req_entry_opcodes;
   logic [1:0][6:0]   req_entry_sets;
-  logic [1:0]        req_entry_write;
   logic [3:0]        fill_head_id;
   logic [41:6]       fill_head_line;
   logic [1:0]        fill_head_state;
@@ -155,7 +154,6 @@ module llc_core (
     .req_pointer     (req_pointer),
     .req_entry_opcodes (req_entry_opcodes),
     .req_entry_sets  (req_entry_sets),
-    .req_entry_write (req_entry_write),
     .fill_head_id    (fill_head_id),
     .fill_head_line  (fill_head_line),
     .fill_head_state (fill_head_state),
@@ -193,7 +191,6 @@ module llc_core (
     .req_pointer        (req_pointer),
     .req_opcodes        (req_entry_opcodes),
     .req_sets           (req_entry_sets),
-    .req_entry_write    (req_entry_write),
     .fill_waiting       (fill_waiting),
     .fill_set           (fill_head_line[12:6]),
     .reserved           (reserved),

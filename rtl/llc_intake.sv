@@ -31,7 +31,6 @@ module llc_intake (
   output logic              req_pointer,
   output logic [1:0][1:0]   req_entry_opcodes,
   output logic [1:0][6:0]   req_entry_sets,
-  output logic [1:0]        req_entry_write,
 
   output logic [3:0]        fill_head_id,
   output logic [41:6]       fill_head_line,
@@ -132,7 +131,6 @@ module llc_intake (
     assign req_entry_id[i]     = id_q;
     assign req_entry_line[i]   = line_q;
     assign req_entry_wdata[i]  = wdata_q;
-    assign req_entry_write[i]  = entry_write;
   end
 
   assign req_head_opcode = req_entry_opcode[req_read_pointer_q];

@@ -7,7 +7,6 @@ module llc_issue (
   input  logic       req_pointer,
   input  logic [1:0][1:0] req_opcodes,
   input  logic [1:0][6:0] req_sets,
-  input  logic [1:0] req_entry_write,
   input  logic       fill_waiting,
   input  logic [6:0] fill_set,
 
@@ -51,51 +50,83 @@ module llc_issue (
   // macro enables in about 900 ps at SS.
   logic [1:0] req_blocked;
 
-  // The hold on a set whose victim is in the buffer is registered a cycle early, since the buffer's header registers
-  // sit on the south edge and their compare reached the write-stage gate enables and the tag and recency enables
-  // too late (run full_4, -97.6 ps at SS). In the next cycle the buffer holds a subset of its two slots now and the
-  // victim enqueued now. An entry written now holds a new request, whose set is not compared, so that no port
-  // reaches the compare: it waits one cycle whenever a victim is in the buffer or entering it. The flag ignores
-  // this cycle's dequeue, so a request waits one cycle longer after its set's victim has left.
-  logic       victim_next;
-  logic [1:0] queued_block_q;
-
-  assign victim_next = victim_queued[0] | victim_queued[1] | victim_enqueue;
+  // The hold on a set whose victim is in the buffer compares the skid entries with a copy of the victims' sets kept
+  // here, beside the issue logic, since the buffer's own header registers sit on the south edge and their compare
+  // reached the write-stage gate enables and the tag and recency enables too late (run full_4, -97.6 ps at SS). The
+  // copy takes each victim as it is enqueued and drops it a cycle after its dequeue, through a register, so that
+  // vict_ready reaches no compare. A request therefore waits one cycle longer after its set's victim has left.
+  // Victim credits keep at most two victims between issue and that drop.
+  logic       victim_dequeue_q;
+  logic       held_write_pointer_q;
+  logic       held_read_pointer_q;
+  logic [1:0] held_valid_q;
+  logic [1:0][6:0] held_set_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queued_block_q <= 2'b00;
+      victim_dequeue_q     <= 1'b0;
+      held_write_pointer_q <= 1'b0;
+      held_read_pointer_q  <= 1'b0;
+      held_valid_q         <= 2'b00;
     end else begin
-      for (int e = 0; e < 2; e++) begin
-        queued_block_q[e] <= req_entry_write[e]
-                           ? victim_next
-                           : (victim_queued[0] & (victim_queued_set[0] == req_sets[e]))
-                             | (victim_queued[1] & (victim_queued_set[1] == req_sets[e]))
-                             | (victim_enqueue & (victim_enqueue_set == req_sets[e]));
+      victim_dequeue_q <= victim_dequeue;
+      if (victim_enqueue) begin
+        held_write_pointer_q <= ~held_write_pointer_q;
       end
+      if (victim_dequeue_q) begin
+        held_read_pointer_q <= ~held_read_pointer_q;
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (victim_enqueue && held_write_pointer_q == i[0]) begin
+          held_valid_q[i] <= 1'b1;
+        end else if (victim_dequeue_q && held_read_pointer_q == i[0]) begin
+          held_valid_q[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (victim_enqueue && held_write_pointer_q == i[0]) begin
+        held_set_q[i] <= victim_enqueue_set;
+      end
+    end
+  end
+
+  // the credits leave a free entry for every enqueue (a check, no logic)
+  always @(posedge clk) begin
+    if (rst_n) begin
+      held_copy_free: assert (!victim_enqueue || !held_valid_q[held_write_pointer_q]
+                              || (victim_dequeue_q && held_read_pointer_q == held_write_pointer_q));
     end
   end
 
   for (genvar e = 0; e < 2; e++) begin : g_req_check
     logic       same_set;
     logic [2:0] pending_match;
+    logic [1:0] held_match;
     logic       needs_victim;
 
     assign same_set = stage1_modify & (stage1_set == req_sets[e]);
 
-    // victim hold on the request set while the victim is in the pipeline
+    // victim hold on the request set while the victim is in the pipeline or in the buffer
     for (genvar i = 0; i < 3; i++) begin : g_pending
       assign pending_match[i] = victim_pending[i] & (victim_pending_set[i] == req_sets[e]);
+    end
+
+    for (genvar i = 0; i < 2; i++) begin : g_held
+      assign held_match[i] = held_valid_q[i] & (held_set_q[i] == req_sets[e]);
     end
 
     assign needs_victim = req_opcodes[e] == OpInvalidate;
 
     assign req_blocked[e] = same_set
                           | (|pending_match)
-                          | queued_block_q[e]
+                          | (|held_match)
                           | (needs_victim & ~victim_credit_available);
 
-    // the registered flag covers every match with the buffer's slots as they are now (a check, no logic)
+    // the copy covers every victim in the buffer (a check, no logic)
     logic [1:0] queued_match;
 
     for (genvar i = 0; i < 2; i++) begin : g_queued
@@ -104,7 +135,7 @@ module llc_issue (
 
     always @(posedge clk) begin
       if (rst_n) begin
-        queued_block_covers: assert (~|queued_match || queued_block_q[e]);
+        held_copy_covers: assert (~|queued_match || |held_match);
       end
     end
   end

@@ -136,12 +136,8 @@ module llc_line_queue #(
   logic [HEADER-1:0] b_header_q;
   logic [511:0]      b_data_q;
 
-  // the bank data arrives last, so it passes a single select on its way into A, with the hold decided among the
-  // earlier sources (run full_4: the bank data through the enqueue select and then the hold missed by 41.9 ps at SS)
-  logic take_new;
-
+  // the bank data arrives last, so it passes a single select besides the hold on its way into A
   assign take_enqueue = ~b_valid_q & ring_empty;
-  assign take_new     = take_enqueue & ~hold_a;
 
   llc_clock_gate u_a_gate (
     .clk     (clk),
@@ -151,12 +147,9 @@ module llc_line_queue #(
   );
 
   always_ff @(posedge a_clock) begin
-    if (take_new) begin
-      a_header_q <= enqueue_header;
-      a_data_q   <= enqueue_data;
-    end else if (!hold_a) begin
-      a_header_q <= b_valid_q ? b_header_q : ring_header;
-      a_data_q   <= b_valid_q ? b_data_q : ring_data;
+    if (!hold_a) begin
+      a_header_q <= take_enqueue ? enqueue_header : (b_valid_q ? b_header_q : ring_header);
+      a_data_q   <= take_enqueue ? enqueue_data : (b_valid_q ? b_data_q : ring_data);
     end
   end
 
