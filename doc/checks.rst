@@ -193,6 +193,11 @@ on the input given.
        outside Shift-DR and Shift-IR
      - an RTL copy whose ``tdo`` keeps the last shifted bit (``tdo`` 1 in
        Exit1-IR and Pause-IR)
+   * - ``backpressure``
+     - 300 READ hits to other sets while a clean victim waits in the victim
+       buffer with ``vict_ready`` low, at least 0.99 lines per cycle
+     - the RTL of b44ed98, which held every new request one cycle while any
+       victim waited (0.668 lines per cycle)
    * - ``bist``
      - ``MBIST_STATUS`` reads 0 after start-up and after a core reset that
        follows a finished run
@@ -203,11 +208,12 @@ RTL assertions
 --------------
 
 Besides the port and macro-enable properties of ``rtl/llc_checks.sv``, the
-issue logic carries ``queued_block_covers``: the registered victim hold of
-each request skid entry covers every match of the entry's set with a
-victim-buffer slot. It fails on an RTL copy whose hold leaves out the victim
-being enqueued (``bench`` failed in ``idle``, ``hazards``, ``fills`` and five
-more runs).
+issue logic carries two assertions on its copy of the victims' sets.
+``held_copy_covers`` requires that every victim in the buffer whose set
+matches a request skid entry is matched by the copy too, and
+``held_copy_free`` that no victim is enqueued into a copy entry still in
+use. An RTL copy that writes the set into the wrong entry failed
+``held_copy_covers`` in ``idle``, ``hazards`` and six more bench runs.
 
 Surviving mutants
 -----------------

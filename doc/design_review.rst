@@ -6,7 +6,8 @@ working concrete cases through it cycle by cycle and recomputing its budgets. Ev
 come from the first review and R10 to R14 from the second, and each was
 fixed in the plan. The fixes are part of the *Specification of llc_bank* and
 of *Interface of llc_bank*. R15 to R19 come from the review of the
-clock-gating change at the end, and their fixes are open. Bench runs are
+clock-gating change at the end, and R20 to R22 from the review of the setup
+changes (below). Bench runs are
 named by their ``+test`` argument.
 
 .. list-table::
@@ -253,11 +254,12 @@ below rests on placement or extraction.
        select to it. The specification says that no register drives a
        select over the whole line, which is wrong for these two.
      - medium
-     - Each 64-bit slice now has kept copies of both keeps beside its read
-       select. The alternative was to register a response select and a
-       victim select for each 64-bit slice (bank vector and keep together, kept from merging) in
-       place of the read select and the two keep flags, so each slice's
-       data pass one AND-OR level from a local register.
+     - Each 64-bit slice first had kept copies of both keeps beside its
+       read select. Since b44ed98 each slice registers a response select
+       and a victim select (bank vector and keep together, kept from
+       merging) in place of the read select and the two keeps, so its data
+       pass one AND-OR level from a local register. A SAT miter showed the
+       response and victim data of both forms equal for all inputs.
      - Sign-off ``equiv`` and ``bench``, then ``slack`` on the routed
        database with the endpoints in slot A, slot B and the ring listed.
    * - R17
@@ -320,3 +322,69 @@ These cases were worked through the changed RTL and showed no fault:
   function. The read-select and fill-write copies are qualified by stage
   valids that are reset. The BIST active copies are reset with their gate
   enabled during reset, and cleared on a stop.
+
+Review of the setup changes
+---------------------------
+
+The RTL changes for setup at SS (commit b44ed98) were given to a fresh
+review with the requirements and the plan. It read the issue logic, the
+intake, the write staging, the line queue, the datapath and the parts of
+the lookup pipeline that feed them, proved the write staging and the victim
+hold with k-induction (SymbiYosys) against free issue, accept and reset
+inputs, checked the folded selects with a SAT miter and slot A's changed
+load with an equivalence check, and ran the bench's runs and 120 random
+seeds in Verilator with a checker bound to every WRITE's bank write. It did
+not run placed or routed timing, power on a netlist, or the Murphi models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R20
+     - A FILL leaves its victim in slot A with ``vict_ready`` low. A READ hit
+       to another set is accepted at edge e, and the registered hold of
+       b44ed98, which holds every newly written entry one cycle while any
+       victim is in the buffer, blocks its first issue cycle. The hit takes
+       6 cycles, and 600 READ hits to other sets gave 0.667 lines per cycle
+       against 1.000. *Interface of llc_bank* lists no such delay.
+     - medium
+     - Fixed in 8351495. The issue logic keeps its own two-entry copy of
+       the victims' sets, written at enqueue and dropped a cycle after each
+       dequeue through a register, so only a request to the victim's set
+       waits and no port reaches the compare.
+     - ``+test=backpressure`` (300 READ hits to other sets while a victim
+       waits for ``vict_ready``, at least 0.99 lines per cycle; 0.668 on
+       b44ed98, 1.000 on 8351495), assertions ``held_copy_covers`` and
+       ``held_copy_free``.
+   * - R21
+     - The hold now ends one cycle after the victim is accepted. The
+       specification said so, but the delay and ordering tables of the
+       interface still said "until the victim is accepted".
+     - low
+     - Both tables of *Interface of llc_bank* give the extra cycle.
+     - Text only.
+   * - R22
+     - Slot A's load rewritten so that the enqueued entry passes one
+       select ahead of the hold. Mapped alone at SS with ideal wires, the
+       bank data reached the response slot in 58.0 ps against 49.5 before,
+       and the victim buffer gained 544 cells.
+     - low
+     - Taken back in 8351495.
+     - Not applicable.
+
+These cases showed no fault. The write-staging entry under the pointer,
+which now captures whenever the request head is a WRITE, still holds each
+issued WRITE's data in the two cycles after its issue (proved), and a
+checker found no mismatch over 22,665 bank writes. The extra captures were
+0 in the idle and quarter-rate runs, 83 in 4,445 cycles of the workload
+and 366 in 3,031 cycles of the back-pressure run, which no target covers.
+The registered hold of b44ed98 never blocked for ever, and every mutant of
+it that was tried (the enqueue term removed, the current set used in place
+of the next one) failed the proof. The copy that replaced it in 8351495 was
+not part of this review: its two assertions, the bench and a mutant that
+writes the wrong entry are what check it.

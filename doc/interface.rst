@@ -228,7 +228,7 @@ own channel, in these cases.
      - until an entry frees
    * - a request to a set that has a victim not yet accepted on the victim
        channel, or an operation in flight that may make one
-     - until the victim is accepted
+     - until the cycle after the victim is accepted
    * - a request, while a fill waits to issue
      - until the fill issues
 
@@ -253,7 +253,8 @@ Ordering where operations meet
        of the same set or line
      - sees its result
    * - READ of a line whose dirty victim is still in the victim buffer
-     - waits at issue until the victim is accepted; then misses
+     - waits at issue until the cycle after the victim is accepted; then
+       misses
    * - a second FILL of a line present in S or E
      - updates data and state in place, no victim
    * - a FILL of a line present in M

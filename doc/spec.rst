@@ -252,12 +252,13 @@ Victim-buffer hold
    before the dirty victim reaches the home agent, and the requester would
    fetch stale data. The hold ends when ``vict_valid`` and ``vict_ready``
    transfer the victim, which is why the home agent must accept victims
-   without waiting for a response. The hold on a victim in the buffer is a
-   register per skid entry, formed a cycle ahead from the buffer's two slots
-   and the victim being enqueued. An entry that is being written is held for
-   its first cycle whenever the buffer holds or takes any victim, so that no
-   port reaches the set compare. The hold leaves out that cycle's dequeue, so
-   it ends one cycle after the transfer.
+   without waiting for a response. For the hold on a victim in the buffer
+   the issue logic keeps its own copy of the victims' sets, two entries in
+   enqueue order, because the buffer's header registers lie on the south
+   edge. An entry is written as its victim is enqueued and dropped one cycle
+   after its dequeue, through a register, so ``vict_ready`` reaches no set
+   compare and the hold ends one cycle after the transfer. The victim
+   credits keep at most two victims between issue and that drop.
 
 Bank datapath
    Each data column handles one half-line. Its bank write data are the

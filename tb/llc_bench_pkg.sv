@@ -1800,6 +1800,30 @@ package llc_bench_pkg;
       wait_quiet();
       rsp_mode = 0;
       vict_mode = 0;
+
+      // a victim waiting for vict_ready holds back requests to its own set only
+      begin
+        bit [35:0] others[$];
+        real value;
+
+        warm(0, 32, 1);
+        foreach (warmed[i])
+          if (warmed[i][6:0] != 7'd0)
+            others.push_back(warmed[i]);
+        vict_mode = 2;
+        fl(4'd0, ln(wide_tag(9000), 0), ST_S);
+        cycles(30);
+        rate_start(1'b1);
+        for (int i = 0; i < 300; i++)
+          rq(OP_READ, 4'(rnd()), others[rnd() % others.size()]);
+        cycles(400);
+        value = rate_value();
+        vict_mode = 0;
+        wait_quiet();
+        $display("read lines per cycle to other sets with a victim waiting: %0.3f", value);
+        if (value < 0.99)
+          fail($sformatf("%0.3f read lines per cycle to other sets with a victim waiting, expected 1", value));
+      end
     endtask
 
     // mixed operations over a small pool of lines, so that hits, victims and conflicts are frequent
