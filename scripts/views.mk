@@ -133,6 +133,7 @@ define signoff_step
 	@echo "signoff step: $1"; if $2; then status=pass; else status=fail; fi; printf '%-16s %s\n' $1 $$status >> $(SIGNOFF_SUMMARY)
 endef
 
+.PHONY: signoff
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_SUMMARY)); printf '%-16s %s\n' step status > $(SIGNOFF_SUMMARY)
 	$(call signoff_step,flow,$(MAKE) synth floorplan place cts grt route eco final gds)
