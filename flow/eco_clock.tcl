@@ -222,10 +222,12 @@ proc eco_clock_advance {clock_name offsets limit} {
       }]
     }
     set new_driver [[$new_net getFirstOutput] getInst]
+    set old_master [$new_driver getMaster]
     if {[string match BUFx2* [[$new_driver getMaster] getName]] || [string match BUFx4* [[$new_driver getMaster] getName]]} {
       $new_driver swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
       incr upsized
     }
+    lappend ::eco_clock_pass_moves [list $iterm $old_net $new_driver $old_master]
     eco_note [format "clock %s: %s/%s moved from %s to %s, %d late of %d registers below, gain %s ps" \
       $clock_name [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$old_net getName] [$new_net getName] \
       $late $total [join [dict values [dict map {corner time} $gain {format %.1f $time}]] /]]
@@ -233,9 +235,36 @@ proc eco_clock_advance {clock_name offsets limit} {
   return [list $moved $upsized]
 }
 
-# late registers first, in passes, each judged on the nets that the pass before changed, estimated
+# the worst offset beyond the limit over every clock's port registers, and how many lie beyond it
+proc eco_clock_excess {} {
+  set worst 0.0
+  set count 0
+  foreach clock [all_clocks] {
+    if {[$clock is_virtual]} continue
+    set offsets [eco_clock_offsets [sta::get_name $clock] $::eco_clock_ports]
+    dict for {name row} $offsets {
+      set beyond 0
+      dict for {corner offset} $row {
+        set excess [expr {abs($offset) - $::eco_clock_limit}]
+        if {$excess > 0} {
+          set beyond 1
+          set worst [expr {max($worst, $excess)}]
+        }
+      }
+      incr count $beyond
+    }
+  }
+  return [list $worst $count]
+}
+
+# Late registers first, in passes, each judged on the nets that the pass before changed, estimated. A moved pin adds
+# its wire and load to the net it joins, which delays that net's other registers, and the gain above does not see
+# it: in the ECO stage of run full_5 one pass took the latest port register from +61.0 to +178.7 ps. A pass that
+# leaves the worst register further beyond the limit is taken back whole, and the passes end there.
 for {set pass 1} {$pass <= 3} {incr pass} {
   set pass_moved 0
+  set ::eco_clock_pass_moves {}
+  lassign [eco_clock_excess] excess_before count_before
   foreach clock [all_clocks] {
     if {[$clock is_virtual]} continue
     set clock_name [sta::get_name $clock]
@@ -247,6 +276,18 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   if {$pass_moved == 0} break
   eco_note "clock pass $pass: [eco_refresh_parasitics] changed nets estimated"
+  lassign [eco_clock_excess] excess_after count_after
+  if {$excess_after > $excess_before + 0.5} {
+    foreach move [lreverse $::eco_clock_pass_moves] {
+      lassign $move iterm old_net new_driver old_master
+      $iterm disconnect
+      $iterm connect $old_net
+      $new_driver swapMaster $old_master
+    }
+    eco_note [format "clock pass %d taken back: worst port register %.1f ps beyond the limit after it (%d registers), %.1f before (%d); %s changed nets estimated" \
+      $pass $excess_after $count_after $excess_before $count_before [eco_refresh_parasitics]]
+    break
+  }
   foreach clock [all_clocks] {
     if {[$clock is_virtual]} continue
     set offsets [eco_clock_offsets [sta::get_name $clock] $eco_clock_ports]
