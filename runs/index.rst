@@ -319,6 +319,16 @@ full_2 give sign-off's figures on the extracted layout.
      - 0
      - 0
      - not recorded
+   * - `full_5 <full_5.rst>`_
+     - 8351495 from an empty build; the ECO stage of c5faaaa's parent
+     - synthesis to routing (clean), ECO stage (clean), finishing steps, whole sign-off run and the project's scripts
+     - 44,121 synthesized, 59,171 placed
+     - -94.9 (sign-off, SS)
+     - -210.5 (sign-off, SS)
+     - -14.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,439 cells, 60.3% utilization
 
 Records of checks on the layout of full_2 that are not flow runs:
 

@@ -2,53 +2,52 @@
 
 `llc_bank` is one 64 KB bank of a shared last-level cache: 1,024 lines of 64 bytes in 128 sets of eight ways, with one lookup per clock at 1.0 GHz and a fill insertion position that adapts to each requester's access pattern. It is implemented flat in ASAP7 with 14 SRAM macros (four tag, one recency, eight data, one monitor counter memory); it is a single level with no partitions, so flat timing across a hierarchy does not apply. The bank answers hit or miss on a valid/ready request channel, accepts fills from the home agent and returns victims to it, and has an APB register port, full scan, memory BIST and an IEEE 1149.1 test access port.
 
-![llc_bank after routing, run full_4](runs/full_4.png)
+![llc_bank after routing, run full_5](runs/full_5.png)
 
-The design is **not signed off**. The last routed run with a whole sign-off run is [full_4](runs/full_4.rst): the RTL and flow of a5efe38 from an empty `build/`, routed clean by `make route` (detailed routing 42 min at 14 threads), finished without the ECO stage (which stopped with GRT-0703 in its setup repair; fixed in 36f42e2) and signed off with `--record` in 27 minutes. It ended SIGNOFF OPEN with 25 checks passed and `slack`, `clocks` and `electrical` open. The misses: setup -97.6 ps at SS (98 endpoints; worst the victim buffer's header register into the write stage's entry-gate enables), hold -18.0 ps at FF (170 endpoints), 227 pins over the slew limit, request skid entries clocked up to 61.5 ps after the mean at SS against 50 ps, and register clock pins at up to 146.2 ps of slew at TT against 60 ps (52 pins). The ECO stage, run on a copy of that database with the fix, took hold to 0 and slew to 23 pins but left setup at -102.3 ps by the flow's extraction; sign-off has not run on its result. Each miss has a row in `signoff/pending`. The table gives each target and the figure measured, with the run and commit that produced it; figures from earlier runs are named as such.
+The design is **not signed off**. The last routed run with a whole sign-off run is [full_5](runs/full_5.rst): the RTL of 8351495 from an empty `build/` through routing (clean), the ECO stage (clean), the finishing steps and `make signoff SIGNOFF_RUN_ARGS=--record`, whose sign-off took 35 minutes. It ended SIGNOFF FAIL with 25 checks passed: `slack` and `clocks` open, and `electrical` failed only because its pending row covered nothing (every electrical item passed; the row is removed since). The misses: setup -94.9 ps at SS on 5 endpoints (`vict_ready` into the victim buffer's valids, whose clock the ECO stage's clock passes moved 98 ps ahead of the mean; fixed in the ECO stage of c5faaaa, not yet signed off), hold -14.5 ps at FF on one scan link, and one register clock pin at 82.95 ps of slew at TT against 60 ps. Each miss has a row in `signoff/pending`. The table gives each target and the figure measured, with the run and commit that produced it; figures from earlier runs are named as such.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| read lines per cycle, four banks | at least 0.99 | 1.0 | sign-off `bench` on 89575b4 (`make ci` of 5d4ec3a, which passed) |
-| hit latency, no contention | at most 7 cycles | 5 | sign-off `bench` on 89575b4 |
-| setup, all modes, SS | slack at least 0 | -97.6 ps on 98 endpoints, TNS -2.362 ns (full_4, without the ECO stage; eco_3 with it: -54.1 ps on 133) | sign-off `slack` of [full_4](runs/full_4.rst), a5efe38 |
-| hold, SS and FF | slack at least 0 | -10.2 ps at SS (3 endpoints), -5.8 ps at TT (6), -18.0 ps at FF (170) (full_4, without the ECO stage; the ECO stage on a copy: 0 by the flow's extraction) | sign-off `slack` of full_4 |
-| slew | at most 320 ps | 227 pins over at SS, worst 589 ps (full_4, without the ECO stage); 23 pins after the ECO stage on a copy (flow extraction); eco_3: 3 pins, 339.3 ps | sign-off `electrical` of full_4 |
-| clock tree: port registers from the mean, clock-pin slew | 50 ps at every corner, 60 ps at TT | port registers up to 61.5 ps after the mean at SS (73.4 TT, 79.7 FF), the request skid entries; clock-pin slew 146.2 ps at TT on 52 of 12,520 pins | sign-off `clocks` of full_4 |
-| static IR drop per rail | at most 2.4% at the workload's power | 1.98% (13.8 mV) at 82.15 mW | sign-off `ir` and `power` of full_4 |
-| static IR drop at three loads | at most 2.4% | 1.37/1.38% full, 1.00/1.01% quarter, 0.31/0.25% idle (VDD/VSS), on full_2; not run on full_3 | `make ir-loads` on full_2, [power_1](runs/power_1.rst) |
-| static IR drop per BIST group | at most 2.4% | 1.29% VDD, 1.28% VSS worst, on full_2's routed database; not run on full_3 | `make ir-loads` on full_2 |
-| DRC, LVS, routing | clean | pass; the deck ran on 120 of 600 windows | sign-off `drc`, `lvs`, `routing` of full_4 |
+| read lines per cycle, four banks | at least 0.99 | 1.0 | sign-off `bench` of [full_5](runs/full_5.rst), 8351495 |
+| hit latency, no contention | at most 7 cycles | 5 | sign-off `bench` of full_5 |
+| setup, all modes, SS | slack at least 0 | -94.9 ps on 5 endpoints, TNS -210.5 ps (full_4: -97.6 ps on 98) | sign-off `slack` of [full_5](runs/full_5.rst), 8351495 |
+| hold, SS and FF | slack at least 0 | -3.3 ps at SS, -11.2 ps at TT, -14.5 ps at FF, one endpoint (the scan link `held_set_q[0]` into `held_set_q[4]`) | sign-off `slack` of full_5 |
+| slew | at most 320 ps | pass, every item of `electrical` | sign-off `electrical` of full_5 |
+| clock tree: port registers from the mean, clock-pin slew | 50 ps at every corner, 60 ps at TT | port registers within 40.8 ps (pass); clock-pin slew 82.95 ps at TT on 1 of 12,555 pins | sign-off `clocks` of full_5 |
+| static IR drop per rail | at most 2.4% at the workload's power | 1.99% (13.9 mV) at 80.14 mW | sign-off `ir` and `power` of full_5 |
+| static IR drop at three loads | at most 2.4% | 1.57% full (workload), 1.26% quarter, 0.77% idle (worst rail); 2.00% with sign-off's inputs | `make ir-loads` on full_5 |
+| static IR drop per BIST group | at most 2.4% | 1.50% worst (group 1, VSS) on full_5's routed database | `make ir-loads` on full_5 |
+| DRC, LVS, routing | clean | pass; the deck ran on 120 of 600 windows | sign-off `drc`, `lvs`, `routing` of full_5 |
 | die area (goal) | at most 58,201 um2 | 58,200 um2, the outline fixed at 197.645 x 294.468 um | `make check-floorplan` on cts_6 |
-| SLVT share | at most 35% of cells | 6.2% of 55,394 placed cells (59.9% utilization) | `scripts/design_figures.tcl` on the final database of full_3 |
+| SLVT share | at most 35% of cells | 6.2% of 55,394 placed cells (59.9% utilization); not measured on full_5 (59,171 placed cells, 60.3% by sign-off) | `scripts/design_figures.tcl` on the final database of full_3 |
 | flops behind clock gates | at least 92% | 99.0% of 12,513 flops | `scripts/design_figures.tcl` on the final database of full_3 |
-| idle power / full load | at most 15% | 8.67% over whole runs, 4.65% over the load phases (TT), on full_2; not run on full_3 | `make power-ratio` on full_2, [power_1](runs/power_1.rst) |
-| quarter-rate power / full load | at most 40% | 55.82% over whole runs, 49.73% over the load phases (TT), over the limit, on full_2; not run on full_3 | `make power-ratio` on full_2 |
-| idle macro enables | none | 0 enabled cycles in 3,307 idle cycles | `make macro-power` |
-| mutants caught | 85% of 30, 70% of 20 in control | sign-off `mutants` passed on a5efe38 (2 of 2 items); survivors are listed in *Project checks* | sign-off `mutants` of full_4 |
-| coverage | 90% of lines and of branches | pass (3 of 3 items); 99.45% and 98.59% in full_3 | sign-off `coverage` of full_4 |
-| scan shift through every chain | all 16 chains | 16 chains, 949 shifts, no wrong bit | `make scan-shift` on the final netlist of full_4 |
-| memory BIST on the final netlist | every macro | 14 of 14 pass in three runs on full_4's final netlist; the planted stuck bit (data bank 2 low fails alone) was run on full_3's | `make bist-netlist` on full_4 (full_3 for the planted fault) |
-| four-state reset simulation | no control output unknown | 4 of 4 cases on the RTL and on the final netlist of full_4 (full_3's netlist failed 0 of 4: the APB request toggle's synthesized next state, fixed in a5efe38) | `make reset-sim` on a5efe38 and on full_4's final netlist |
+| idle power / full load | at most 15% | 12.11% over whole runs (TT) | `make power-ratio` on full_5 |
+| quarter-rate power / full load | at most 40% | 49.75% over whole runs (TT), over the limit | `make power-ratio` on full_5 |
+| idle macro enables | none | 0 enabled cycles in 3,307 idle cycles | `make macro-power` in full_5's `make signoff` |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20; survivors are listed in *Project checks* | sign-off `mutants` of full_5 |
+| coverage | 90% of lines and of branches | 99.47% and 98.63% | sign-off `coverage` of full_5 |
+| scan shift through every chain | all 16 chains | 16 chains, 951 shifts, no wrong bit | `make scan-shift` on the final netlist of full_5 |
+| memory BIST on the final netlist | every macro | 14 of 14 pass in three runs; with a read bit of data bank 2 low stuck (`BIST_FAULT`), that macro alone fails, and the target exits 1 because the bench then stops on `MBIST_STATUS` 1003 | `make bist-netlist` on full_5's final netlist |
+| four-state reset simulation | no control output unknown | 4 of 4 cases on the RTL and on the final netlist | `make reset-sim` on 8351495 and on full_5's final netlist |
 | hand-off views | read back as a chip would | on full_2: pins, abstract, access and GDS pass; the timing model puts `scan_out[0]` 34 to 37 ps early; not written from full_3 | `make views-check` on full_2, [views_1](runs/views_1.rst) |
-| gate-level bench, equivalence, structure, crossings | pass | gatesim 24 of 24, equiv 6 of 6, structure 7 of 7, crossings 14 of 14 | sign-off of full_4 |
+| gate-level bench, equivalence, structure, crossings | pass | gatesim 24 of 24, equiv 6 of 6, structure 7 of 7, crossings 14 of 14 | sign-off of full_5 |
 
 ## Closed and open
 
-Closed: the specification, the interface and the two reviews; the Murphi models; the RTL at full size with its reference model and bench, which passes, with mutants and coverage over their bars and the macro probes; the four-state reset simulation on the RTL; constraints by mode, which sign-off's `sdc`, `constrained` and `exceptions` now pass item by item (full_3); synthesis, floorplan, power grid, scan with 16 chains, placement, the clock tree, routing with no DRC violation, GDS and whole sign-off runs (full_1, full_2, full_3); power and IR at three loads and per BIST group (on full_2); memory BIST, scan shift and the four-state reset simulation on the final netlist (full_4); the hand-off views and their load test (on full_2).
+Closed: the specification, the interface and the reviews; the Murphi models; the RTL at full size with its reference model and bench, which passes, with mutants and coverage over their bars and the macro probes; the four-state reset simulation on the RTL; constraints by mode, which sign-off's `sdc`, `constrained` and `exceptions` pass item by item (full_3 to full_5); synthesis, floorplan, power grid, scan with 16 chains, placement, the clock tree, routing with no DRC violation, the ECO stage, GDS and whole sign-off runs (full_1 to full_5); slew, capacitance and the port registers' clock offsets (full_5); power and IR at three loads and per BIST group, memory BIST, scan shift and the four-state reset simulation on the final netlist (full_5); the hand-off views and their load test (on full_2).
 
 Open, each with its row in `signoff/pending`:
 
-- Setup, -97.6 ps at SS on 98 endpoints in full_4: the victim buffer's `b_header_q` into the write stage's entry-gate enables (-97.6 ps, 35 endpoints, new in this run), `vict_ready` into the victim buffer (-63.4 ps, 30), the read select and macro reads into the response queue (-41.9 ps, 31), and a few fill-write paths into the high data macros (-19.8 ps). The per-slice fill index of a5efe38 removed eco_3's worst class (-54.1 ps on 109 endpoints). The ECO stage's repair does not reach these: -102.3 ps after it (flow extraction). They need changes of structure: the write stage's gate enables from a register beside the gates, `vict_ready` captured before it fans out, the response queue's read select beside the channel mouths.
-- Hold, -18.0 ps at FF on 170 endpoints in full_4 without the ECO stage; the ECO stage takes it to 0 (flow extraction, not signed off).
-- Slew, 227 pins over 320 ps in full_4 without the ECO stage; 23 after it (flow extraction).
-- `clocks`: the request skid entries are the latest port registers (61.5 ps after the mean at SS, 79.7 ps at FF); the leaf buffers after the tree brought the clock-pin slew from 733 to 52 pins over 60 ps, worst 146.2 ps at TT. Driver copies on long leaf nets were tried as an ECO on eco_3 and dropped (a root net's slew rose to 437 ps; [eco_4](runs/eco_4.rst)).
-- Standard-cell power at a quarter of the request rate is 49.15% of full load over whole runs against 40% on eco_3 (55.82% on full_2). The 488 clock cells between the root gate and the group gates draw 2.67 mW at both loads, since the root gate stays open at that rate, and the 398 ahead of the root gate 1.57 mW at every load. Not measured on full_4.
-- The timing model of `scan_out[0]` read 34 to 37 ps early on full_2; the views have not been written from full_3 or full_4.
-- The finishing steps and sign-off on the ECO stage's result of full_4, and `make signoff` as one command from a clean checkout, have not run.
+- Setup, -94.9 ps at SS on 5 endpoints in full_5: `vict_ready` into the victim buffer's `a_valid_q` and `b_valid_q`, whose clock the ECO stage's clock passes moved 98 ps ahead of the mean (hold repair then filled the path), and three port registers of the ungated branch (-15.4 ps at most). c5faaaa takes back a clock pass that leaves the port registers further beyond the limit; its ECO stage has been run only up to its repair (-14.7 ps on 2 endpoints, estimated), not routed and signed off. Every class of full_4's misses (victim header into the write-stage gate enables, read select into the response slot, fill writes into the data macros) is gone with the RTL of b44ed98 and 8351495.
+- Hold, -14.5 ps at FF on one scan link (`held_set_q[0]` into `held_set_q[4]/SI`).
+- `clocks`: one register clock pin at 82.95 ps of slew at TT against 60 ps (`g_write_slice[0].fill_write_q`); the port registers pass.
+- Standard-cell power at a quarter of the request rate is 49.75% of full load against 40% on full_5. The clock cells between the root gate and the group gates draw the same power at both loads, since the root gate stays open at that rate.
+- The hand-off views, the design figures and the clock report have not been made from full_5's database; the timing model of `scan_out[0]` read 34 to 37 ps early on full_2.
+- `make signoff` as one command from a clean checkout has not run: until cc2e81e the target was taken as up to date, because the repository has a folder of the same name.
 
 ## RTL freeze
 
-The RTL was frozen at a9b45c9. The changes since then each give their reason from a report, a review finding or a failing test in their commit message: slot A and slot B on both output channels, the kept control copies, the APB crossing's reset fixes, and the issue logic's request checks made for both skid entries and selected by the read pointer (89575b4; pipeline and clock gating unchanged, proved equivalent to the logic before it). Then (a5efe38): each 64-bit write-data slice has its own copy of the fill index, for setup into the data macros (eco_3), and the APB request toggle is cleared in a block of its own, the same function, since four-state simulation read the synthesized form as unknown. A fresh review of the changed clock gating (R15 to R19 in the design review) took the skid entries back to their accept strobes.
+The RTL was frozen at a9b45c9. The changes since then each give their reason from a report, a review finding or a failing test in their commit message: slot A and slot B on both output channels, the kept control copies, the APB crossing's reset fixes, and the issue logic's request checks made for both skid entries and selected by the read pointer (89575b4; pipeline and clock gating unchanged, proved equivalent to the logic before it). Then (a5efe38): each 64-bit write-data slice has its own copy of the fill index, for setup into the data macros (eco_3), and the APB request toggle is cleared in a block of its own, the same function, since four-state simulation read the synthesized form as unknown. A fresh review of the changed clock gating (R15 to R19 in the design review) took the skid entries back to their accept strobes. Then (b44ed98, 8351495), for setup at SS in full_4: the victim hold compares the skid entries with a copy of the victims' sets kept beside the issue logic, the write staging captures whenever the request head is a WRITE, and each 64-bit slice registers a response select and a victim select with the keep folded in. A fresh review of these changes (R20 to R22) found that the first form of the hold delayed requests to other sets while a victim waited, which 8351495 fixed and the bench's `backpressure` run now checks.
 
 ## Known weaknesses
 
@@ -57,7 +56,9 @@ The RTL was frozen at a9b45c9. The changes since then each give their reason fro
 - A core reset must be seen by `pclk` for the APB side to refuse accesses in reset; `presetn` must stay low for three `pclk` cycles after `rst_n` falls at power-up (*Interface of llc_bank*, Resets).
 - The pipeline Murphi model holds one set, so the set compare of the victim-buffer hold is exercised only in its matching case; neither model holds parity, the monitor, resets or BIST.
 - Sign-off takes one macro power per macro type, so every data macro is given bank 0's figure, the busiest in the workload. Sign-off adds a macro's liberty power (about 2.7 mW for an SRAM and 5.2 mW for a register file, almost the same at any access rate) to the macro power that it is given, so its IR analysis overstates the counter file ([ir_1](runs/ir_1.rst)).
-- Seven of the nine surviving mutants of sign-off's `mutants` check (full_3) are caught only by `make macro-probe`, whose probes look inside the macros, which the bench given to sign-off may not do. One survivor (a message window register loaded every cycle) is equivalent at the specified clocks. Survivor 90 (`slot_free` stuck at 1 in the victim buffer's `incoming`) is argued equivalent from the RTL in *Project checks* (Surviving mutants), without a proof.
+- Seven of the nine surviving mutants of sign-off's `mutants` check (full_3) are caught only by `make macro-probe`, whose probes look inside the macros, which the bench given to sign-off may not do. One survivor (a message window register loaded every cycle) is equivalent at the specified clocks. Survivor 90 (`slot_free` stuck at 1 in the victim buffer's `incoming`) is argued equivalent from the RTL in *Project checks* (Surviving mutants), without a proof; in full_5 the check drew eight survivors, the same eight as in full_2, and not mutant 90.
+- The bench's directed case for the victim hold on other sets was added by the RTL's author, after a review found the fault, not by the bench's author.
+- The sign-off configuration gives the data macros 1.409 mW from the workload of an earlier RTL; `make macro-power` on 8351495 gives 1.399 mW.
 - Power comes from simulations without cell delays, so glitch power is not counted, and the BIST netlist simulation has no timing annotation (Verilator reads no SDF).
 - The flops of `llc_sync` have no reset, so their outputs are unknown for two cycles after power-up.
 
