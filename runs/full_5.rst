@@ -145,7 +145,10 @@ again:
 
 - ``reset-sim``: pass on the RTL (4 of 4) and on the final netlist (4 of 4).
 - ``macro-probe``: pass. ``bist-netlist``: pass, three runs, all 14 macros in
-  four groups, and the planted stuck cell in tag 0 reported.
+  four groups. Run again by hand on the same netlist with
+  ``BIST_FAULT='g_data[2].u_low_mem' BIST_FAULT_BIT=37``: data bank 2 low
+  alone fails (group 2), and the target exits 1, since the bench then stops
+  on ``MBIST_STATUS`` 1003 after a run it takes for one on good memories.
 - ``scan-shift``: pass, 16 chains (15 of 822 or 823 flops on ``clk``, one of
   111 on ``pclk``), 951 shifts, no wrong bit.
 - ``macro-power``: no macro enabled in 3,307 idle cycles. The rates of the
