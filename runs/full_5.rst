@@ -133,9 +133,14 @@ the limit after it, against 21.0 before) and ended the passes.
 The ECO stage of c5faaaa then ran on the same routed database in this build
 folder, started by the ``clock-report`` step of ``make signoff`` (the stage's
 inputs had changed). Its repair, on estimated wires, left setup at -14.7 ps on
-2 endpoints and hold at 0 at both corners. Its routing, finishing steps and
-sign-off were not complete when this record was written, so no figure of it
-stands here.
+2 endpoints and hold at 0 at both corners; 425 cells added, 2 resized, 17
+swapped to another vt. Its detailed routing took 29.6 min (32.9 GB, 0
+violations). By the flow's extraction after routing, setup is -37.9 ps at SS
+on 16 endpoints, hold 0 at both corners and no slew pin over the limit. The
+worst endpoints (the same extraction, read in a session of its own):
+``core_drained`` -37.9 ps, ``a_valid_q`` -34.6 ps, tag macro enables and
+addresses -33.1 ps, ``b_valid_q`` -19.6 ps, ``victim_credit_q[1]`` -13.9 ps.
+Sign-off has not run on this database.
 
 Project scripts on this database
 --------------------------------
