@@ -4,7 +4,7 @@
 
 ![llc_bank after routing, run full_5](runs/full_5.png)
 
-The design is **not signed off**. The last routed run with a whole sign-off run is [full_5](runs/full_5.rst): the RTL of 8351495 from an empty `build/` through routing (clean), the ECO stage (clean), the finishing steps and `make signoff SIGNOFF_RUN_ARGS=--record`, whose sign-off took 35 minutes. It ended SIGNOFF FAIL with 25 checks passed: `slack` and `clocks` open, and `electrical` failed only because its pending row covered nothing (every electrical item passed; the row is removed since). The misses: setup -94.9 ps at SS on 5 endpoints (`vict_ready` into the victim buffer's valids, whose clock the ECO stage's clock passes moved 98 ps ahead of the mean; fixed in the ECO stage of c5faaaa, not yet signed off), hold -14.5 ps at FF on one scan link, and one register clock pin at 82.95 ps of slew at TT against 60 ps. Each miss has a row in `signoff/pending`. The table gives each target and the figure measured, with the run and commit that produced it; figures from earlier runs are named as such.
+The design is **not signed off**. The last routed run with a whole sign-off run is [full_5](runs/full_5.rst): the RTL of 8351495 from an empty `build/` through routing (clean), the ECO stage (clean), the finishing steps and `make signoff SIGNOFF_RUN_ARGS=--record`, whose sign-off took 35 minutes. It ended SIGNOFF FAIL with 25 checks passed: `slack` and `clocks` open, and `electrical` failed only because its pending row covered nothing (every electrical item passed; the row is removed since). The misses: setup -94.9 ps at SS on 5 endpoints (`vict_ready` into the victim buffer's valids, whose clock the ECO stage's clock passes moved 98 ps ahead of the mean; taken back in the ECO stage of c5faaaa, which reads -37.9 ps on 16 endpoints and hold 0 by the flow's extraction, not yet signed off), hold -14.5 ps at FF on one scan link, and one register clock pin at 82.95 ps of slew at TT against 60 ps. Each miss has a row in `signoff/pending`. The table gives each target and the figure measured, with the run and commit that produced it; figures from earlier runs are named as such.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -38,7 +38,7 @@ Closed: the specification, the interface and the reviews; the Murphi models; the
 
 Open, each with its row in `signoff/pending`:
 
-- Setup, -94.9 ps at SS on 5 endpoints in full_5: `vict_ready` into the victim buffer's `a_valid_q` and `b_valid_q`, whose clock the ECO stage's clock passes moved 98 ps ahead of the mean (hold repair then filled the path), and three port registers of the ungated branch (-15.4 ps at most). c5faaaa takes back a clock pass that leaves the port registers further beyond the limit; its ECO stage has been run only up to its repair (-14.7 ps on 2 endpoints, estimated), not routed and signed off. Every class of full_4's misses (victim header into the write-stage gate enables, read select into the response slot, fill writes into the data macros) is gone with the RTL of b44ed98 and 8351495.
+- Setup, -94.9 ps at SS on 5 endpoints in full_5: `vict_ready` into the victim buffer's `a_valid_q` and `b_valid_q`, whose clock the ECO stage's clock passes moved 98 ps ahead of the mean (hold repair then filled the path), and three port registers of the ungated branch (-15.4 ps at most). c5faaaa takes back a clock pass that leaves the port registers further beyond the limit; its ECO stage, run on full_5's routed database and routed clean, reads -37.9 ps on 16 endpoints (`core_drained`, the victim buffer's valids, tag macro enables) with hold 0 at both corners by the flow's extraction; sign-off has not run on it. Every class of full_4's misses (victim header into the write-stage gate enables, read select into the response slot, fill writes into the data macros) is gone with the RTL of b44ed98 and 8351495.
 - Hold, -14.5 ps at FF on one scan link (`held_set_q[0]` into `held_set_q[4]/SI`).
 - `clocks`: one register clock pin at 82.95 ps of slew at TT against 60 ps (`g_write_slice[0].fill_write_q`); the port registers pass.
 - Standard-cell power at a quarter of the request rate is 49.75% of full load against 40% on full_5. The clock cells between the root gate and the group gates draw the same power at both loads, since the root gate stays open at that rate.
