@@ -167,6 +167,16 @@ again:
   2.00%, workload 1.57%, quarter rate 1.26%, idle 0.77%, BIST groups 1.50%
   (group 1) at most; every case within 2.4%.
 
-The clock report, design figures and views of this run's database were not
-made: the steps after ``clock-report`` ran on the database of the second ECO
-stage.
+The steps from ``clock-report`` on ran on the database of the ECO stage of
+c5faaaa (below), which the ``clock-report`` step had rebuilt:
+
+- ``scripts/design_figures.tcl``: 59,168 placed cells, 60.3% utilization,
+  6.7% SLVT, 98.9% of 12,555 flops behind clock gates (56 behind the root
+  gate only); pass.
+- ``make views`` wrote every view, but its SPEF and timing models took the
+  parasitics of full_5's sign-off, which belong to the database before that
+  ECO stage, so this set of views is not a consistent hand-off and is not
+  counted. ``make views-check`` failed at SS on one port: ``scan_out[0]``
+  16.0 ps apart between the block and its model (50 ports compared).
+- ``make signoff`` therefore ended with ``signoff``, ``power-ratio`` and
+  ``views-check`` failed and every other step passed.

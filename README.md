@@ -19,8 +19,8 @@ The design is **not signed off**. The last routed run with a whole sign-off run 
 | static IR drop per BIST group | at most 2.4% | 1.50% worst (group 1, VSS) on full_5's routed database | `make ir-loads` on full_5 |
 | DRC, LVS, routing | clean | pass; the deck ran on 120 of 600 windows | sign-off `drc`, `lvs`, `routing` of full_5 |
 | die area (goal) | at most 58,201 um2 | 58,200 um2, the outline fixed at 197.645 x 294.468 um | `make check-floorplan` on cts_6 |
-| SLVT share | at most 35% of cells | 6.2% of 55,394 placed cells (59.9% utilization); not measured on full_5 (59,171 placed cells, 60.3% by sign-off) | `scripts/design_figures.tcl` on the final database of full_3 |
-| flops behind clock gates | at least 92% | 99.0% of 12,513 flops | `scripts/design_figures.tcl` on the final database of full_3 |
+| SLVT share | at most 35% of cells | 6.7% of 59,168 placed cells (60.3% utilization) | `scripts/design_figures.tcl` on the database of the ECO stage of c5faaaa on full_5 (runs/full_5.rst) |
+| flops behind clock gates | at least 92% | 98.9% of 12,555 flops | `scripts/design_figures.tcl`, same database |
 | idle power / full load | at most 15% | 12.11% over whole runs (TT) | `make power-ratio` on full_5 |
 | quarter-rate power / full load | at most 40% | 49.75% over whole runs (TT), over the limit | `make power-ratio` on full_5 |
 | idle macro enables | none | 0 enabled cycles in 3,307 idle cycles | `make macro-power` in full_5's `make signoff` |
@@ -29,7 +29,7 @@ The design is **not signed off**. The last routed run with a whole sign-off run 
 | scan shift through every chain | all 16 chains | 16 chains, 951 shifts, no wrong bit | `make scan-shift` on the final netlist of full_5 |
 | memory BIST on the final netlist | every macro | 14 of 14 pass in three runs; with a read bit of data bank 2 low stuck (`BIST_FAULT`), that macro alone fails, and the target exits 1 because the bench then stops on `MBIST_STATUS` 1003 | `make bist-netlist` on full_5's final netlist |
 | four-state reset simulation | no control output unknown | 4 of 4 cases on the RTL and on the final netlist | `make reset-sim` on 8351495 and on full_5's final netlist |
-| hand-off views | read back as a chip would | on full_2: pins, abstract, access and GDS pass; the timing model puts `scan_out[0]` 34 to 37 ps early; not written from full_3 | `make views-check` on full_2, [views_1](runs/views_1.rst) |
+| hand-off views | read back as a chip would | on full_2: pins, abstract, access and GDS pass; the timing model puts `scan_out[0]` 34 to 37 ps early. Written again in full_5's `make signoff` from a database whose parasitics did not match (not counted); `scan_out[0]` 16.0 ps apart at SS | `make views-check` on full_2, [views_1](runs/views_1.rst); [full_5](runs/full_5.rst) |
 | gate-level bench, equivalence, structure, crossings | pass | gatesim 24 of 24, equiv 6 of 6, structure 7 of 7, crossings 14 of 14 | sign-off of full_5 |
 
 ## Closed and open
