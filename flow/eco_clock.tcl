@@ -103,6 +103,8 @@ foreach clock [all_clocks] {
 # registers, of which 190 were late. The new driver, if weaker than an x12 buffer, is upsized, since it takes a load
 # that may lie tens of microns away.
 proc eco_clock_arrival {iterm} {
+  # arrivals are read from the timing graph, which a change by odb leaves out of date until timing is updated
+  sta::worst_slack_cmd max
   set pin [eco_clock_sta_pin $iterm]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   set row [dict create]
@@ -148,7 +150,6 @@ proc eco_clock_below {iterm} {
 proc eco_clock_advance {clock_name offsets limit} {
   set moved 0
   set upsized 0
-  set done [dict create]
   # worst first
   set order {}
   dict for {name row} $offsets {
@@ -171,7 +172,7 @@ proc eco_clock_advance {clock_name offsets limit} {
       set driver [$driver_term getInst]
       set driver_input [eco_clock_input $driver]
       if {$driver_input eq "NULL" || [$driver_input getNet] eq "NULL"} break
-      if {[string match BUF* [[$driver getMaster] getName]] && ![dict exists $done [$iterm getId]] && [$iterm getId] != $skip} {
+      if {[string match BUF* [[$driver getMaster] getName]] && ![dict exists $::eco_clock_done [$iterm getId]] && [$iterm getId] != $skip} {
         set here [eco_clock_arrival $iterm]
         set above [eco_clock_arrival $driver_input]
         set gain [dict create]
@@ -210,27 +211,43 @@ proc eco_clock_advance {clock_name offsets limit} {
     lassign $best iterm late total gain driver_input
     set old_net [$iterm getNet]
     set new_net [$driver_input getNet]
-    set below [eco_clock_below $iterm]
+    lassign $::eco_clock_last_excess excess_before count_before
     $iterm disconnect
     $iterm connect $new_net
-    dict set done [$iterm getId] 1
-    incr moved
-    foreach load $below {
-      if {![dict exists $offsets $load]} continue
-      dict set offsets $load [dict map {corner offset} [dict get $offsets $load] {
-        expr {$offset - [dict get $gain $corner]}
-      }]
-    }
+    dict set ::eco_clock_done [$iterm getId] 1
     set new_driver [[$new_net getFirstOutput] getInst]
     set old_master [$new_driver getMaster]
-    if {[string match BUFx2* [[$new_driver getMaster] getName]] || [string match BUFx4* [[$new_driver getMaster] getName]]} {
+    set upsize [expr {[string match BUFx2* [$old_master getName]] || [string match BUFx4* [$old_master getName]]}]
+    if {$upsize} {
       $new_driver swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-      incr upsized
     }
-    lappend ::eco_clock_pass_moves [list $iterm $old_net $new_driver $old_master]
-    eco_note [format "clock %s: %s/%s moved from %s to %s, %d late of %d registers below, gain %s ps" \
+    set move [format "clock %s: %s/%s from %s to %s, %d late of %d registers below, estimated gain %s ps" \
       $clock_name [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$old_net getName] [$new_net getName] \
       $late $total [join [dict values [dict map {corner time} $gain {format %.1f $time}]] /]]
+    # Each move is judged alone, on the nets that it changed, estimated: the moved pin adds its wire and load to
+    # the net it joins, which the gain above does not see. In the ECO stage of release 1.0 (run release_1) six
+    # moves judged together took the worst port register from 21.0 to 138.7 ps beyond the limit and were all
+    # taken back, the fill-entry registers' 75 ps move among them. A move that leaves the worst register further
+    # beyond the limit, or no fewer registers beyond it, is taken back.
+    set refreshed [eco_refresh_parasitics]
+    lassign [eco_clock_excess] excess_after count_after
+    if {$excess_after > $excess_before + 0.5 || ($excess_after > $excess_before - 0.5 && $count_after >= $count_before)} {
+      $iterm disconnect
+      $iterm connect $old_net
+      if {$upsize} {
+        $new_driver swapMaster $old_master
+      }
+      eco_note [format "%s: taken back, worst port register %.1f ps beyond the limit after it (%d registers), %.1f before (%d); %s, then %s changed nets estimated" \
+        $move $excess_after $count_after $excess_before $count_before $refreshed [eco_refresh_parasitics]]
+      continue
+    }
+    set ::eco_clock_last_excess [list $excess_after $count_after]
+    incr moved
+    incr upsized $upsize
+    lappend ::eco_clock_pass_moves [list $iterm $old_net $new_driver $old_master]
+    eco_note [format "%s: kept, worst port register %.1f ps beyond the limit after it (%d registers), %.1f before (%d); %s changed nets estimated" \
+      $move $excess_after $count_after $excess_before $count_before $refreshed]
+    set offsets [eco_clock_offsets $clock_name $::eco_clock_ports]
   }
   return [list $moved $upsized]
 }
@@ -257,10 +274,88 @@ proc eco_clock_excess {} {
   return [list $worst $count]
 }
 
+# Late registers behind a long clock wire. In release 1.0 (run release_1) the latest port registers at SS, the
+# fill-entry counters of u_core.u_intake (+54.2 ps from the mean in sign-off's clocks check), hung from one leaf
+# buffer 170 um from its driver: the wire took 51 ps, and its 155 ps of slew at the leaf buffer's input made that
+# buffer take 60 ps. Moving the leaf buffer up the tree kept the wire and was taken back. A buffer halfway along such
+# a wire halves each part, whose delay goes with the square of its length, and restores the slew. Each repeater is
+# judged alone, as the moves below are.
+set eco_clock_wire_limit 100.0
+
+# the sink pin on a register's clock path that lies furthest from its net's driver: {iterm microns}, or {}
+proc eco_clock_long_wire {pin_name} {
+  set pin [get_pins $pin_name]
+  set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+  set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set best {}
+  for {set level 0} {$level < 16 && $iterm ne "NULL"} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver_term [$net getFirstOutput]
+    if {$driver_term eq "NULL"} break
+    lassign [$driver_term getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    set distance [expr {(abs($driver_x - $sink_x) + abs($driver_y - $sink_y)) / $dbu}]
+    if {$best eq "" || $distance > [lindex $best 1]} {
+      set best [list $iterm $distance]
+    }
+    set iterm [eco_clock_input [$driver_term getInst]]
+  }
+  return $best
+}
+
+set eco_clock_repeaters 0
+foreach clock [all_clocks] {
+  if {[$clock is_virtual]} continue
+  set clock_name [sta::get_name $clock]
+  set wires [dict create]
+  dict for {name row} [eco_clock_offsets $clock_name $eco_clock_ports] {
+    if {[tcl::mathfunc::max {*}[dict values $row]] <= $eco_clock_limit} continue
+    set found [eco_clock_long_wire $name]
+    if {$found eq "" || [lindex $found 1] < $eco_clock_wire_limit} continue
+    dict set wires [[lindex $found 0] getId] $found
+  }
+  dict for {id found} $wires {
+    lassign $found sink distance
+    set net [$sink getNet]
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    lassign [$sink getAvgXY] found sink_x sink_y
+    lassign [eco_clock_excess] excess_before count_before
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list [eco_clock_sta_pin $sink]] \
+      -location [list [microns [expr {($driver_x + $sink_x) / 2}]] [microns [expr {($driver_y + $sink_y) / 2}]]] \
+      -buffer_name eco_clock_repeater -net_name eco_clock_repeater_net
+    set repeater [[[$sink getNet] getFirstOutput] getInst]
+    if {![string match eco_clock_repeater* [$repeater getName]]} {
+      error "eco clock: no repeater ahead of [[$sink getInst] getName]/[[$sink getMTerm] getName]"
+    }
+    set wire [format "clock %s: repeater %s halfway along %.0f um of %s to %s/%s" $clock_name [$repeater getName] \
+      $distance [$net getName] [[$sink getInst] getName] [[$sink getMTerm] getName]]
+    set refreshed [eco_refresh_parasitics]
+    lassign [eco_clock_excess] excess_after count_after
+    if {$excess_after > $excess_before + 0.5 || ($excess_after > $excess_before - 0.5 && $count_after >= $count_before)} {
+      set repeater_net [$sink getNet]
+      $sink disconnect
+      $sink connect $net
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $repeater_net
+      eco_note [format "%s: taken back, worst port register %.1f ps beyond the limit after it (%d registers), %.1f before (%d); %s, then %s changed nets estimated" \
+        $wire $excess_after $count_after $excess_before $count_before $refreshed [eco_refresh_parasitics]]
+      continue
+    }
+    incr eco_clock_repeaters
+    eco_note [format "%s: kept, worst port register %.1f ps beyond the limit after it (%d registers), %.1f before (%d); %s changed nets estimated" \
+      $wire $excess_after $count_after $excess_before $count_before $refreshed]
+  }
+}
+eco_note "clock repeaters: $eco_clock_repeaters kept"
+
 # Late registers first, in passes, each judged on the nets that the pass before changed, estimated. A moved pin adds
 # its wire and load to the net it joins, which delays that net's other registers, and the gain above does not see
 # it: in the ECO stage of run full_5 one pass took the latest port register from +61.0 to +178.7 ps. A pass that
 # leaves the worst register further beyond the limit is taken back whole, and the passes end there.
+# a pin once tried is not tried again in a later pass, and the last judged state stands for the next move's before
+set ::eco_clock_done [dict create]
+set ::eco_clock_last_excess [eco_clock_excess]
 for {set pass 1} {$pass <= 3} {incr pass} {
   set pass_moved 0
   set ::eco_clock_pass_moves {}
@@ -297,6 +392,78 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       $pass $count $low $high]
   }
 }
+
+# Late registers left: a buffer of the tree on their clock path takes the kit's fastest flavour (SLVT), which keeps
+# its layout, pins and wires, so that the tree's loads stay as they are; moves up the tree add a wire to the net they
+# join, which made the registers left on it later. Each swap is judged alone, as above, and the latest register is
+# served first, one swap at a time, from its own clock pin upwards.
+# {worst excess beyond the limit, registers beyond it, latest register, its offset}
+proc eco_clock_state {} {
+  set excess 0.0
+  set count 0
+  set worst_name ""
+  set worst_late 0.0
+  foreach clock [all_clocks] {
+    if {[$clock is_virtual]} continue
+    dict for {name row} [eco_clock_offsets [sta::get_name $clock] $::eco_clock_ports] {
+      set beyond 0
+      dict for {corner offset} $row {
+        if {abs($offset) > $::eco_clock_limit} {
+          set beyond 1
+          set excess [expr {max($excess, abs($offset) - $::eco_clock_limit)}]
+        }
+        if {$offset > $::eco_clock_limit && $offset > $worst_late} {
+          set worst_name $name
+          set worst_late $offset
+        }
+      }
+      incr count $beyond
+    }
+  }
+  return [list $excess $count $worst_name $worst_late]
+}
+set eco_clock_swaps 0
+set eco_clock_swap_tried [dict create]
+set state [eco_clock_state]
+for {set round 0} {$round < 12} {incr round} {
+  lassign $state excess_before count_before name late
+  if {$name eq ""} break
+  set pin [get_pins $name]
+  set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+  set buffer ""
+  for {set level 0} {$level < 16 && $iterm ne "NULL"} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match BUF* [[$driver getMaster] getName]] && ![dict exists $eco_clock_swap_tried [$driver getName]]
+        && [eco_swap_faster [$driver getMaster]] ne "NULL"} {
+      set buffer $driver
+      break
+    }
+    set iterm [eco_clock_input $driver]
+  }
+  if {$buffer eq ""} {
+    eco_note [format "clock: no buffer left to swap above %s (%+.1f ps)" $name $late]
+    break
+  }
+  dict set eco_clock_swap_tried [$buffer getName] 1
+  set old_master [[$buffer getMaster] getName]
+  replace_cell [$buffer getName] [[eco_swap_faster [$buffer getMaster]] getName]
+  set after [eco_clock_state]
+  lassign $after excess_after count_after
+  set swap [format "clock: %s (%s) above %s (%+.1f ps) to SLVT" [$buffer getName] $old_master $name $late]
+  if {$excess_after > $excess_before - 0.5} {
+    replace_cell [$buffer getName] $old_master
+    eco_note [format "%s: taken back, worst port register %.1f ps beyond the limit after it (%d registers), %.1f before (%d)" \
+      $swap $excess_after $count_after $excess_before $count_before]
+    continue
+  }
+  set state $after
+  incr eco_clock_swaps
+  eco_note [format "%s: kept, worst port register %.1f ps beyond the limit after it (%d registers), %.1f before (%d)" \
+    $swap $excess_after $count_after $excess_before $count_before]
+}
+eco_note "clock buffers swapped to SLVT: $eco_clock_swaps kept"
 
 # Registers of one clock net that need the same count share a chain only within one square of this side. In the
 # ECO stage of release 1.0 (run release_1), one chain served registers of clknet_2_2_0_clk_core_regs 80 um

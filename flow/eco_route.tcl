@@ -30,10 +30,15 @@ eco_note "routing violations: $violations"
 if {$violations > 0} {
   error "eco: routing violations in $drc_report"
 }
-write_db $::env(RESULTS_DIR)/5_5_eco.odb
 eco_step "fill and checks"
 
 eco_parasitics $::env(RESULTS_DIR)/5_5_eco.spef
 eco_report after
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco.sdc
 eco_step "extraction and timing"
+
+# setup misses left by routing are mended by Vt swaps, which need no new routing
+source [file join [file dirname [info script]] eco_swap.tcl]
+eco_report "vt swaps"
+write_db $::env(RESULTS_DIR)/5_5_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco.sdc
+eco_step "vt swaps"

@@ -137,3 +137,11 @@ proc eco_refresh_parasitics {} {
   read_spef -corner fast $::eco_spef
   return [eco_estimate_changed]
 }
+
+# the SLVT master of a cell in another flavour, or NULL
+proc eco_swap_faster {master} {
+  if {![regexp {^(.+)_ASAP7_75t_(R|L)$} [$master getName] -> base flavour]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+}
