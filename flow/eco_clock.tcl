@@ -395,7 +395,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 
 # Late registers left: a buffer of the tree on their clock path takes the kit's fastest flavour (SLVT), which keeps
 # its layout, pins and wires, so that the tree's loads stay as they are; moves up the tree add a wire to the net they
-# join, which made the registers left on it later. Each swap is judged alone, as above, and the latest register is
+# join, which made the registers left on it later. Each swap is judged alone, as above (kept if the worst register
+# beyond the limit, late or early, is no further beyond it and fewer registers are), and the latest register is
 # served first, one swap at a time, from its own clock pin upwards.
 # {worst excess beyond the limit, registers beyond it, latest register, its offset}
 proc eco_clock_state {} {
@@ -452,7 +453,7 @@ for {set round 0} {$round < 12} {incr round} {
   set after [eco_clock_state]
   lassign $after excess_after count_after
   set swap [format "clock: %s (%s) above %s (%+.1f ps) to SLVT" [$buffer getName] $old_master $name $late]
-  if {$excess_after > $excess_before - 0.5} {
+  if {$excess_after > $excess_before + 0.5 || ($excess_after > $excess_before - 0.5 && $count_after >= $count_before)} {
     replace_cell [$buffer getName] $old_master
     eco_note [format "%s: taken back, worst port register %.1f ps beyond the limit after it (%d registers), %.1f before (%d)" \
       $swap $excess_after $count_after $excess_before $count_before]
@@ -463,7 +464,9 @@ for {set round 0} {$round < 12} {incr round} {
   eco_note [format "%s: kept, worst port register %.1f ps beyond the limit after it (%d registers), %.1f before (%d)" \
     $swap $excess_after $count_after $excess_before $count_before]
 }
-eco_note "clock buffers swapped to SLVT: $eco_clock_swaps kept"
+# replace_cell leaves the estimator's state behind, and the resizer's next command stops on it (EST-0104, seen at
+# the first early chain after these swaps in run full_6), so the parasitics are laid again
+eco_note "clock buffers swapped to SLVT: $eco_clock_swaps kept; [eco_refresh_parasitics] changed nets estimated"
 
 # Registers of one clock net that need the same count share a chain only within one square of this side. In the
 # ECO stage of release 1.0 (run release_1), one chain served registers of clknet_2_2_0_clk_core_regs 80 um
