@@ -349,6 +349,16 @@ full_2 give sign-off's figures on the extracted layout.
      - 0
      - 0
      - not measured
+   * - `eco_6 <eco_6.rst>`_
+     - probes between 806912f and 2c1a80e, on release_1's databases
+     - sign-off's timing read by hand at three corners; the Vt-swap pass on release_1's ECO database; the ECO stage's repair session to its clock step
+     - 55 cells swapped to SLVT
+     - -6.3 (flow extraction, SS, after the swaps)
+     - not read
+     - 0 misses (flow extraction, both corners)
+     - not routed
+     - not routed
+     - not measured
 
 Records of checks on the layout of full_2 that are not flow runs:
 
