@@ -93,36 +93,9 @@ foreach port $bare_ports {
   incr index
 }
 
-# Output buffers far from their pins. The scan chains' last buffers (scan_out_buffer_*) are placed with the chains
-# and stood 97 to 318 um from their pins in release 1.0 (run release_1); a few response-data buffers stood about
-# 100 um away. The wire then lies between the buffer and the port, where the block's timing model cannot hold it:
-# the views check put scan_out[0] 16.0 ps from the block's own timing at SS (tolerance 5 ps). A buffer that drives
-# its port alone and stands more than this far from it is moved to the pin, so that the long wire lies inside,
-# ahead of the buffer, where the repairs below see it.
-set output_move_limit 100.0
-set moved_outputs [dict create]
-lassign [core_box] core_lx core_ly core_ux core_uy
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
-  set net [$bterm getNet]
-  set driver_term [$net getFirstOutput]
-  if {$driver_term eq "NULL" || [llength [$net getITerms]] != 1} continue
-  set driver [$driver_term getInst]
-  if {![string match BUF* [[$driver getMaster] getName]] || [$driver getPlacementStatus] ne "PLACED"} continue
-  lassign [$driver_term getAvgXY] found driver_x driver_y
-  set box [$bterm getBBox]
-  set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set distance [expr {abs([microns $driver_x] - $pin_x) + abs([microns $driver_y] - $pin_y)}]
-  if {$distance <= $output_move_limit} continue
-  set x [expr {min(max($pin_x, $core_lx + 1.0), $core_ux - 2.0)}]
-  set y [expr {min(max($pin_y, $core_ly + 1.0), $core_uy - 2.0)}]
-  $driver setLocation [dbu $x] [dbu $y]
-  dict set moved_outputs [$driver getName] 1
-  eco_note [format "output %s: %s moved to its pin from %.1f um away" [$bterm getName] [$driver getName] $distance]
-}
-eco_note "[dict size $moved_outputs] output buffers moved to their pins"
-eco_refresh_parasitics
+# Output buffers stay where placement put them. Run full_6 moved the 13 that stood over 100 um from their pins
+# (eleven scan_out buffers, two rsp_data) to the pins, for the timing model's scan_out[0]: after routing the long
+# wires ahead of them left 20 pins over the slew limit and scan_out[1] 54.7 ps short at SS in mode func.
 
 # registers on port paths clocked too far ahead of the mean get buffers at their clock pins, ahead of hold repair
 source [file join [file dirname [info script]] eco_clock.tcl]
@@ -197,7 +170,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $layouts_before $name]
-      && [dict get $layouts_before $name] eq [layout_of $inst] && ![dict exists $moved_outputs $name]} {
+      && [dict get $layouts_before $name] eq [layout_of $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
