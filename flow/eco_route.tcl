@@ -30,15 +30,28 @@ eco_note "routing violations: $violations"
 if {$violations > 0} {
   error "eco: routing violations in $drc_report"
 }
+# written before the extraction, which drops the wires' patches from the database in memory (flow/eco_apply.tcl)
+write_db $::env(RESULTS_DIR)/5_5_eco.odb
 eco_step "fill and checks"
 
 eco_parasitics $::env(RESULTS_DIR)/5_5_eco.spef
 eco_report after
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco.sdc
 eco_step "extraction and timing"
 
-# setup misses left by routing are mended by Vt swaps, which need no new routing
+# setup misses left by routing are mended by Vt swaps, which need no new routing; they are listed, and applied to
+# the database written above in a session of its own
 source [file join [file dirname [info script]] eco_swap.tcl]
 eco_report "vt swaps"
-write_db $::env(RESULTS_DIR)/5_5_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco.sdc
+set swaps_file $::env(RESULTS_DIR)/5_5_eco_swaps.txt
+set file [open $swaps_file w]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $::eco_swap_changed [$inst getName]]} {
+    puts $file [list [$inst getName] [[$inst getMaster] getName]]
+  }
+}
+close $file
+exec env ECO_APPLY_ODB=$::env(RESULTS_DIR)/5_5_eco.odb ECO_APPLY_SWAPS=$swaps_file \
+  $::env(OPENROAD_EXE) -no_init -no_splash -exit [file join [file dirname [info script]] eco_apply.tcl] >@ stdout 2>@ stderr
+eco_note "vt swaps applied to [file tail $::env(RESULTS_DIR)/5_5_eco.odb]"
 eco_step "vt swaps"

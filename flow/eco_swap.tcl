@@ -69,6 +69,8 @@ proc eco_swap_candidates {end} {
 
 set eco_swap_total 0
 set eco_swap_reverted 0
+# every cell swapped and kept, by name, for flow/eco_route.tcl to list
+set ::eco_swap_changed [dict create]
 for {set pass 1} {$pass <= 8} {incr pass} {
   set ends [find_timing_paths -corner slow -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $eco_swap_setup_target]
@@ -110,6 +112,9 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     }
   }
   incr eco_swap_total [dict size $swapped]
+  foreach name [dict keys $swapped] {
+    dict set ::eco_swap_changed $name 1
+  }
   incr eco_swap_reverted $reverted
   eco_note "vt swap pass $pass: [llength $ends] endpoints under [expr {$eco_swap_setup_target * 1e12}] ps, [dict size $swapped] cells to SLVT, $reverted taken back for hold"
   if {[dict size $swapped] == 0} break

@@ -25,7 +25,7 @@ FLOW_INPUTS_cts = $(FLOW_WORK)/place.sha $(FLOW_SDC) flow/clock_tree.tcl flow/cl
 FLOW_INPUTS_grt = $(FLOW_WORK)/cts.sha flow/grt.tcl
 FLOW_INPUTS_route = $(FLOW_WORK)/grt.sha
 FLOW_INPUTS_eco = $(FLOW_WORK)/route.sha $(FLOW_SDC) flow/setup.tcl flow/grt.tcl flow/eco.tcl flow/eco_route.tcl \
-  flow/eco_timing.tcl flow/eco_clock.tcl flow/eco_swap.tcl
+  flow/eco_timing.tcl flow/eco_clock.tcl flow/eco_swap.tcl flow/eco_apply.tcl
 FLOW_INPUTS_final = $(FLOW_WORK)/eco.sha flow/final.tcl
 FLOW_INPUTS_gds = $(FLOW_WORK)/final.sha
 
