@@ -359,6 +359,16 @@ full_2 give sign-off's figures on the extracted layout.
      - not routed
      - not routed
      - not measured
+   * - `full_6 <full_6.rst>`_
+     - 806912f to routing from an empty build, then 2c1a80e and 76de326 for the ECO stage
+     - synthesis to routing (bit for bit release_1's), ECO stage, finishing steps, whole sign-off run
+     - 397 cells added by the ECO stage
+     - -10.6 register paths, -54.7 ``scan_out[1]`` (sign-off, SS)
+     - -19.4 register paths (sign-off, SS)
+     - +0.6 (sign-off, FF)
+     - 0
+     - 16,728 M2 min-area and 25,356 V1 enclosure misses (patches dropped by the extraction)
+     - 9,437 cells
 
 Records of checks on the layout of full_2 that are not flow runs:
 
