@@ -368,7 +368,7 @@ full_2 give sign-off's figures on the extracted layout.
      - +0.6 (sign-off, FF)
      - 0
      - 16,728 M2 min-area and 25,356 V1 enclosure misses (patches dropped by the extraction)
-     - 9,437 cells
+     - 9,437 um2 of cells
 
 Records of checks on the layout of full_2 that are not flow runs:
 
