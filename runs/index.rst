@@ -369,6 +369,16 @@ full_2 give sign-off's figures on the extracted layout.
      - 0
      - 16,728 M2 min-area and 25,356 V1 enclosure misses (patches dropped by the extraction)
      - 9,437 um2 of cells
+   * - `full_7 <full_7.rst>`_
+     - e3fc73f's ECO stage on full_6's routed database (release_1's, bit for bit)
+     - ECO stage (clean), finishing steps, whole sign-off run twice (the second with ``--record``); the project's steps not run
+     - 397 cells added by the ECO stage
+     - -7.7 (sign-off, SS)
+     - -14.0 (sign-off, SS)
+     - +0.4 (sign-off, FF)
+     - 0
+     - 0
+     - 9,437 um2 of cells
 
 Records of checks on the layout of full_2 that are not flow runs:
 

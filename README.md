@@ -2,18 +2,20 @@
 
 `llc_bank` is one 64 KB bank of a shared last-level cache: 1,024 lines of 64 bytes in 128 sets of eight ways, with one lookup per clock at 1.0 GHz and a fill insertion position that adapts to each requester's access pattern. It is implemented flat in ASAP7 with 14 SRAM macros (four tag, one recency, eight data, one monitor counter memory); it is a single level with no partitions, so flat timing across a hierarchy does not apply. The bank answers hit or miss on a valid/ready request channel, accepts fills from the home agent and returns victims to it, and has an APB register port, full scan, memory BIST and an IEEE 1149.1 test access port.
 
-![llc_bank after routing, release 1.0 (run release_1)](runs/release_1.png)
+![llc_bank after routing and the ECO stage, run full_7](runs/full_7.png)
 
-The design is **not signed off**. Release 1.0 is `make signoff SIGNOFF_RUN_ARGS=--record` run once from a clean clone of commit 390d971 with an empty `build/` ([release_1](runs/release_1.rst), 2 h 50 min at the repository's fixed thread counts). It ended `SIGNOFF OPEN llc_bank (not signed off): 25 passed; open: slack, clocks`, and of the project's steps `power-ratio` and `views-check` failed. The misses: setup -38.0 ps at SS on 16 endpoints (`fill_valid` into `core_drained`, `vict_ready` into the victim buffer's valids through hold buffers of the ECO stage, the intake's fill head into the tag macros' enables); one port register of `clk` 54.2 ps from the mean against 50 ps; one register clock pin at 80.9 ps of slew at TT against 60 ps; standard-cell power at a quarter of the request rate 49.74% of full load against 40%; the timing model's `scan_out[0]` 16.0 ps from the block's own timing. Hold passes at every corner. Each miss has a row in `signoff/pending`. The table gives each target and the figure measured, with the run and commit that produced it.
+The design is **not signed off**. The latest sign-off is run [full_7](runs/full_7.rst): the ECO stage of commit e3fc73f on the routed database of [full_6](runs/full_6.rst) (made from an empty build, and bit for bit release 1.0's), then `signoff run`. It ended `SIGNOFF FAIL` with `slack` open and `clocks` and `record` failed only on the records (the pending row of `clocks`, which no longer failed, and the recorded setup figure); with the row removed, a repeat with `--record` was cut off by a machine stop, so `runs/signoff.csv` is still release 1.0's. Its figures: setup -7.7 ps at SS on 2 of 27,924 endpoints (`vict_ready` into `u_core.u_issue.victim_credit_q[1]` and `[0]`, 14.0 ps in all); `clocks` now passes (port registers within 49.5 ps of the mean, clock-pin slew 37.9 ps) and hold passes at every corner. The project's steps (power ratio, views, netlist simulations) were not run on full_7; their figures below are release 1.0's.
+
+Release 1.0 is `make signoff SIGNOFF_RUN_ARGS=--record` run once from a clean clone of commit 390d971 with an empty `build/` ([release_1](runs/release_1.rst), 2 h 50 min at the repository's fixed thread counts). It ended `SIGNOFF OPEN llc_bank (not signed off): 25 passed; open: slack, clocks`, and of the project's steps `power-ratio` and `views-check` failed. The misses: setup -38.0 ps at SS on 16 endpoints (`fill_valid` into `core_drained`, `vict_ready` into the victim buffer's valids through hold buffers of the ECO stage, the intake's fill head into the tag macros' enables); one port register of `clk` 54.2 ps from the mean against 50 ps; one register clock pin at 80.9 ps of slew at TT against 60 ps; standard-cell power at a quarter of the request rate 49.74% of full load against 40%; the timing model's `scan_out[0]` 16.0 ps from the block's own timing. Hold passes at every corner. Each miss has a row in `signoff/pending`. The table gives each target and the figure measured, with the run and commit that produced it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | read lines per cycle, four banks | at least 0.99 | 1.0 | sign-off `bench` of [release_1](runs/release_1.rst), 390d971 |
 | hit latency, no contention | at most 7 cycles | 5 | sign-off `bench` of release_1 |
-| setup, all modes, SS | slack at least 0 | -38.0 ps on 16 of 27,924 endpoints, 283.5 ps in all (full_5: -94.9 ps on 5) | sign-off `slack` of [release_1](runs/release_1.rst), 390d971 |
-| hold, SS and FF | slack at least 0 | +2.0 ps at SS, +4.1 ps at TT, +0.9 ps at FF (pass) | sign-off `slack` of release_1 |
+| setup, all modes, SS | slack at least 0 | -7.7 ps on 2 of 27,924 endpoints, 14.0 ps in all (release_1: -38.0 ps on 16) | sign-off `slack` of [full_7](runs/full_7.rst), e3fc73f |
+| hold, SS and FF | slack at least 0 | +0.8 ps at SS, +3.7 ps at TT, +0.4 ps at FF (pass) | sign-off `slack` of full_7 |
 | slew | at most 320 ps | pass, every item of `electrical` | sign-off `electrical` of release_1 |
-| clock tree: port registers from the mean, clock-pin slew | 50 ps at every corner, 60 ps at TT | port registers up to 54.2 ps at SS (`fill_busy_count_q[1]`, late); clock-pin slew 80.9 ps at TT on 1 of 12,555 pins | sign-off `clocks` of release_1 |
+| clock tree: port registers from the mean, clock-pin slew | 50 ps at every corner, 60 ps at TT | pass: port registers within 49.5 ps at SS, 37.2 at TT, 38.3 at FF; clock-pin slew 37.9 ps at TT (release_1: 54.2 ps and 80.9 ps) | sign-off `clocks` of full_7 |
 | static IR drop per rail | at most 2.4% at the workload's power | 1.99% (13.9 mV) at 80.14 mW | sign-off `ir` and `power` of release_1 |
 | static IR drop at three loads | at most 2.4% | 1.57% full (workload), 1.26% quarter, 0.95% idle (worst rail); 2.00% with sign-off's inputs | `make ir-loads` in release_1 |
 | static IR drop per BIST group | at most 2.4% | 1.50% worst (group 1, VSS) | `make ir-loads` in release_1 |
@@ -42,8 +44,8 @@ Closed: the specification, the interface and the reviews; the Murphi models; the
 
 Open, each with its row in `signoff/pending`:
 
-- Setup, -38.0 ps at SS on 16 endpoints in release_1: `fill_valid` into `core_drained` and `vict_ready` into the victim buffer's `a_valid_q` and `b_valid_q`, each through hold buffers that the ECO stage added, and `u_intake.fill_head_index` into the tag macros' enables and addresses (-33.1 ps). A second attempt at the ECO stage on the same routed database ([eco_5](runs/eco_5.rst): a 20 ps setup margin and local early chains, not adopted) read -63.4 ps on 5 by the flow's extraction, on the same `vict_ready` path with more hold buffers. Attempts at setup so far: the RTL changes of b44ed98 and 8351495 (full_4 -97.6 ps on 98 to full_5 -94.9 on 5), the taken-back clock pass of c5faaaa (-38.0 on 16), and eco_5.
-- `clocks`: one late port register of `clk` at +54.2 ps from the mean at SS (the clock pass that would move it was taken back, since it moved others further), and one register clock pin at 80.9 ps of slew at TT, behind an early chain of the ECO stage that serves registers 80 um apart. With chains kept within 25 um (eco_5, now in the flow) sign-off's `clocks` passed every slew item and read the port skew at 52.7 ps; that flow has not had a whole sign-off run.
+- Setup, -7.7 ps at SS on 2 endpoints in [full_7](runs/full_7.rst): `vict_ready` into the issue logic's victim credit count `victim_credit_q`, every cell of the path SLVT, its capturing register clocked ahead of the launch reference once on-chip variation is applied. Attempts at setup so far: the RTL changes of b44ed98 and 8351495 (full_4 -97.6 ps on 98 to full_5 -94.9 on 5), the taken-back clock pass of c5faaaa (release_1, -38.0 on 16), [eco_5](runs/eco_5.rst) (-63.4 on 5, not adopted), and the ECO stage's clock step and Vt-swap pass of 2c1a80e to e3fc73f (full_7, -7.7 on 2).
+- `clocks` passes in full_7 (port registers within 49.5 ps of the mean at SS against 50 ps, clock-pin slew 37.9 ps at TT), with 0.5 ps to spare at SS.
 - Standard-cell power at a quarter of the request rate is 49.74% of full load against 40% (full_2 55.82%, eco_3 49.15%, full_5 49.75%; the attempts at it are recorded in [eco_3](runs/eco_3.rst) and [power_1](runs/power_1.rst)). The clock network between the root gate and the group gates draws the same 2.65 mW at both loads, since the root gate stays open at that rate (*Power and static IR drop of llc_bank*).
 - The timing model puts `scan_out[0]` 16.0 ps from the block's own timing at SS (tolerance 5 ps); FF and TT were not compared in release_1.
 
