@@ -329,4 +329,7 @@ counts only when it runs.
        holds a credit. The entries in the buffer are therefore never more
        than the credits taken and not returned, at most 2, and no enqueue
        meets two full slots. The argument was made by reading the RTL of
-       89575b4; no formal proof or assertion checks it.
+       89575b4; no formal proof or assertion checks it. The victim's credit
+       now comes back in the cycle after it leaves the buffer
+       (``victim_dequeue_q``), a cycle after its entry is freed, and the
+       argument was read again on that RTL.

@@ -243,7 +243,9 @@ Credits
    later at the earliest, so eight credits sustain one response per cycle.
    The victim buffer is the same with its two slots and no ring. A FILL or
    INVALIDATE takes a victim credit at issue and returns it at t+2 when it
-   makes no victim, else when the victim is taken.
+   makes no victim, else in the cycle after the victim is taken, through the
+   register that also drops the issue logic's copy of the victim's set (below),
+   so that ``vict_ready`` reaches no credit adder.
 
 Victim-buffer hold
    A request whose set matches a FILL or INVALIDATE in flight, or a victim not

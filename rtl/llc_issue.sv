@@ -160,7 +160,9 @@ module llc_issue (
 
   assign issue = issue_fill | issue_req;
 
-  // credits
+  // credits; a victim's credit comes back the cycle after its transfer, from the register that also drops the copy
+  // of its set, so that vict_ready reaches no adder: through the count's adder it missed setup at SS by 7.7 ps in
+  // run full_7, with every cell of the path SLVT
   logic victim_take;
 
   assign victim_take = issue_fill | (issue_req & req_needs_victim);
@@ -176,7 +178,7 @@ module llc_issue (
       victim_credit_q   <= victim_credit_q
                          - {1'b0, victim_take}
                          + {1'b0, victim_release}
-                         + {1'b0, victim_dequeue};
+                         + {1'b0, victim_dequeue_q};
     end
   end
 
