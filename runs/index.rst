@@ -371,7 +371,7 @@ full_2 give sign-off's figures on the extracted layout.
      - 9,437 um2 of cells
    * - `full_7 <full_7.rst>`_
      - e3fc73f's ECO stage on full_6's routed database (release_1's, bit for bit)
-     - ECO stage (clean), finishing steps, whole sign-off run twice (the second with ``--record``); the project's steps not run
+     - ECO stage (clean), finishing steps, whole sign-off run; a repeat with ``--record`` cut off by a machine stop; the project's steps not run
      - 397 cells added by the ECO stage
      - -7.7 (sign-off, SS)
      - -14.0 (sign-off, SS)
@@ -379,6 +379,16 @@ full_2 give sign-off's figures on the extracted layout.
      - 0
      - 0
      - 9,437 um2 of cells
+   * - `full_8 <full_8.rst>`_
+     - 4654465: the victim credit comes back the cycle after the transfer
+     - ``make signoff`` from a clean clone and an empty build: flow and ECO stage clean; sign-off's checks in part (clocks, sdc, constrained, exceptions, record and the project's steps had not ended when recorded)
+     - 403 cells added by the ECO stage, 56 to SLVT after its routing
+     - met (sign-off, SS)
+     - 0 (sign-off, SS)
+     - -5.0 on 1 (sign-off, FF); 7 slew pins over 320 ps
+     - 0
+     - 0
+     - not read
 
 Records of checks on the layout of full_2 that are not flow runs:
 

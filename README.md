@@ -2,9 +2,11 @@
 
 `llc_bank` is one 64 KB bank of a shared last-level cache: 1,024 lines of 64 bytes in 128 sets of eight ways, with one lookup per clock at 1.0 GHz and a fill insertion position that adapts to each requester's access pattern. It is implemented flat in ASAP7 with 14 SRAM macros (four tag, one recency, eight data, one monitor counter memory); it is a single level with no partitions, so flat timing across a hierarchy does not apply. The bank answers hit or miss on a valid/ready request channel, accepts fills from the home agent and returns victims to it, and has an APB register port, full scan, memory BIST and an IEEE 1149.1 test access port.
 
-![llc_bank after routing and the ECO stage, run full_7](runs/full_7.png)
+![llc_bank after routing and the ECO stage, run full_8](runs/full_8.png)
 
-The design is **not signed off**. The latest sign-off is run [full_7](runs/full_7.rst): the ECO stage of commit e3fc73f on the routed database of [full_6](runs/full_6.rst) (made from an empty build, and bit for bit release 1.0's), then `signoff run`. It ended `SIGNOFF FAIL` with `slack` open and `clocks` and `record` failed only on the records (the pending row of `clocks`, which no longer failed, and the recorded setup figure); with the row removed, a repeat with `--record` was cut off by a machine stop, so `runs/signoff.csv` is still release 1.0's. Its figures: setup -7.7 ps at SS on 2 of 27,924 endpoints (`vict_ready` into `u_core.u_issue.victim_credit_q[1]` and `[0]`, 14.0 ps in all); `clocks` now passes (port registers within 49.5 ps of the mean, clock-pin slew 37.9 ps) and hold passes at every corner. The project's steps (power ratio, views, netlist simulations) were not run on full_7; their figures below are release 1.0's.
+The design is **not signed off**. The latest run is [full_8](runs/full_8.rst): `make signoff` of commit 4654465 from a clean clone and an empty `build/`, in which a victim's credit comes back the cycle after its transfer so that `vict_ready` reaches no credit adder. Setup passes at SS in every mode (full_7: -7.7 ps on 2). Hold misses by 5.0 ps at FF on 1 of 27,900 endpoints and 7 pins are over the 320 ps slew limit at SS (worst 363 ps), both left by the ECO stage's routing, which no later step repairs. When this README was written, sign-off's `clocks`, `sdc`, `constrained`, `exceptions` and `record` and its verdict had not ended and the project's steps had not started, so they have no figure from full_8. 20 other checks passed (full_8's record lists them).
+
+The run before it is [full_7](runs/full_7.rst): the ECO stage of commit e3fc73f on the routed database of [full_6](runs/full_6.rst) (made from an empty build, and bit for bit release 1.0's), then `signoff run`. It ended `SIGNOFF FAIL` with `slack` open and `clocks` and `record` failed only on the records (the pending row of `clocks`, which no longer failed, and the recorded setup figure); with the row removed, a repeat with `--record` was cut off by a machine stop, so `runs/signoff.csv` is still release 1.0's. Its figures: setup -7.7 ps at SS on 2 of 27,924 endpoints (`vict_ready` into `u_core.u_issue.victim_credit_q[1]` and `[0]`, 14.0 ps in all); `clocks` passed (port registers within 49.5 ps of the mean, clock-pin slew 37.9 ps) and hold passed at every corner. The project's steps (power ratio, views, netlist simulations) were not run on full_7 or full_8; their figures below are release 1.0's.
 
 Release 1.0 is `make signoff SIGNOFF_RUN_ARGS=--record` run once from a clean clone of commit 390d971 with an empty `build/` ([release_1](runs/release_1.rst), 2 h 50 min at the repository's fixed thread counts). It ended `SIGNOFF OPEN llc_bank (not signed off): 25 passed; open: slack, clocks`, and of the project's steps `power-ratio` and `views-check` failed. The misses: setup -38.0 ps at SS on 16 endpoints (`fill_valid` into `core_drained`, `vict_ready` into the victim buffer's valids through hold buffers of the ECO stage, the intake's fill head into the tag macros' enables); one port register of `clk` 54.2 ps from the mean against 50 ps; one register clock pin at 80.9 ps of slew at TT against 60 ps; standard-cell power at a quarter of the request rate 49.74% of full load against 40%; the timing model's `scan_out[0]` 16.0 ps from the block's own timing. Hold passes at every corner. Each miss has a row in `signoff/pending`. The table gives each target and the figure measured, with the run and commit that produced it.
 
@@ -12,10 +14,10 @@ Release 1.0 is `make signoff SIGNOFF_RUN_ARGS=--record` run once from a clean cl
 |---|---|---|---|
 | read lines per cycle, four banks | at least 0.99 | 1.0 | sign-off `bench` of [release_1](runs/release_1.rst), 390d971 |
 | hit latency, no contention | at most 7 cycles | 5 | sign-off `bench` of release_1 |
-| setup, all modes, SS | slack at least 0 | -7.7 ps on 2 of 27,924 endpoints, 14.0 ps in all (release_1: -38.0 ps on 16) | sign-off `slack` of [full_7](runs/full_7.rst), e3fc73f |
-| hold, SS and FF | slack at least 0 | +0.8 ps at SS, +3.7 ps at TT, +0.4 ps at FF (pass) | sign-off `slack` of full_7 |
-| slew | at most 320 ps | pass, every item of `electrical` | sign-off `electrical` of release_1 |
-| clock tree: port registers from the mean, clock-pin slew | 50 ps at every corner, 60 ps at TT | pass: port registers within 49.5 ps at SS, 37.2 at TT, 38.3 at FF; clock-pin slew 37.9 ps at TT (release_1: 54.2 ps and 80.9 ps) | sign-off `clocks` of full_7 |
+| setup, all modes, SS | slack at least 0 | pass (full_7: -7.7 ps on 2 of 27,924 endpoints; release_1: -38.0 ps on 16) | sign-off `slack` of [full_8](runs/full_8.rst), 4654465 |
+| hold, SS and FF | slack at least 0 | +3.7 ps at SS, +5.4 ps at TT, -5.0 ps at FF on 1 of 27,900 (full_7: pass, +0.4 ps at FF) | sign-off `slack` of full_8 |
+| slew | at most 320 ps | 7 pins over at SS, worst 363 ps; 1 at TT and FF (full_7 and release_1: pass) | sign-off `electrical` of full_8 |
+| clock tree: port registers from the mean, clock-pin slew | 50 ps at every corner, 60 ps at TT | pass: port registers within 49.5 ps at SS, 37.2 at TT, 38.3 at FF; clock-pin slew 37.9 ps at TT (release_1: 54.2 ps and 80.9 ps) | sign-off `clocks` of full_7 (not ended in full_8) |
 | static IR drop per rail | at most 2.4% at the workload's power | 1.99% (13.9 mV) at 80.14 mW | sign-off `ir` and `power` of release_1 |
 | static IR drop at three loads | at most 2.4% | 1.57% full (workload), 1.26% quarter, 0.95% idle (worst rail); 2.00% with sign-off's inputs | `make ir-loads` in release_1 |
 | static IR drop per BIST group | at most 2.4% | 1.50% worst (group 1, VSS) | `make ir-loads` in release_1 |
@@ -36,7 +38,7 @@ Release 1.0 is `make signoff SIGNOFF_RUN_ARGS=--record` run once from a clean cl
 
 ## Release 1.0
 
-Commit 390d971, run [release_1](runs/release_1.rst): `make signoff` from a clean clone and an empty `build/`, 2026-12-22 22:54 to 2026-12-23 01:45 UTC. Verdict: SIGNOFF OPEN, not signed off (25 checks passed; `slack` and `clocks` open). `signoff run --release` was not run, since the verdict is not a pass. Every figure in the table above comes from this run unless it names another. The flow is deterministic at the fixed thread counts: the release reproduced run full_5 bit for bit through the clock tree and the ECO stage of c5faaaa line for line. Commits after 390d971 change the run records, the documents, the make steps that write the power tables (a157fdc) and, in the flow, only the ECO stage's early chains, which now serve registers within 25 um of each other (after [eco_5](runs/eco_5.rst), where sign-off's clock slew items passed with it); the RTL is that of the release, and a `make signoff` of main has not been run since.
+Commit 390d971, run [release_1](runs/release_1.rst): `make signoff` from a clean clone and an empty `build/`, 2026-12-22 22:54 to 2026-12-23 01:45 UTC. Verdict: SIGNOFF OPEN, not signed off (25 checks passed; `slack` and `clocks` open). `signoff run --release` was not run, since the verdict is not a pass. Every figure in the table above comes from this run unless it names another. The flow is deterministic at the fixed thread counts: the release reproduced run full_5 bit for bit through the clock tree and the ECO stage of c5faaaa line for line. Commits after 390d971 change the run records, the documents, the make steps that write the power tables (a157fdc) and, in the flow, only the ECO stage's early chains, which now serve registers within 25 um of each other (after [eco_5](runs/eco_5.rst), where sign-off's clock slew items passed with it); 4654465 then changed the RTL (the victim credit), and [full_8](runs/full_8.rst) is a `make signoff` of that commit from a clean clone, recorded before its sign-off step had ended.
 
 ## Closed and open
 
@@ -44,14 +46,15 @@ Closed: the specification, the interface and the reviews; the Murphi models; the
 
 Open, each with its row in `signoff/pending`:
 
-- Setup, -7.7 ps at SS on 2 endpoints in [full_7](runs/full_7.rst): `vict_ready` into the issue logic's victim credit count `victim_credit_q`, every cell of the path SLVT, its capturing register clocked ahead of the launch reference once on-chip variation is applied. Attempts at setup so far: the RTL changes of b44ed98 and 8351495 (full_4 -97.6 ps on 98 to full_5 -94.9 on 5), the taken-back clock pass of c5faaaa (release_1, -38.0 on 16), [eco_5](runs/eco_5.rst) (-63.4 on 5, not adopted), and the ECO stage's clock step and Vt-swap pass of 2c1a80e to e3fc73f (full_7, -7.7 on 2).
-- `clocks` passes in full_7 (port registers within 49.5 ps of the mean at SS against 50 ps, clock-pin slew 37.9 ps at TT), with 0.5 ps to spare at SS.
+- Setup passes in full_8 after the RTL change of 4654465 (the victim credit taken back a cycle after the transfer). Earlier attempts: the RTL changes of b44ed98 and 8351495 (full_4 -97.6 ps on 98 to full_5 -94.9 on 5), the clock pass of c5faaaa (release_1, -38.0 on 16), [eco_5](runs/eco_5.rst), and the ECO stage's clock step and Vt-swap pass (full_7, -7.7 on 2).
+- Hold, -5.0 ps at FF on 1 endpoint in full_8 (`u_core.u_intake.g_req_entry[1].wdata_q[215]` into `u_core.u_write_stage.g_entry[0].data_q[215]`), and slew, 7 pins over 320 ps at SS (worst 363 ps): both were read by the ECO stage's own extraction after its routing, and the stage repairs hold and slew only before that routing. Next: a hold and slew pass on the routed database.
+- `clocks` passed in full_7 with 0.5 ps to spare at SS; full_8's ECO clock step left port registers up to +62.0 ps of the mean by its own measure (full_7: +43.1), and sign-off's `clocks` had not ended when this was written.
 - Standard-cell power at a quarter of the request rate is 49.74% of full load against 40% (full_2 55.82%, eco_3 49.15%, full_5 49.75%; the attempts at it are recorded in [eco_3](runs/eco_3.rst) and [power_1](runs/power_1.rst)). The clock network between the root gate and the group gates draws the same 2.65 mW at both loads, since the root gate stays open at that rate (*Power and static IR drop of llc_bank*).
 - The timing model puts `scan_out[0]` 16.0 ps from the block's own timing at SS (tolerance 5 ps); FF and TT were not compared in release_1.
 
 ## RTL freeze
 
-The RTL was frozen at a9b45c9. The changes since then each give their reason from a report, a review finding or a failing test in their commit message: slot A and slot B on both output channels, the kept control copies, the APB crossing's reset fixes, and the issue logic's request checks made for both skid entries and selected by the read pointer (89575b4; pipeline and clock gating unchanged, proved equivalent to the logic before it). Then (a5efe38): each 64-bit write-data slice has its own copy of the fill index, for setup into the data macros (eco_3), and the APB request toggle is cleared in a block of its own, the same function, since four-state simulation read the synthesized form as unknown. A fresh review of the changed clock gating (R15 to R19 in the design review) took the skid entries back to their accept strobes. Then (b44ed98, 8351495), for setup at SS in full_4: the victim hold compares the skid entries with a copy of the victims' sets kept beside the issue logic, the write staging captures whenever the request head is a WRITE, and each 64-bit slice registers a response select and a victim select with the keep folded in. A fresh review of these changes (R20 to R22) found that the first form of the hold delayed requests to other sets while a victim waited, which 8351495 fixed and the bench's `backpressure` run now checks.
+The RTL was frozen at a9b45c9. The changes since then each give their reason from a report, a review finding or a failing test in their commit message: slot A and slot B on both output channels, the kept control copies, the APB crossing's reset fixes, and the issue logic's request checks made for both skid entries and selected by the read pointer (89575b4; pipeline and clock gating unchanged, proved equivalent to the logic before it). Then (a5efe38): each 64-bit write-data slice has its own copy of the fill index, for setup into the data macros (eco_3), and the APB request toggle is cleared in a block of its own, the same function, since four-state simulation read the synthesized form as unknown. A fresh review of the changed clock gating (R15 to R19 in the design review) took the skid entries back to their accept strobes. Then (b44ed98, 8351495), for setup at SS in full_4: the victim hold compares the skid entries with a copy of the victims' sets kept beside the issue logic, the write staging captures whenever the request head is a WRITE, and each 64-bit slice registers a response select and a victim select with the keep folded in. A fresh review of these changes (R20 to R22) found that the first form of the hold delayed requests to other sets while a victim waited, which 8351495 fixed and the bench's `backpressure` run now checks. Then (4654465), for setup at SS in full_7: a victim's credit comes back the cycle after its transfer, from the register that already drops the issue logic's copy of the victim's set, so `vict_ready` reaches no adder; pipeline and clock gating are unchanged, the bench passes 17 of 17, and the Murphi pipeline model, whose victim credit counts buffer occupancy, was not rerun.
 
 ## Known weaknesses
 
