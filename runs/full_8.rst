@@ -51,8 +51,10 @@ The ECO stage
 Sign-off
 --------
 
-The ``signoff run`` step began at about 14:00. By 14:48, when this record was
-written, these checks had ended:
+The ``signoff run`` step ran from about 14:00 to 15:07 and ended
+``SIGNOFF FAIL llc_bank (not signed off): 24 passed; failed: clocks,
+electrical; open: slack``; ``record`` wrote 18 figures to
+``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +63,7 @@ written, these checks had ended:
      - full_8
      - full_7
    * - setup, SS, every mode
-     - pass (every clk, pclk and tck group met)
+     - pass, +1.4 ps (``setup_slack_ns`` 0.001403)
      - -7.7 ps on 2 (``vict_ready`` into ``victim_credit_q``)
    * - hold, SS / TT / FF
      - +3.7 / +5.4 / **-5.0 ps** on 1 of 27,900 at FF
@@ -74,17 +76,29 @@ written, these checks had ended:
        363 ps, ``place12480/A`` 336 ps), 1 at TT (342 ps) and FF (332 ps), in
        every mode
      - pass
+   * - ``clocks``
+     - **fail**, 24 of 33: port registers of ``clk`` up to 73.1 ps from the
+       mean at SS, 58.6 at TT, 51.1 at FF (``u_core.u_victim_buffer.b_valid_q``,
+       late; 2 of 3,332 over 50 ps); register clock-pin slew 79.5 ps at TT
+       on 6 of 12,555 pins (``u_core.u_init.index[5]``)
+     - pass (49.5 ps, 37.9 ps)
+   * - sdc, constrained, exceptions
+     - pass (31, 26, 3 items; 63 min)
+     - pass
+   * - power, wire, cell area
+     - 80.25 mW; 997,130 um; 9,373.7 um2
+     - 80.14 mW; 956,524 um; 9,436.7 um2
    * - placement, size, structure, grid, bench, design, equiv, coverage, lvs,
-       parasitics, corners, crossings, power, rtl, macros, ir, gatesim,
-       routing, drc, mutants
+       parasitics, corners, crossings, rtl, macros, ir, gatesim, routing,
+       drc, mutants, goals
      - pass
      - pass
 
-``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``record`` and the
-verdict had not ended, and ``make signoff``'s project steps (reset simulation,
-BIST and scan on the netlist, power ratio, drop at three loads, views) had not
-started. They are not recorded here, and ``runs/signoff.csv`` is not renewed
-from this run.
+Of ``make signoff``'s project steps, reset simulation on the RTL and on the
+netlist, macro probes, BIST on the netlist, scan shift and the macro power
+table passed; the drop, power-ratio, power-table, clock-report, views and
+views-check steps were still running or had not started when this record was
+written, and have no figure from full_8.
 
 Diagnosis
 ---------
@@ -96,7 +110,8 @@ routing already read hold -5.0 ps on 1 at FF and 7 slew pins, and the stage
 repairs hold and slew only on estimated wires before that routing; its
 Vt-swap pass after routing mends setup alone. The clock step left 11 port
 registers of ``clk`` beyond its own 40 ps limit (latest +62.0 ps by the
-stage's measure), more than full_7 (+43.1 ps), so ``clocks`` may miss.
+stage's measure), more than full_7 (+43.1 ps), and sign-off's ``clocks`` failed on it: ``b_valid_q`` 73.1 ps late at SS. The
+clock-pin slew misses sit behind the stage's early chains.
 
 Next
 ----

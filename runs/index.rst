@@ -381,14 +381,14 @@ full_2 give sign-off's figures on the extracted layout.
      - 9,437 um2 of cells
    * - `full_8 <full_8.rst>`_
      - 4654465: the victim credit comes back the cycle after the transfer
-     - ``make signoff`` from a clean clone and an empty build: flow and ECO stage clean; sign-off's checks in part (clocks, sdc, constrained, exceptions, record and the project's steps had not ended when recorded)
+     - ``make signoff`` from a clean clone and an empty build: flow and ECO stage clean; whole sign-off with ``--record`` (SIGNOFF FAIL: clocks, electrical; open: slack); the project's drop, power-ratio and views steps had not ended when recorded
      - 403 cells added by the ECO stage, 56 to SLVT after its routing
-     - met (sign-off, SS)
+     - +1.4 (sign-off, SS)
      - 0 (sign-off, SS)
      - -5.0 on 1 (sign-off, FF); 7 slew pins over 320 ps
      - 0
      - 0
-     - not read
+     - 9,374 um2 of cells
 
 Records of checks on the layout of full_2 that are not flow runs:
 
