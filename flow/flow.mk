@@ -15,6 +15,11 @@ FLOW_ECO = $(FLOW_ORFS) FLOW_VARIANT=eco
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/llc_bank/eco
 FLOW_ECO_REPORTS = $(FLOW_WORK)/reports/asap7/llc_bank/eco
 ECO_CORES = $(ROUTE_CORES)
+# The patch stage also holds the typical corner, at which sign-off judges register clock-pin slew. Its Liberty list
+# is named here, for the flow's make to expand: a line added to config.mk, even a comment, counts as a synthesis
+# setting and would rebuild every stage.
+PATCH_ORFS = $(FLOW_ECO) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typical" \
+  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 # what each stage reads besides the stage before it
 FLOW_INPUTS_synth = $(FLOW_RTL) $(FLOW_SDC)
@@ -26,7 +31,9 @@ FLOW_INPUTS_grt = $(FLOW_WORK)/cts.sha flow/grt.tcl
 FLOW_INPUTS_route = $(FLOW_WORK)/grt.sha
 FLOW_INPUTS_eco = $(FLOW_WORK)/route.sha $(FLOW_SDC) flow/setup.tcl flow/grt.tcl flow/eco.tcl flow/eco_route.tcl \
   flow/eco_timing.tcl flow/eco_clock.tcl flow/eco_swap.tcl flow/eco_apply.tcl
-FLOW_INPUTS_final = $(FLOW_WORK)/eco.sha flow/final.tcl
+FLOW_INPUTS_patch = $(FLOW_WORK)/eco.sha $(FLOW_SDC) flow/setup.tcl flow/grt.tcl flow/eco_timing.tcl flow/patch.tcl \
+  flow/patch_timing.tcl flow/patch_route.tcl
+FLOW_INPUTS_final = $(FLOW_WORK)/patch.sha flow/final.tcl
 FLOW_INPUTS_gds = $(FLOW_WORK)/final.sha
 
 # settings that no stage before the clock tree reads; every other line of config.mk belongs to synthesis
@@ -36,12 +43,13 @@ FLOW_SETTINGS_route = DETAILED_ROUTE_END_ITERATION
 FLOW_SETTINGS_final = PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY SKIP_REPORT_METRICS
 # DONT_USE_CELLS belongs to synthesis too, so the ECO's settings stay out of FLOW_LATE
 FLOW_SETTINGS_eco = DONT_USE_CELLS TREE_SDC_FILE HOLD_SLACK_MARGIN PRE_GLOBAL_ROUTE_TCL DETAILED_ROUTE_END_ITERATION
+FLOW_SETTINGS_patch = DONT_USE_CELLS TREE_SDC_FILE PRE_GLOBAL_ROUTE_TCL DETAILED_ROUTE_END_ITERATION
 FLOW_LATE = $(FLOW_SETTINGS_cts) $(FLOW_SETTINGS_grt) $(FLOW_SETTINGS_route) $(FLOW_SETTINGS_final)
 flow_space := $(subst ,, )
 flow_pattern = '^\s*(override\s+)?(export\s+)?($(subst $(flow_space),|,$(strip $1)))\s*[:?+]?='
 flow_settings = $(if $(filter synth floorplan place,$1),grep -v -E $(call flow_pattern,$(FLOW_LATE)),grep -E $(call flow_pattern,$(FLOW_SETTINGS_$1))) flow/config.mk
 
-.PHONY: synth floorplan place cts grt route eco final gds flow-force
+.PHONY: synth floorplan place cts grt route eco patch final gds flow-force
 synth: $(FLOW_WORK)/synth.odb
 floorplan: $(FLOW_WORK)/floorplan.odb
 place: $(FLOW_WORK)/place.odb
@@ -49,6 +57,7 @@ cts: $(FLOW_WORK)/cts.odb
 grt: $(FLOW_WORK)/grt.odb
 route: $(FLOW_WORK)/route.odb
 eco: $(FLOW_WORK)/eco.odb
+patch: $(FLOW_WORK)/patch.odb
 final: $(FLOW_WORK)/final.odb
 gds: $(FLOW_WORK)/final.gds
 
@@ -64,7 +73,8 @@ $(FLOW_WORK)/cts.sha: $(FLOW_WORK)/place.odb
 $(FLOW_WORK)/grt.sha: $(FLOW_WORK)/cts.odb
 $(FLOW_WORK)/route.sha: $(FLOW_WORK)/grt.odb
 $(FLOW_WORK)/eco.sha: $(FLOW_WORK)/route.odb
-$(FLOW_WORK)/final.sha: $(FLOW_WORK)/eco.odb
+$(FLOW_WORK)/patch.sha: $(FLOW_WORK)/eco.odb
+$(FLOW_WORK)/final.sha: $(FLOW_WORK)/patch.odb
 $(FLOW_WORK)/gds.sha: $(FLOW_WORK)/final.odb
 
 $(FLOW_WORK)/synth.odb: $(FLOW_WORK)/synth.sha
@@ -112,10 +122,24 @@ $(FLOW_WORK)/eco.odb: $(FLOW_WORK)/eco.sha
 	cp $(FLOW_ECO_RESULTS)/5_5_eco.sdc $(FLOW_WORK)/eco.sdc
 	cp $(FLOW_ECO_RESULTS)/5_5_eco.odb $@
 
-# the flow's finishing steps start from 5_route.odb and .sdc, so the ECO's result takes those names in its variant
+# a few cells added or bypassed on the ECO stage's routed database, judged with the parasitics that the ECO stage
+# extracted after its routing, and only the changed nets routed again (flow/patch.tcl says why); its detailed routing
+# runs alone, as the router's does
+$(FLOW_WORK)/patch.odb: $(FLOW_WORK)/patch.sha
+	rm -f $(FLOW_ECO_RESULTS)/5_6_patch_placed.odb $(FLOW_ECO_RESULTS)/5_6_patch.odb $(FLOW_ECO_RESULTS)/5_6_patch.sdc
+	test -f $(FLOW_ECO_RESULTS)/5_5_eco.spef || { echo "patch: no extraction of the ECO stage"; exit 1; }
+	$(PATCH_ORFS) PATCH_DATABASE=$(abspath $(FLOW_WORK)/eco.odb) \
+	  PATCH_SPEF=$(abspath $(FLOW_ECO_RESULTS)/5_5_eco.spef) RUN_SCRIPT=$(abspath flow/patch.tcl) \
+	  RUN_LOG_NAME_STEM=5_6_patch run
+	$(PATCH_ORFS) RUN_SCRIPT=$(abspath flow/patch_route.tcl) RUN_LOG_NAME_STEM=5_6_patch_route run
+	cp $(FLOW_ECO_REPORTS)/5_6_patch.rpt $(FLOW_WORK)/patch.rpt
+	cp $(FLOW_ECO_RESULTS)/5_6_patch.sdc $(FLOW_WORK)/patch.sdc
+	cp $(FLOW_ECO_RESULTS)/5_6_patch.odb $@
+
+# the flow's finishing steps start from 5_route.odb and .sdc, so the patch stage's result takes those names in its variant
 $(FLOW_WORK)/final.odb: $(FLOW_WORK)/final.sha
-	cp $(FLOW_WORK)/eco.odb $(FLOW_ECO_RESULTS)/5_route.odb
-	cp $(FLOW_WORK)/eco.sdc $(FLOW_ECO_RESULTS)/5_route.sdc
+	cp $(FLOW_WORK)/patch.odb $(FLOW_ECO_RESULTS)/5_route.odb
+	cp $(FLOW_WORK)/patch.sdc $(FLOW_ECO_RESULTS)/5_route.sdc
 	$(FLOW_ECO) do-finish
 	cp $(FLOW_ECO_RESULTS)/6_final.v $(FLOW_WORK)/final.v
 	cp $(FLOW_ECO_RESULTS)/6_final.sdc $(FLOW_WORK)/final.sdc
