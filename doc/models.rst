@@ -35,7 +35,7 @@ the latest written value.
    * - states explored
      - 3,016,603
    * - run time (4 threads)
-     - 85 s
+     - 93 s (``make model`` of the RTL of 4654465, beside a flow run)
 
 The model checks that a READ hit returns the latest value, that the latest
 value of every line is held in memory, in an M way or in a dirty victim, that
@@ -82,7 +82,11 @@ data at t+4. The stalls and bypasses are those of the plan and nothing else:
 * the slot two cycles after a tag change is reserved, decided at t+1,
 * the tag row is written back whole, as read at t,
 * recency is bypassed from the slots issued at t-1 and t-2,
-* response-queue and victim-buffer credits are taken at issue,
+* response-queue and victim-buffer credits are taken at issue, and a
+  victim-buffer entry freed by a transfer is seen by the issue of the next
+  cycle, not its own: each clock rule issues before it transfers a victim, as
+  the issue logic returns a victim's credit from the register that marks the
+  transfer (*Specification of llc_bank*, Credits),
 * a request waits while a victim-buffer entry of its set is taken,
 * a waiting FILL goes ahead of requests and the reserved slot ahead of both.
 
@@ -112,7 +116,7 @@ victim of its line waits, and every state must be able to drain.
    * - states explored
      - 804,830
    * - run time (4 threads)
-     - 45 s
+     - 53 s (``make model`` of the RTL of 4654465, beside a flow run)
 
 Every stall is needed. Cycle numbers below are issue cycles, with the set
 holding tag 0 in way 0 and tag 1 in way 1, at positions 0 and 1, unless noted.
