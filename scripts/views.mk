@@ -138,7 +138,7 @@ endef
 .PHONY: signoff
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_SUMMARY)); printf '%-16s %s\n' step status > $(SIGNOFF_SUMMARY)
-	$(call signoff_step,flow,$(MAKE) synth floorplan place cts grt route eco final gds)
+	$(call signoff_step,flow,$(MAKE) synth floorplan place cts grt route eco patch final gds)
 	$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/llc_bank -j 8 $(SIGNOFF_RUN_ARGS))
 	$(call signoff_step,reset-sim,$(MAKE) reset-sim)
 	$(call signoff_step,reset-sim-netlist,$(MAKE) reset-sim RESET_SIM_NETLIST=$(FLOW_WORK)/final.v)
