@@ -389,6 +389,16 @@ full_2 give sign-off's figures on the extracted layout.
      - 0
      - 0
      - 9,374 um2 of cells
+   * - `patch_1 <patch_1.rst>`_
+     - a023ff0: the patch stage after the ECO stage
+     - ``make patch`` on full_8's build: 20 cells added, 1 removed, 47 nets routed again with the rest kept (0 violations); figures from the flow's extraction
+     - 20 added, 1 removed
+     - -4.7 on 1 (flow, SS)
+     - -4.7 (flow, SS)
+     - -1.4 on 1 (flow, FF); 0 slew pins over 320 ps
+     - 0
+     - 0
+     - not measured
 
 Records of checks on the layout of full_2 that are not flow runs:
 

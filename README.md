@@ -4,7 +4,7 @@
 
 ![llc_bank after routing and the ECO stage, run full_8](runs/full_8.png)
 
-The design is **not signed off**. The latest run is [full_8](runs/full_8.rst): `make signoff` of commit 4654465 from a clean clone and an empty `build/`, in which a victim's credit comes back the cycle after its transfer so that `vict_ready` reaches no credit adder. Setup passes at SS in every mode (full_7: -7.7 ps on 2). Hold misses by 5.0 ps at FF on 1 of 27,900 endpoints and 7 pins are over the 320 ps slew limit at SS (worst 363 ps), both left by the ECO stage's routing, which no later step repairs. Sign-off ended `SIGNOFF FAIL llc_bank (not signed off): 24 passed; failed: clocks, electrical; open: slack`: `clocks` failed on one late port register (`u_core.u_victim_buffer.b_valid_q`, 73.1 ps from the mean at SS against 50 ps) and 6 register clock pins at 79.5 ps of slew at TT against 60 ps. `runs/signoff.csv` is renewed from full_8. Of the project's steps, the reset simulations, macro probes, BIST and scan on the netlist passed; the rest had not ended when this README was written.
+The design is **not signed off**. The latest sign-off is that of [full_8](runs/full_8.rst): `make signoff` of commit 4654465 from a clean clone and an empty `build/`, in which a victim's credit comes back the cycle after its transfer so that `vict_ready` reaches no credit adder. Setup passes at SS in every mode (full_7: -7.7 ps on 2). Hold misses by 5.0 ps at FF on 1 of 27,900 endpoints and 7 pins are over the 320 ps slew limit at SS (worst 363 ps), both left by the ECO stage's routing. Sign-off ended `SIGNOFF FAIL llc_bank (not signed off): 24 passed; failed: clocks, electrical; open: slack`: `clocks` failed on one late port register (`u_core.u_victim_buffer.b_valid_q`, 73.1 ps from the mean at SS against 50 ps) and 6 register clock pins at 79.5 ps of slew at TT against 60 ps. `runs/signoff.csv` is renewed from full_8. Since then a patch stage (`make patch`, commit a023ff0) mends the last stragglers on the ECO stage's routed database with a few buffers; its first run, [patch_1](runs/patch_1.rst) on full_8's build, took the slew pins to 0 and the latest port register to +53.1 ps by the flow's extraction, left hold at -1.4 ps at FF on 1 endpoint and setup at -4.7 ps on 1 (flow's extraction; full_8's ECO stage read -2.7 where sign-off read +1.4), and made the clock-pin slew worse (94.8 ps at SS against 87.0). Its sign-off had not ended when this was written.
 
 The run before it is [full_7](runs/full_7.rst): the ECO stage of commit e3fc73f on the routed database of [full_6](runs/full_6.rst) (made from an empty build, and bit for bit release 1.0's), then `signoff run`. It ended `SIGNOFF FAIL` with `slack` open and `clocks` and `record` failed only on the records (the pending row of `clocks`, which no longer failed, and the recorded setup figure); with the row removed, a repeat with `--record` was cut off by a machine stop, so no figures were recorded from full_7. Its figures: setup -7.7 ps at SS on 2 of 27,924 endpoints (`vict_ready` into `u_core.u_issue.victim_credit_q[1]` and `[0]`, 14.0 ps in all); `clocks` passed (port registers within 49.5 ps of the mean, clock-pin slew 37.9 ps) and hold passed at every corner. The project's power-ratio, drop and views steps were not run on full_7 and had not ended on full_8; their figures below are release 1.0's.
 
@@ -47,6 +47,7 @@ Closed: the specification, the interface and the reviews; the Murphi models; the
 Open, each with its row in `signoff/pending`:
 
 - Setup passes in full_8 after the RTL change of 4654465 (the victim credit taken back a cycle after the transfer). Earlier attempts: the RTL changes of b44ed98 and 8351495 (full_4 -97.6 ps on 98 to full_5 -94.9 on 5), the clock pass of c5faaaa (release_1, -38.0 on 16), [eco_5](runs/eco_5.rst), and the ECO stage's clock step and Vt-swap pass (full_7, -7.7 on 2).
+- Hold and slew after the patch stage (patch_1, flow's extraction): slew 0 pins, hold -1.4 ps at FF on 1 endpoint; sign-off has not judged patch_1 at this commit.
 - Hold, -5.0 ps at FF on 1 endpoint in full_8 (`u_core.u_intake.g_req_entry[1].wdata_q[215]` into `u_core.u_write_stage.g_entry[0].data_q[215]`), and slew, 7 pins over 320 ps at SS (worst 363 ps): both were read by the ECO stage's own extraction after its routing, and the stage repairs hold and slew only before that routing. Next: a hold and slew pass on the routed database.
 - `clocks` passed in full_7 with 0.5 ps to spare at SS and failed in full_8: `u_core.u_victim_buffer.b_valid_q` 73.1 ps late at SS, and 6 register clock pins at 79.5 ps of slew at TT behind the ECO stage's early chains. The ECO stage's clock step had left port registers up to +62.0 ps by its own measure (full_7: +43.1).
 - Standard-cell power at a quarter of the request rate is 49.74% of full load against 40% (full_2 55.82%, eco_3 49.15%, full_5 49.75%; the attempts at it are recorded in [eco_3](runs/eco_3.rst) and [power_1](runs/power_1.rst)). The clock network between the root gate and the group gates draws the same 2.65 mW at both loads, since the root gate stays open at that rate (*Power and static IR drop of llc_bank*).
@@ -57,6 +58,9 @@ Open, each with its row in `signoff/pending`:
 The RTL was frozen at a9b45c9. The changes since then each give their reason from a report, a review finding or a failing test in their commit message: slot A and slot B on both output channels, the kept control copies, the APB crossing's reset fixes, and the issue logic's request checks made for both skid entries and selected by the read pointer (89575b4; pipeline and clock gating unchanged, proved equivalent to the logic before it). Then (a5efe38): each 64-bit write-data slice has its own copy of the fill index, for setup into the data macros (eco_3), and the APB request toggle is cleared in a block of its own, the same function, since four-state simulation read the synthesized form as unknown. A fresh review of the changed clock gating (R15 to R19 in the design review) took the skid entries back to their accept strobes. Then (b44ed98, 8351495), for setup at SS in full_4: the victim hold compares the skid entries with a copy of the victims' sets kept beside the issue logic, the write staging captures whenever the request head is a WRITE, and each 64-bit slice registers a response select and a victim select with the keep folded in. A fresh review of these changes (R20 to R22) found that the first form of the hold delayed requests to other sets while a victim waited, which 8351495 fixed and the bench's `backpressure` run now checks. Then (4654465), for setup at SS in full_7: a victim's credit comes back the cycle after its transfer, from the register that already drops the issue logic's copy of the victim's set, so `vict_ready` reaches no adder; pipeline and clock gating are unchanged, the bench passes 17 of 17, and the Murphi pipeline model, whose victim credit counts buffer occupancy, was not rerun.
 
 ## Known weaknesses
+
+- The patch stage's detailed routing works the whole die in each pass although only 47 nets lack wires (64.1 min, 33.7 GB in patch_1), and its clock changes are judged on estimated wires for every net that they touch, on which a whole clock net's delay moves by more than the change itself: in patch_1 every clock-slew leaf was taken back for moving an already late register 0.8 ps or more, and the rerouted net's clock-pin slew grew from 87.0 to 94.8 ps at SS.
+- The ECO stage's Vt-swap pass (`flow/eco_swap.tcl`) compares slacks that `get_property` reports in ps with floors written in seconds (6e-12), and passes a target in seconds to `find_timing_paths -slack_max`, which reads ps; so its hold floor and setup target act as 0 ps instead of 6 and 5 ps (found while writing the patch stage, which uses ps). Mending it changes the ECO stage's inputs and reruns that stage, which has not been done.
 
 - The ECO stage repairs hold and slew only on estimated wires before its own detailed routing; what that routing adds stays (full_8: hold -5.0 ps at FF on 1, 7 slew pins), since the Vt-swap pass after it mends setup alone. Its detailed routing took 27.8 min in full_7 and 85.0 min in full_8, and its clock step's result depends on the placement (full_7 passed `clocks`, full_8 did not).
 - The port assertions of `rtl/llc_checks.sv` do not parse in Icarus, so the four-state reset simulation runs without them.
