@@ -1,6 +1,12 @@
 patch_1: the patch stage on full_8's routed database
 ====================================================
 
+.. image:: patch_1.png
+
+The flow's ``final_all`` image of the final database after the patch stage
+(``make signoff`` in the same clone: the flow step ran only the finishing
+steps).
+
 What ran
 --------
 
