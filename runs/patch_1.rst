@@ -128,3 +128,37 @@ Diagnosis
 - Hold: one endpoint at -1.4 ps at FF after routing, where the first session
   read every endpoint at 2 ps or more on estimated wires; as with the ECO
   stage, what the routing adds is read only after it.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_RUN_ARGS=--record`` in the same clone, checked out at
+commit d605e8e (flow files as in a023ff0; every stage's input hash through the
+patch stage unchanged, so the flow step ran only the finishing steps, from
+20:10 UTC). ``signoff run`` started at about 20:20. Items as they ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - patch_1
+     - full_8
+   * - slack, setup at SS
+     - -4.8 ps on 1 of 27,923 in func and bist (``vict_ready`` into
+       ``u_core.u_victim_buffer.out_data[388]``)
+     - +1.4 ps
+   * - slack, hold at FF
+     - -1.4 ps on 1 of 27,900 in func, shift and bist
+       (``u_core.u_intake.g_req_entry[1].wdata_q[254]`` into
+       ``u_core.u_write_stage.g_entry[1].data_q[254]``)
+     - -5.0 ps on 1
+   * - electrical
+     - every item of its own passes (no pin over 320 ps at any corner); it
+       failed only on the pending row of full_8, which no longer applied and is
+       removed
+     - 7 pins over 320 ps at SS
+   * - power, ir, parasitics, routing, lvs, gatesim, equiv, bench, coverage,
+       crossings, macros, corners, rtl, design, grid, placement, size,
+       structure
+     - pass
+     - pass
