@@ -46,7 +46,7 @@ Closed: the specification, the interface and the reviews; the Murphi models; the
 
 Open, each with its row in `signoff/pending`:
 
-- Setup passes in full_8 after the RTL change of 4654465 (the victim credit taken back a cycle after the transfer). Earlier attempts: the RTL changes of b44ed98 and 8351495 (full_4 -97.6 ps on 98 to full_5 -94.9 on 5), the clock pass of c5faaaa (release_1, -38.0 on 16), [eco_5](runs/eco_5.rst), and the ECO stage's clock step and Vt-swap pass (full_7, -7.7 on 2).
+- Setup passed in full_8 after the RTL change of 4654465 (the victim credit taken back a cycle after the transfer), and misses by 4.8 ps on 1 endpoint after the patch stage (patch_1, below). Earlier attempts: the RTL changes of b44ed98 and 8351495 (full_4 -97.6 ps on 98 to full_5 -94.9 on 5), the clock pass of c5faaaa (release_1, -38.0 on 16), [eco_5](runs/eco_5.rst), and the ECO stage's clock step and Vt-swap pass (full_7, -7.7 on 2).
 - Slack after the patch stage (patch_1, sign-off): setup -4.8 ps at SS on 1 endpoint (`vict_ready` into `u_core.u_victim_buffer.out_data[388]`), hold -1.4 ps at FF on 1 (`u_core.u_intake.g_req_entry[1].wdata_q[254]` into `u_core.u_write_stage.g_entry[1].data_q[254]`): both come from the patch stage's own routing, which, like the ECO stage's, nothing after it repairs. Slew passes in patch_1.
 - `clocks` passed in full_7 with 0.5 ps to spare at SS and failed in full_8: `u_core.u_victim_buffer.b_valid_q` 73.1 ps late at SS, and 6 register clock pins at 79.5 ps of slew at TT behind the ECO stage's early chains. The ECO stage's clock step had left port registers up to +62.0 ps by its own measure (full_7: +43.1).
 - Standard-cell power at a quarter of the request rate is 49.74% of full load against 40% (full_2 55.82%, eco_3 49.15%, full_5 49.75%; the attempts at it are recorded in [eco_3](runs/eco_3.rst) and [power_1](runs/power_1.rst)). The clock network between the root gate and the group gates draws the same 2.65 mW at both loads, since the root gate stays open at that rate (*Power and static IR drop of llc_bank*).
