@@ -162,3 +162,20 @@ patch stage unchanged, so the flow step ran only the finishing steps, from
        structure
      - pass
      - pass
+   * - clocks
+     - port registers of ``clk``: 53.1 ps from the mean at SS
+       (``u_core.u_victim_buffer.a_valid_q``, 2 of 3,332 over 50 ps), 44.5 ps
+       at TT, 42.4 ps at FF (both pass); register clock-pin slew 86.8 ps at TT
+       on 6 of 12,555 pins (``u_core.u_init.index[5]``)
+     - 73.1 ps at SS, 58.6 at TT, 51.1 at FF; 79.5 ps of slew on 6 pins
+   * - sdc, constrained, exceptions
+     - pass (the audit sessions ended within 4,640 s of the run's start)
+     - pass
+
+The run ended at 21:42 UTC: ``SIGNOFF FAIL llc_bank (not signed off): 24
+passed; failed: electrical; open: slack, clocks``, with ``electrical`` failed
+only on its stale pending row (the clone held the rows of d605e8e). ``record``
+wrote 18 figures to ``runs/signoff.csv``, which is renewed from this run;
+power 80.24 mW. The project's steps after it (reset simulations, probes,
+BIST and scan on the netlist, power ratio, drop, views) had not run when this
+record was written.

@@ -4,7 +4,7 @@
 
 ![llc_bank after routing and the ECO stage, run full_8](runs/full_8.png)
 
-The design is **not signed off**. The latest sign-off is that of [full_8](runs/full_8.rst): `make signoff` of commit 4654465 from a clean clone and an empty `build/`, in which a victim's credit comes back the cycle after its transfer so that `vict_ready` reaches no credit adder. Setup passes at SS in every mode (full_7: -7.7 ps on 2). Hold misses by 5.0 ps at FF on 1 of 27,900 endpoints and 7 pins are over the 320 ps slew limit at SS (worst 363 ps), both left by the ECO stage's routing. Sign-off ended `SIGNOFF FAIL llc_bank (not signed off): 24 passed; failed: clocks, electrical; open: slack`: `clocks` failed on one late port register (`u_core.u_victim_buffer.b_valid_q`, 73.1 ps from the mean at SS against 50 ps) and 6 register clock pins at 79.5 ps of slew at TT against 60 ps. `runs/signoff.csv` is renewed from full_8. Since then a patch stage (`make patch`, commit a023ff0) mends the last stragglers on the ECO stage's routed database with a few buffers. Its first run, [patch_1](runs/patch_1.rst) on full_8's build, then `make signoff` of d605e8e in the same clone: sign-off's `electrical` items all pass (no pin over 320 ps), hold misses by 1.4 ps at FF on 1 endpoint and setup by 4.8 ps at SS on 1 (`vict_ready` into the victim buffer), as the flow's extraction read; the latest port register came from +73.1 to +53.1 ps by the flow's extraction, and the clock-pin slew of its net grew (94.8 ps at SS against 87.0). Sign-off's `clocks`, `sdc`, `constrained` and `exceptions` and the project's steps had not ended when this was written.
+The design is **not signed off**. The latest sign-off is that of [full_8](runs/full_8.rst): `make signoff` of commit 4654465 from a clean clone and an empty `build/`, in which a victim's credit comes back the cycle after its transfer so that `vict_ready` reaches no credit adder. Setup passes at SS in every mode (full_7: -7.7 ps on 2). Hold misses by 5.0 ps at FF on 1 of 27,900 endpoints and 7 pins are over the 320 ps slew limit at SS (worst 363 ps), both left by the ECO stage's routing. Sign-off ended `SIGNOFF FAIL llc_bank (not signed off): 24 passed; failed: clocks, electrical; open: slack`: `clocks` failed on one late port register (`u_core.u_victim_buffer.b_valid_q`, 73.1 ps from the mean at SS against 50 ps) and 6 register clock pins at 79.5 ps of slew at TT against 60 ps. `runs/signoff.csv` is renewed from full_8. Since then a patch stage (`make patch`, commit a023ff0) mends the last stragglers on the ECO stage's routed database with a few buffers. Its first run, [patch_1](runs/patch_1.rst) on full_8's build, then `make signoff` of d605e8e in the same clone, ended `SIGNOFF FAIL llc_bank (not signed off): 24 passed; failed: electrical; open: slack, clocks`, with `electrical` failed only on its pending row from full_8, which no longer applied and is removed (no pin over 320 ps). Hold misses by 1.4 ps at FF on 1 endpoint and setup by 4.8 ps at SS on 1 (`vict_ready` into the victim buffer), as the flow's extraction read; `clocks` misses on the victim buffer's valid registers, 53.1 ps from the mean at SS (73.1 in full_8; TT and FF now pass), and on 6 register clock pins at 86.8 ps of slew at TT (79.5 in full_8). `runs/signoff.csv` is renewed from patch_1. The project's steps did not run on patch_1.
 
 The run before it is [full_7](runs/full_7.rst): the ECO stage of commit e3fc73f on the routed database of [full_6](runs/full_6.rst) (made from an empty build, and bit for bit release 1.0's), then `signoff run`. It ended `SIGNOFF FAIL` with `slack` open and `clocks` and `record` failed only on the records (the pending row of `clocks`, which no longer failed, and the recorded setup figure); with the row removed, a repeat with `--record` was cut off by a machine stop, so no figures were recorded from full_7. Its figures: setup -7.7 ps at SS on 2 of 27,924 endpoints (`vict_ready` into `u_core.u_issue.victim_credit_q[1]` and `[0]`, 14.0 ps in all); `clocks` passed (port registers within 49.5 ps of the mean, clock-pin slew 37.9 ps) and hold passed at every corner. The project's power-ratio, drop and views steps were not run on full_7 and had not ended on full_8; their figures below are release 1.0's.
 
@@ -17,7 +17,7 @@ Release 1.0 is `make signoff SIGNOFF_RUN_ARGS=--record` run once from a clean cl
 | setup, all modes, SS | slack at least 0 | -4.8 ps on 1 of 27,923 endpoints (full_8: pass, +1.4 ps; full_7: -7.7 ps on 2; release_1: -38.0 ps on 16) | sign-off `slack` of [patch_1](runs/patch_1.rst), d605e8e |
 | hold, SS and FF | slack at least 0 | -1.4 ps at FF on 1 of 27,900 (full_8: -5.0 ps on 1; full_7: pass, +0.4 ps at FF) | sign-off `slack` of patch_1 |
 | slew | at most 320 ps | pass at every corner (full_8: 7 pins over at SS, worst 363 ps) | sign-off `electrical` of patch_1 |
-| clock tree: port registers from the mean, clock-pin slew | 50 ps at every corner, 60 ps at TT | pass: port registers within 49.5 ps at SS, 37.2 at TT, 38.3 at FF; clock-pin slew 37.9 ps at TT (release_1: 54.2 ps and 80.9 ps) | sign-off `clocks` of full_7; full_8 failed it: 73.1 ps at SS, 79.5 ps of slew at TT on 6 pins |
+| clock tree: port registers from the mean, clock-pin slew | 50 ps at every corner, 60 ps at TT | 53.1 ps at SS (44.5 TT, 42.4 FF); clock-pin slew 86.8 ps at TT on 6 pins (full_8: 73.1 ps, 79.5 ps; full_7 passed: 49.5 ps, 37.9 ps) | sign-off `clocks` of patch_1, d605e8e |
 | static IR drop per rail | at most 2.4% at the workload's power | 1.99% (13.9 mV) at 80.14 mW | sign-off `ir` and `power` of release_1 |
 | static IR drop at three loads | at most 2.4% | 1.57% full (workload), 1.26% quarter, 0.95% idle (worst rail); 2.00% with sign-off's inputs | `make ir-loads` in release_1 |
 | static IR drop per BIST group | at most 2.4% | 1.50% worst (group 1, VSS) | `make ir-loads` in release_1 |
@@ -48,7 +48,7 @@ Open, each with its row in `signoff/pending`:
 
 - Setup passed in full_8 after the RTL change of 4654465 (the victim credit taken back a cycle after the transfer), and misses by 4.8 ps on 1 endpoint after the patch stage (patch_1, below). Earlier attempts: the RTL changes of b44ed98 and 8351495 (full_4 -97.6 ps on 98 to full_5 -94.9 on 5), the clock pass of c5faaaa (release_1, -38.0 on 16), [eco_5](runs/eco_5.rst), and the ECO stage's clock step and Vt-swap pass (full_7, -7.7 on 2).
 - Slack after the patch stage (patch_1, sign-off): setup -4.8 ps at SS on 1 endpoint (`vict_ready` into `u_core.u_victim_buffer.out_data[388]`), hold -1.4 ps at FF on 1 (`u_core.u_intake.g_req_entry[1].wdata_q[254]` into `u_core.u_write_stage.g_entry[1].data_q[254]`): both come from the patch stage's own routing, which, like the ECO stage's, nothing after it repairs. Slew passes in patch_1.
-- `clocks` passed in full_7 with 0.5 ps to spare at SS and failed in full_8: `u_core.u_victim_buffer.b_valid_q` 73.1 ps late at SS, and 6 register clock pins at 79.5 ps of slew at TT behind the ECO stage's early chains. The ECO stage's clock step had left port registers up to +62.0 ps by its own measure (full_7: +43.1).
+- `clocks` passed in full_7 with 0.5 ps to spare at SS and failed in full_8 and patch_1: the victim buffer's valid registers 53.1 ps late at SS in patch_1 (73.1 in full_8), since the moves that bring them nearer the mean cost setup on `vict_ready`, and 6 register clock pins of `clknet_2_2_0_clk_core_regs` at 86.8 ps of slew at TT (79.5 in full_8), where the patch stage took back every leaf buffer that it tried.
 - Standard-cell power at a quarter of the request rate is 49.74% of full load against 40% (full_2 55.82%, eco_3 49.15%, full_5 49.75%; the attempts at it are recorded in [eco_3](runs/eco_3.rst) and [power_1](runs/power_1.rst)). The clock network between the root gate and the group gates draws the same 2.65 mW at both loads, since the root gate stays open at that rate (*Power and static IR drop of llc_bank*).
 - The timing model puts `scan_out[0]` 16.0 ps from the block's own timing at SS (tolerance 5 ps); FF and TT were not compared in release_1.
 
