@@ -4,7 +4,7 @@ CC ?= cc
 THREADS ?= 4
 TIMEOUT ?= 300
 
-MESSAGE_RULES := HOLD_BEHIND_VICTIM DISCARD_FILL_ON_M LATE_FILL_WHILE_M
+MESSAGE_RULES := HOLD_BEHIND_VICTIM DISCARD_FILL_ON_M DISCARD_FILL_ON_DIRTY_VICTIM
 PIPELINE_STALLS := SAME_SET_INTERLOCK RESERVE_TAG_SLOT RECENCY_BYPASS_1 RECENCY_BYPASS_2 \
 	RESPONSE_CREDIT VICTIM_CREDIT HOLD_BEHIND_VICTIM
 

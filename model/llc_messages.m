@@ -9,9 +9,9 @@ const
   HOLD_BEHIND_VICTIM: true;
   DISCARD_FILL_ON_M: true;
 
-  -- a second miss answered from memory after a WRITE hit carries stale data, and is safe only
-  -- while the line stays M in the bank. states where the line has left meanwhile are set aside.
-  LATE_FILL_WHILE_M: true;
+  -- a fill is also dropped while a dirty victim of its line is in the buffer, or once one is taken
+  -- while the fill waits, since a second miss answered from memory after a WRITE hit carries old data
+  DISCARD_FILL_ON_DIRTY_VICTIM: true;
 
 type
   requester_t: scalarset(2);
@@ -35,7 +35,6 @@ type
     line: line_t;
   end;
 
-  -- late: a WRITE hit to the line came after this miss was answered
   response_r: record
     id: requester_t;
     opcode: opcode_t;
@@ -43,15 +42,15 @@ type
     hit: boolean;
     state: state_t;
     fresh: boolean;
-    late: boolean;
   end;
 
+  -- marked: a dirty victim of the line was taken while the fill waited
   fill_r: record
     id: requester_t;
     line: line_t;
     state: state_t;
     fresh: boolean;
-    late: boolean;
+    marked: boolean;
   end;
 
   victim_r: record
@@ -66,7 +65,6 @@ type
     line: line_t;
     miss_pending: boolean;
     miss_line: line_t;
-    miss_late: boolean;
   end;
 
 var
@@ -136,16 +134,6 @@ begin
       fills[i].fresh := false;
     end;
   end;
-  for i: 0..RESPONSE_QUEUE-1 do
-    if i < response_count & responses[i].line = l & !responses[i].hit then
-      responses[i].late := true;
-    end;
-  end;
-  for r: requester_t do
-    if requesters[r].miss_pending & requesters[r].miss_line = l then
-      requesters[r].miss_late := true;
-    end;
-  end;
 end;
 
 startstate
@@ -175,7 +163,6 @@ begin
     undefine requesters[r].opcode;
     undefine requesters[r].line;
     undefine requesters[r].miss_line;
-    undefine requesters[r].miss_late;
   end;
 end;
 
@@ -229,7 +216,6 @@ ruleset ask: boolean do
        & !requesters[r].miss_pending then
       requesters[r].miss_pending := true;
       requesters[r].miss_line := response.line;
-      requesters[r].miss_late := response.late;
     end;
     requesters[r].waiting := false;
     undefine requesters[r].opcode;
@@ -247,11 +233,10 @@ ruleset r: requester_t; state: state_t do
     fills[fill_count].line := requesters[r].miss_line;
     fills[fill_count].state := state;
     fills[fill_count].fresh := memory_fresh[requesters[r].miss_line];
-    fills[fill_count].late := requesters[r].miss_late;
+    fills[fill_count].marked := false;
     fill_count := fill_count + 1;
     requesters[r].miss_pending := false;
     undefine requesters[r].miss_line;
-    undefine requesters[r].miss_late;
   end;
 end;
 
@@ -261,6 +246,11 @@ rule "home victim"
 begin
   if victims[0].dirty then
     memory_fresh[victims[0].line] := victims[0].fresh;
+    for i: 0..FILL_SKID-1 do
+      if i < fill_count & fills[i].line = victims[0].line then
+        fills[i].marked := true;
+      end;
+    end;
   end;
   for i: 0..VICTIM_BUFFER-2 do
     victims[i] := victims[i + 1];
@@ -277,6 +267,7 @@ ruleset insert: position_t do
   var fill: fill_r;
   var hit: 0..WAYS;
   var victim: 0..WAYS;
+  var dirty_copy: boolean;
   begin
     fill := fills[0];
     for i: 0..FILL_SKID-2 do
@@ -286,8 +277,16 @@ ruleset insert: position_t do
     fill_count := fill_count - 1;
 
     hit := find(fill.line);
+    dirty_copy := fill.marked;
+    for i: 0..VICTIM_BUFFER-1 do
+      if i < victim_count & victims[i].line = fill.line & victims[i].dirty then
+        dirty_copy := true;
+      end;
+    end;
     if hit < WAYS & ways[hit].state = M & DISCARD_FILL_ON_M then
       -- kept as it is
+    elsif dirty_copy & DISCARD_FILL_ON_DIRTY_VICTIM then
+      -- dropped
     elsif hit < WAYS then
       ways[hit].state := fill.state;
       ways[hit].fresh := fill.fresh;
@@ -331,11 +330,16 @@ begin
   request_count := request_count - 1;
 
   hit := find(request.line);
+  if hit = WAYS then
+    for i: 0..VICTIM_BUFFER-1 do
+      assert !(i < victim_count & victims[i].line = request.line & victims[i].dirty)
+        "miss answered while the bank holds a dirty copy";
+    end;
+  end;
   responses[response_count].id := request.id;
   responses[response_count].opcode := request.opcode;
   responses[response_count].line := request.line;
   responses[response_count].hit := hit < WAYS;
-  responses[response_count].late := false;
   if hit < WAYS then
     responses[response_count].state := ways[hit].state;
   else
@@ -367,15 +371,6 @@ begin
     end;
   end;
 end;
-
-assume "late fill only while the line is M"
-  LATE_FILL_WHILE_M ->
-  forall i: 0..FILL_SKID-1 do
-    i < fill_count & fills[i].late & !fills[i].fresh ->
-    exists w: way_t do
-      ways[w].state = M & ways[w].line = fills[i].line
-    end
-  end;
 
 invariant "no lost write"
   forall l: line_t do
