@@ -93,7 +93,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 # tap to core: asynchronous clocks, so no hold relation
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-# core to tap: bist status through synchronizers in the tap, bounded by one core period
+# core to tap: bist status through synchronizers in the tap, bounded by one core period, which is less than the
+# two core cycles by which fail and the macro fail bits change apart from done
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 # core to tap: asynchronous clocks, so no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

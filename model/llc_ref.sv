@@ -68,6 +68,10 @@ package llc_ref_pkg;
     // victims made by the operations applied so far, oldest first
     vict_t victims[$];
 
+    // dirty victims by line: how many the bank still holds, and the edge at which the home agent took the last one
+    int dirty_held[bit [35:0]];
+    int dirty_taken[bit [35:0]];
+
     function new(int t = 8);
       t_depth = t;
       for (int r = 0; r < 16; r++)
@@ -104,6 +108,8 @@ package llc_ref_pkg;
       window_ends = 0;
       last_window_id = -1;
       victims.delete();
+      dirty_held.delete();
+      dirty_taken.delete();
     endfunction
 
     function void arm_inject();
@@ -183,6 +189,23 @@ package llc_ref_pkg;
       v.error = bad[s][w];
       v.data = (v.dirty || v.error) ? data[s][w] : '0;
       victims.push_back(v);
+      if (v.dirty)
+        dirty_held[v.addr] = dirty_held.exists(v.addr) ? dirty_held[v.addr] + 1 : 1;
+    endfunction
+
+    // the victim channel took a dirty victim of the line at edge taken
+    function void victim_taken(bit [35:0] line, int taken);
+      if (dirty_held.exists(line) && dirty_held[line] > 0)
+        dirty_held[line]--;
+      dirty_taken[line] = taken;
+    endfunction
+
+    // A fill first offered at edge offered is discarded while the bank holds a dirty copy of its line, which
+    // includes a dirty victim that the victim channel took at the edge before the offer or later.
+    function bit dirty_copy(bit [35:0] line, int offered);
+      if (dirty_held.exists(line) && dirty_held[line] > 0)
+        return 1'b1;
+      return dirty_taken.exists(line) && dirty_taken[line] >= offered - 1;
     endfunction
 
     function rsp_t request(bit [1:0] opcode, bit [3:0] id, bit [41:0] addr, bit [511:0] wdata);
@@ -239,7 +262,7 @@ package llc_ref_pkg;
       return -1;
     endfunction
 
-    function void fill(bit [3:0] id, bit [35:0] line, bit [1:0] st, bit [511:0] d);
+    function void fill(bit [3:0] id, bit [35:0] line, bit [1:0] st, bit [511:0] d, int offered);
       int s;
       bit [28:0] t;
       int w;
@@ -248,6 +271,8 @@ package llc_ref_pkg;
       t = line[35:7];
       lookup(s, t, w, error);
       if (w >= 0 && state[s][w] == ST_M)
+        return;
+      if (dirty_copy(line, offered))
         return;
       if (w >= 0) begin
         data[s][w] = d;

@@ -483,6 +483,7 @@ module llc_bank #(
     .recency_wr_en (recency_wr_en),
     .count_rd_en   (count_rd_en),
     .count_wr_en   (count_wr_en),
+    .init_active   (init_active),
     .bist_active   (bist_active),
     .bist_en       (bist_en),
     .bist_we       (bist_we)

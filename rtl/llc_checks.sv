@@ -51,6 +51,7 @@ module llc_checks #(
   input logic         recency_wr_en,
   input logic         count_rd_en,
   input logic         count_wr_en,
+  input logic         init_active,
   input logic         bist_active,
   input logic [13:0]  bist_en,
   input logic         bist_we
@@ -223,7 +224,7 @@ module llc_checks #(
 
   no_response_without_request: assert property (@(posedge clk) disable iff (!rst_n) rsp_take |-> open_q != '0);
 
-  // macro use since the last reset, initialization or BIST run
+  // macro use since reset
   logic [31:0] operations_q;
   logic [31:0] lookups_q;
   logic [31:0] fills_q;
@@ -251,6 +252,13 @@ module llc_checks #(
     end
   end
 
+  // Counted from reset and never cleared, so that operations accepted before a BIST run or initialization and
+  // issued after it still meet their macro reads. The macro side leaves out the BIST collars' own accesses and the
+  // initialization's recency writes; the initialization writes tags only, which are not tag reads.
+  logic functional_side;
+
+  assign functional_side = !bist_active;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operations_q     <= '0;
@@ -266,18 +274,18 @@ module llc_checks #(
       recency_reads_q  <= '0;
       recency_writes_q <= '0;
     end else begin
-      operations_q     <= starting_next ? '0 : operations_q + 32'(req_take) + 32'(fill_take);
-      lookups_q        <= starting_next ? '0 : lookups_q + 32'(req_take && req_opcode == 2'd3);
-      fills_q          <= starting_next ? '0 : fills_q + 32'(fill_take);
-      read_hits_q      <= starting_next ? '0 : read_hits_q + 32'(rsp_take && rsp_hit && rsp_opcode == 2'd0);
-      write_hits_q     <= starting_next ? '0 : write_hits_q + 32'(rsp_take && rsp_hit && rsp_opcode == 2'd1);
-      moves_q          <= starting_next ? '0 : moves_q + 32'(rsp_take && rsp_hit && rsp_opcode != 2'd3);
-      data_victims_q   <= starting_next ? '0 : data_victims_q + 32'(vict_take && (vict_dirty || vict_error));
-      tag_reads_q      <= starting_next ? '0 : tag_reads_q + 32'(tag_read);
-      data_reads_q     <= starting_next ? '0 : data_reads_q + 32'(bank_reads);
-      data_writes_q    <= starting_next ? '0 : data_writes_q + 32'(bank_writes);
-      recency_reads_q  <= starting_next ? '0 : recency_reads_q + 32'(recency_rd_pin);
-      recency_writes_q <= starting_next ? '0 : recency_writes_q + 32'(recency_wr_pin);
+      operations_q     <= operations_q + 32'(req_take) + 32'(fill_take);
+      lookups_q        <= lookups_q + 32'(req_take && req_opcode == 2'd3);
+      fills_q          <= fills_q + 32'(fill_take);
+      read_hits_q      <= read_hits_q + 32'(rsp_take && rsp_hit && rsp_opcode == 2'd0);
+      write_hits_q     <= write_hits_q + 32'(rsp_take && rsp_hit && rsp_opcode == 2'd1);
+      moves_q          <= moves_q + 32'(rsp_take && rsp_hit && rsp_opcode != 2'd3);
+      data_victims_q   <= data_victims_q + 32'(vict_take && (vict_dirty || vict_error));
+      tag_reads_q      <= tag_reads_q + 32'(functional_side && tag_read);
+      data_reads_q     <= data_reads_q + (functional_side ? 32'(bank_reads) : 32'd0);
+      data_writes_q    <= data_writes_q + (functional_side ? 32'(bank_writes) : 32'd0);
+      recency_reads_q  <= recency_reads_q + 32'(functional_side && recency_rd_pin);
+      recency_writes_q <= recency_writes_q + 32'(functional_side && !init_active && recency_wr_pin);
     end
   end
 

@@ -117,6 +117,10 @@ module llc_core (
   logic [41:6]       fill_head_line;
   logic [1:0]        fill_head_state;
   logic              fill_head_index;
+  logic              fill_head_stale;
+  logic              fill_stale;
+  logic              victim_taken;
+  logic [41:6]       victim_taken_line;
   logic [1:0][511:0] fill_entry_data;
   logic              issue_req;
   logic              issue_fill;
@@ -158,6 +162,9 @@ module llc_core (
     .fill_head_line  (fill_head_line),
     .fill_head_state (fill_head_state),
     .fill_head_index (fill_head_index),
+    .fill_head_stale (fill_head_stale),
+    .victim_taken    (victim_taken),
+    .victim_taken_line (victim_taken_line),
     .fill_entry_data (fill_entry_data),
     .issue_req       (issue_req),
     .issue_fill      (issue_fill),
@@ -192,7 +199,8 @@ module llc_core (
     .req_opcodes        (req_entry_opcodes),
     .req_sets           (req_entry_sets),
     .fill_waiting       (fill_waiting),
-    .fill_set           (fill_head_line[12:6]),
+    .fill_line          (fill_head_line),
+    .fill_marked        (fill_head_stale),
     .reserved           (reserved),
     .stage1_modify      (stage1_modify),
     .stage1_set         (stage1_set),
@@ -201,13 +209,17 @@ module llc_core (
     .victim_queued      (victim_queued),
     .victim_queued_set  (victim_queued_set),
     .victim_enqueue     (victim_enqueue),
-    .victim_enqueue_set (victim_header[8:2]),
+    .victim_enqueue_line  (victim_header[37:2]),
+    .victim_enqueue_dirty (victim_header[1]),
     .response_dequeue   (response_dequeue),
     .victim_dequeue     (victim_dequeue),
     .victim_release     (victim_release),
     .issue_req          (issue_req),
     .issue_fill         (issue_fill),
-    .issue              (issue)
+    .issue              (issue),
+    .fill_stale         (fill_stale),
+    .victim_taken       (victim_taken),
+    .victim_taken_line  (victim_taken_line)
   );
 
   // write-data staging
@@ -250,6 +262,7 @@ module llc_core (
     .fill_line          (fill_head_line),
     .fill_state         (fill_head_state),
     .fill_index         (fill_head_index),
+    .fill_stale         (fill_stale),
     .write_pointer      (write_pointer),
     .init_write         (init_write),
     .init_index         (init_index),

@@ -38,6 +38,11 @@ module llc_intake (
   output logic              fill_head_index,
   output logic [1:0][511:0] fill_entry_data,
 
+  output logic              fill_head_stale,
+
+  input  logic              victim_taken,
+  input  logic [41:6]       victim_taken_line,
+
   input  logic              issue_req,
   input  logic              issue_fill,
   input  logic              release_fill
@@ -193,7 +198,23 @@ module llc_intake (
   assign fill_waiting = fill_wait_count_q != 2'd0;
   assign fill_busy    = fill_busy_count_q != 2'd0;
 
+  // A dirty victim taken while a fill of its line is offered or waiting marks the fill, which is then discarded:
+  // its data was read from memory before the home agent had the victim. The offer is marked until accepted.
+  logic offered_match;
+  logic fill_offer_stale_q;
+
+  assign offered_match = victim_taken & (fill_addr == victim_taken_line);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_offer_stale_q <= 1'b0;
+    end else begin
+      fill_offer_stale_q <= fill_valid & ~fill_accept & (fill_offer_stale_q | offered_match);
+    end
+  end
+
   // fill skid entries
+  logic [1:0]       fill_entry_stale;
   logic [1:0][3:0]  fill_entry_id;
   logic [1:0][41:6] fill_entry_line;
   logic [1:0][1:0]  fill_entry_state;
@@ -220,6 +241,19 @@ module llc_intake (
       data_q  <= fill_data;
     end
 
+    logic stale_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stale_q <= 1'b0;
+      end else if (fill_accept && fill_write_pointer_q == i[0]) begin
+        stale_q <= fill_offer_stale_q | offered_match;
+      end else if (victim_taken && line_q == victim_taken_line) begin
+        stale_q <= 1'b1;
+      end
+    end
+
+    assign fill_entry_stale[i] = stale_q;
     assign fill_entry_id[i]    = id_q;
     assign fill_entry_line[i]  = line_q;
     assign fill_entry_state[i] = state_q;
@@ -230,5 +264,6 @@ module llc_intake (
   assign fill_head_line  = fill_entry_line[fill_issue_pointer_q];
   assign fill_head_state = fill_entry_state[fill_issue_pointer_q];
   assign fill_head_index = fill_issue_pointer_q;
+  assign fill_head_stale = fill_entry_stale[fill_issue_pointer_q];
 
 endmodule

@@ -12,6 +12,7 @@ module llc_lookup (
   input  logic [41:6]          fill_line,
   input  logic [1:0]           fill_state,
   input  logic                 fill_index,
+  input  logic                 fill_stale,
   input  logic                 write_pointer,
 
   input  logic                 init_write,
@@ -112,6 +113,7 @@ module llc_lookup (
   logic [28:0] stage1_tag_q;
   logic [1:0]  stage1_fill_state_q;
   logic        stage1_fill_index_q;
+  logic        stage1_stale_q;
   logic        stage1_write_pointer_q;
   logic        stage1_modify_q;
   logic        stage1_victim_q;
@@ -131,6 +133,7 @@ module llc_lookup (
     stage1_tag_q           <= issue_tag;
     stage1_fill_state_q    <= fill_state;
     stage1_fill_index_q    <= fill_index;
+    stage1_stale_q         <= issue_from_fill & fill_stale;
     stage1_write_pointer_q <= write_pointer;
     stage1_modify_q        <= issue_from_fill | (req_opcode == OpWrite) | (req_opcode == OpInvalidate);
     stage1_victim_q        <= issue_from_fill | (req_opcode == OpInvalidate);
@@ -207,7 +210,12 @@ module llc_lookup (
   assign reserve   = stage1_fill_q
                    | (stage1_write & hit & ~hit_modified)
                    | (stage1_invalidate & hit);
-  assign tag_write = reserve & ~(stage1_fill_q & hit_modified);
+  // a fill is dropped on a line in M, or on one whose dirty victim is still in the bank or left while the fill
+  // waited, since its data predates that victim
+  logic fill_discard;
+
+  assign fill_discard = stage1_fill_q & (hit_modified | stage1_stale_q);
+  assign tag_write    = reserve & ~fill_discard;
 
   always_comb begin
     if (stage1_fill_q) begin
@@ -220,7 +228,7 @@ module llc_lookup (
   end
 
   assign recency_move = (hit & (stage1_read | stage1_write | stage1_invalidate))
-                      | (stage1_fill_q & ~hit);
+                      | (stage1_fill_q & ~hit & ~stage1_stale_q);
 
   always_comb begin
     if (stage1_fill_q) begin
@@ -263,6 +271,7 @@ module llc_lookup (
   logic [3:0]  stage2_id_q;
   logic [28:0] stage2_tag_q;
   logic        stage2_fill_index_q;
+  logic        stage2_stale_q;
   logic        stage2_write_pointer_q;
   logic [7:0]  stage2_hit_vector_q;
   logic [7:0]  stage2_fail_vector_q;
@@ -302,6 +311,7 @@ module llc_lookup (
     stage2_set_q             <= stage1_set_q;
     stage2_tag_q             <= stage1_tag_q;
     stage2_fill_index_q      <= stage1_fill_index_q;
+    stage2_stale_q           <= stage1_stale_q;
     stage2_write_pointer_q   <= stage1_write_pointer_q;
     stage2_hit_vector_q      <= hit_vector;
     stage2_fail_vector_q     <= fail_vector;
@@ -366,7 +376,7 @@ module llc_lookup (
   logic [2:0]      from_position;
   logic [7:0][2:0] updated;
 
-  assign install   = stage2_fill_q & ~stage2_hit_q;
+  assign install   = stage2_fill_q & ~stage2_hit_q & ~stage2_stale_q;
   assign use_last  = install & ~stage2_early_found_q;
   assign known_way = stage2_hit_q ? stage2_hit_vector_q : stage2_early_victim_q;
 

@@ -27,6 +27,7 @@ module llc_mbist (
 
   typedef enum logic [2:0] {
     IDLE,
+    CLEAR,
     DRAIN,
     RUN,
     TAIL,
@@ -47,7 +48,7 @@ module llc_mbist (
   logic [2:0] element_q;
   logic [7:0] addr_q;
   logic       phase_q;
-  logic [1:0] tail_q;
+  logic [2:0] tail_q;
 
   logic       start;
   logic       stop;
@@ -132,7 +133,7 @@ module llc_mbist (
       bist_fail   <= 1'b0;
       bist_clear  <= 1'b0;
       exit_q      <= 1'b0;
-      tail_q      <= 2'd0;
+      tail_q      <= 3'd0;
     end else begin
       run_prev_q <= run_sync;
       exit_q     <= 1'b0;
@@ -146,9 +147,19 @@ module llc_mbist (
         case (state_q)
           IDLE: begin
             if (start) begin
+              state_q   <= CLEAR;
+              bist_mode <= 1'b1;
+              bist_done <= 1'b0;
+              tail_q    <= 3'd0;
+            end
+          end
+          // The status bits cross to tck through a synchronizer each, so fail and the macro bits change only two
+          // cycles after done has fallen, and are final two cycles before done rises: a capture that shows done
+          // set then shows the final fail bits, with the crossing held to one cycle.
+          CLEAR: begin
+            tail_q <= tail_q + 3'd1;
+            if (tail_q == 3'd1) begin
               state_q    <= DRAIN;
-              bist_mode  <= 1'b1;
-              bist_done  <= 1'b0;
               bist_fail  <= 1'b0;
               bist_clear <= 1'b1;
             end
@@ -161,16 +172,18 @@ module llc_mbist (
           RUN: begin
             if (last_op && last_addr && element_q == 3'd5 && group_q == 2'd3) begin
               state_q <= TAIL;
-              tail_q  <= 2'd0;
+              tail_q  <= 3'd0;
             end
           end
           TAIL: begin
             // the last read reaches its fail flop two edges after it leaves the bus
-            tail_q <= tail_q + 2'd1;
-            if (tail_q == 2'd2) begin
+            tail_q <= tail_q + 3'd1;
+            if (tail_q == 3'd2) begin
+              bist_fail <= |bist_mem_fail;
+            end
+            if (tail_q == 3'd4) begin
               state_q   <= DONE;
               bist_done <= 1'b1;
-              bist_fail <= |bist_mem_fail;
             end
           end
           default: begin
@@ -186,7 +199,7 @@ module llc_mbist (
   logic active_clear;
 
   assign active_set   = (state_q == DRAIN) & core_drained;
-  assign active_clear = stop | ((state_q == TAIL) & (tail_q == 2'd2));
+  assign active_clear = stop | ((state_q == TAIL) & (tail_q == 3'd2));
 
   for (genvar m = 0; m < 14; m++) begin : g_active
     logic active_q;

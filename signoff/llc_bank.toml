@@ -98,7 +98,7 @@ reason = "The BIST run bit is a level from the TAP that reaches the core clock t
 scheme = "synchroniser"
 from = ["u_mbist.bist_done", "u_mbist.bist_fail", "g_tag[*].u_tag_mem.u_collar.fail", "u_recency_mem.u_collar.fail", "u_count_mem.u_collar.fail", "g_data[*].u_low_mem.u_collar.fail", "g_data[*].u_high_mem.u_collar.fail"]
 to = ["u_tap.u_status_sync.meta_q"]
-reason = "The BIST status bits are levels that stay constant during a run once set and reach the TAP through one two-flop synchronizer each in u_tap.u_status_sync, and every fail bit has settled before done rises."
+reason = "The BIST status bits are levels that reach the TAP through one two-flop synchronizer each in u_tap.u_status_sync. fail and the macro fail bits change only while done is low, at least two core cycles after done falls and two before it rises, and the constraints bound these paths to one core period, so every capture that shows done set shows the final fail bits."
 
 # scan
 

@@ -114,7 +114,14 @@ package llc_bench_pkg;
     bit [511:0] data;
     int         gap;
     bit         force_order;
+    int         offered;
   } fill_item_t;
+
+  typedef struct {
+    bit [35:0] line;
+    int        offered;
+    int        at;
+  } transfer_t;
 
   typedef struct {
     rsp_t       r;
@@ -205,6 +212,13 @@ package llc_bench_pkg;
     int  lat_log[$];
     int  first_valid_log[$];
     int  vict_log[$];
+
+    // recent transfers, for the cases that are timed by edge
+    transfer_t  fill_events[$];
+    transfer_t  req_events[$];
+    transfer_t  vict_events[$];
+    fill_item_t fills_taken[$];
+    vict_t      victims_taken[$];
 
 
     function new(virtual llc_bench_if bus);
@@ -342,6 +356,47 @@ package llc_bench_pkg;
         exp_vict.push_back(model.victims.pop_front());
     endfunction
 
+    function void log_transfer(ref transfer_t events[$], input bit [35:0] line, input int offered);
+      transfer_t t;
+      t.line = line;
+      t.offered = offered;
+      t.at = cyc;
+      events.push_back(t);
+      if (events.size() > 64)
+        void'(events.pop_front());
+    endfunction
+
+    // the last transfer of a line, with at -1 if none is logged
+    function transfer_t last_transfer(transfer_t events[$], bit [35:0] line);
+      transfer_t t;
+      t.line = line;
+      t.offered = -1;
+      t.at = -1;
+      foreach (events[i])
+        if (events[i].line == line)
+          t = events[i];
+      return t;
+    endfunction
+
+    function bit same_victim(vict_t a, vict_t b);
+      return a.addr == b.addr && a.dirty == b.dirty && a.error == b.error && a.data == b.data;
+    endfunction
+
+    // every copy of the model learns that a victim has left, since a dirty one decides later fills of its line
+    function void victim_left(vict_t v);
+      log_transfer(vict_events, v.addr, cyc);
+      victims_taken.push_back(v);
+      if (victims_taken.size() > 16)
+        void'(victims_taken.pop_front());
+      if (!v.dirty)
+        return;
+      model.victim_taken(v.addr, cyc);
+      if (other_model != null)
+        other_model.victim_taken(v.addr, cyc);
+      foreach (snapshot[set])
+        snapshot[set].victim_taken(v.addr, cyc);
+    endfunction
+
     // sample point, just after the rising edge of vif.clk
     function void sample_phase();
       bit in_reset;
@@ -406,9 +461,13 @@ package llc_bench_pkg;
         end else begin
           if (behind)
             fail("stimulus: fill accepted behind an open request to its set");
-          model.fill(fill_cur.id, fill_cur.line, fill_cur.state, fill_cur.data);
+          model.fill(fill_cur.id, fill_cur.line, fill_cur.state, fill_cur.data, fill_cur.offered);
           take_victims();
         end
+        log_transfer(fill_events, fill_cur.line, fill_cur.offered);
+        fills_taken.push_back(fill_cur);
+        if (fills_taken.size() > 64)
+          void'(fills_taken.pop_front());
         n_fill++;
       end
       if (vif.req_valid && vif.req_ready) begin
@@ -438,6 +497,7 @@ package llc_bench_pkg;
         e.rate = rate_on;
         exp_rsp.push_back(e);
         take_victims();
+        log_transfer(req_events, req_cur.line, cyc);
         n_req++;
       end
 
@@ -535,6 +595,7 @@ package llc_bench_pkg;
           if (second_order < 0 && victim_is(other_vict[i]))
             second_order = i;
         if (first_order >= 0 && second_order >= 0) begin
+          victim_left(fill_vict[first_order]);
           fill_vict.delete(first_order);
           other_vict.delete(second_order);
           n_vict++;
@@ -554,6 +615,7 @@ package llc_bench_pkg;
       end
       v = exp_vict[found];
       exp_vict.delete(found);
+      victim_left(v);
       // the state of a failed entry is not trusted, so dirty is not checked with error
       if (vif.vict_error != v.error || (!v.error && vif.vict_dirty != v.dirty) || vif.vict_data != v.data)
         fail($sformatf("victim %h: got dirty %0b error %0b data %h.., expected dirty %0b error %0b data %h..",
@@ -595,22 +657,42 @@ package llc_bench_pkg;
         fail("stimulus: no copy of the model from before the open requests");
         return;
       end
-      model.fill(fill_cur.id, fill_cur.line, fill_cur.state, fill_cur.data);
+      model.fill(fill_cur.id, fill_cur.line, fill_cur.state, fill_cur.data, fill_cur.offered);
       fill_vict.delete();
       while (model.victims.size() > 0)
         fill_vict.push_back(model.victims.pop_front());
       other_model = new snapshot[set];
-      other_model.fill(fill_cur.id, fill_cur.line, fill_cur.state, fill_cur.data);
+      other_model.fill(fill_cur.id, fill_cur.line, fill_cur.state, fill_cur.data, fill_cur.offered);
       other_vict.delete();
       while (other_model.victims.size() > 0)
         other_vict.push_back(other_model.victims.pop_front());
       foreach (exp_rsp[i])
         if (exp_rsp[i].seq >= snapshot_seq[set]) begin
-          if (exp_rsp[i].opcode == OP_INVALIDATE)
-            fail("stimulus: an open INVALIDATE ahead of a fill in free order");
           exp_rsp[i].other = other_model.request(exp_rsp[i].opcode, exp_rsp[i].r.id, exp_rsp[i].addr, exp_rsp[i].wdata);
           exp_rsp[i].two_ways = 1'b1;
         end
+      // An open INVALIDATE must send the same victim in both orders, which is then expected once. Its victim may
+      // already have left, and the other order then learns when.
+      while (other_model.victims.size() > 0) begin
+        vict_t v;
+        int found;
+        v = other_model.victims.pop_front();
+        found = -1;
+        foreach (exp_vict[i])
+          if (found < 0 && same_victim(exp_vict[i], v))
+            found = i;
+        if (found < 0) begin
+          transfer_t t;
+          foreach (victims_taken[i])
+            if (found < 0 && same_victim(victims_taken[i], v))
+              found = i;
+          t = last_transfer(vict_events, v.addr);
+          if (found >= 0 && v.dirty)
+            other_model.victim_taken(v.addr, t.at);
+        end
+        if (found < 0)
+          fail("stimulus: an open INVALIDATE ahead of a fill in free order makes another victim in the other order");
+      end
       two_open = 1'b1;
     endfunction
 
@@ -658,6 +740,7 @@ package llc_bench_pkg;
             fill_q[0].gap--;
           end else if (fill_q[0].force_order || !request_pending_to(fill_q[0].line[6:0])) begin
             fill_cur = fill_q.pop_front();
+            fill_cur.offered = cyc + 1;
             vif.fill_valid = 1'b1;
             vif.fill_id = fill_cur.id;
             vif.fill_addr = fill_cur.line;
@@ -1730,6 +1813,169 @@ package llc_bench_pkg;
       cycles(50);
       model.clear_err_status();
       check_err_status();
+
+      stale_fill_cases();
+    endtask
+
+    // X is filled in E, written, and pushed to position 7 by seven fills of its set
+    task dirty_at_bottom(bit [35:0] x, int tag_base, output bit [511:0] old_data, output bit [511:0] new_data);
+      int w;
+      fl(4'd0, x, ST_E);
+      old_data = fill_q[$].data;
+      wait_quiet();
+      rq(OP_WRITE, 4'd1, x);
+      new_data = req_q[$].wdata;
+      for (int k = 1; k < 8; k++)
+        fl(4'd0, ln(wide_tag(tag_base + k), x[6:0]), ST_S);
+      wait_quiet();
+      for (int k = 1; k < 8; k++)
+        rq(OP_READ, 4'd2, ln(wide_tag(tag_base + k), x[6:0]));
+      wait_quiet();
+      w = model.find(x);
+      if (w < 0 || model.state[x[6:0]][w] != ST_M || model.pos[x[6:0]][w] != 3'd7)
+        fail("stale fill scenario lost its purpose: no M line at position 7");
+    endtask
+
+    // A second fill of X arrives at every spacing around the departure of X's dirty victim. The home agent's
+    // data is the old D0 only while the bank must discard the fill, and the written D1 after that.
+    task stale_fill_cases();
+      int victim_after;
+
+      victim_after = 0;
+      for (int k = 1; k <= 8; k++)
+        stale_after_eviction(k, victim_after);
+
+      for (int k = 0; k <= 8; k++)
+        stale_after_invalidate(k, victim_after);
+
+      stale_while_held();
+    endtask
+
+    // fill of Y at edge e evicts X, and the second fill of X is first offered at e + k
+    task stale_after_eviction(int k, inout int victim_after);
+      bit [35:0]  x;
+      bit [35:0]  y;
+      bit [511:0] old_data;
+      bit [511:0] new_data;
+      transfer_t  first;
+      transfer_t  second;
+      transfer_t  victim;
+      bit         discard;
+
+      x = ln(wide_tag(3200 + 20 * k), 100 + k);
+      y = ln(wide_tag(3210 + 20 * k), 100 + k);
+      dirty_at_bottom(x, 3200 + 20 * k, old_data, new_data);
+      fl(4'd0, y, ST_E);
+      discard = k == 1 || victim_after >= k - 1;
+      fl(4'd0, x, ST_E, k - 1);
+      fill_q[$].data = discard ? old_data : new_data;
+      wait_quiet();
+
+      first = last_transfer(fill_events, y);
+      second = last_transfer(fill_events, x);
+      victim = last_transfer(vict_events, x);
+      if (k == 1)
+        victim_after = victim.at - first.at;
+      if (second.offered != first.at + k || victim.at - first.at != victim_after)
+        fail($sformatf("stale fill scenario lost its purpose: fill at %0d, second offered %0d, victim at %0d",
+                       first.at, second.offered, victim.at));
+      if ((model.find(x) < 0) != discard || discard != (victim.at >= second.offered - 1))
+        fail($sformatf("fill of X offered %0d edges after the fill that evicted it: model keeps way %0d", k, model.find(x)));
+      rq(OP_READ, 4'd3, x);
+      wait_quiet();
+    endtask
+
+    // INVALIDATE of X at edge e, fill of X first offered at e + k; at e itself the fill goes first and meets X in M
+    task stale_after_invalidate(int k, inout int victim_after);
+      bit [35:0]  x;
+      bit [511:0] old_data;
+      bit [511:0] new_data;
+      transfer_t  first;
+      transfer_t  second;
+      transfer_t  victim;
+      bit         discard;
+
+      x = ln(wide_tag(3400 + 20 * k), 110 + k);
+      dirty_at_bottom(x, 3400 + 20 * k, old_data, new_data);
+      free_order = 1'b1;
+      rq(OP_INVALIDATE, 4'd4, x, 0, 1'b1);
+      discard = k <= 1 || victim_after >= k - 1;
+      fl(4'd0, x, ST_E, k, 1'b1);
+      fill_q[$].data = discard ? old_data : new_data;
+      wait_quiet();
+      free_order = 1'b0;
+
+      first = last_transfer(req_events, x);
+      second = last_transfer(fill_events, x);
+      victim = last_transfer(vict_events, x);
+      if (k == 1)
+        victim_after = victim.at - first.at;
+      if (second.offered != first.at + k || (k > 0 && victim.at - first.at != victim_after))
+        fail($sformatf("stale fill scenario lost its purpose: INVALIDATE at %0d, fill offered %0d, victim at %0d",
+                       first.at, second.offered, victim.at));
+      if ((model.find(x) < 0) != discard)
+        fail($sformatf("fill of X offered %0d edges after the INVALIDATE of X: model keeps way %0d", k, model.find(x)));
+      rq(OP_READ, 4'd5, x);
+      wait_quiet();
+    endtask
+
+    // With vict_ready low, the dirty victims of Z and X fill the victim buffer. A fill of X waits in a fill entry
+    // and a fill of Z is offered with fill_ready low while each victim leaves.
+    task stale_while_held();
+      bit [35:0]  x;
+      bit [35:0]  z;
+      bit [35:0]  w;
+      bit [511:0] old_data;
+      bit [511:0] new_data;
+      bit [511:0] z_old_data;
+      bit [511:0] z_new_data;
+      transfer_t  second;
+      transfer_t  victim;
+      int         accepted;
+
+      x = ln(wide_tag(3600), 122);
+      z = ln(wide_tag(3620), 123);
+      w = ln(wide_tag(3640), 124);
+      dirty_at_bottom(x, 3600, old_data, new_data);
+      dirty_at_bottom(z, 3620, z_old_data, z_new_data);
+      vict_mode = 2;
+      accepted = n_fill;
+      fl(4'd0, ln(wide_tag(3610), 123), ST_E);
+      fl(4'd0, ln(wide_tag(3630), 122), ST_E);
+      fl(4'd0, x, ST_E);
+      fill_q[$].data = old_data;
+      fl(4'd0, w, ST_E);
+      fl(4'd0, z, ST_E);
+      fill_q[$].data = z_old_data;
+      cycles(40);
+      if (n_fill - accepted != 4 || !vif.fill_valid || vif.fill_addr != z)
+        fail($sformatf("stale fill scenario lost its purpose: %0d fills accepted with the victim buffer full",
+                       n_fill - accepted));
+      vict_mode = 0;
+      wait_quiet();
+
+      second = last_transfer(fill_events, z);
+      victim = last_transfer(vict_events, z);
+      if (second.at <= victim.at)
+        fail("stale fill scenario lost its purpose: the fill of Z was accepted before its victim left");
+      if (model.find(x) >= 0 || model.find(z) >= 0 || model.find(w) < 0)
+        fail("stale fills of X and Z were not discarded by the model");
+      rq(OP_READ, 4'd6, x);
+      rq(OP_READ, 4'd6, z);
+      rq(OP_READ, 4'd6, w);
+      wait_quiet();
+
+      // the home agent then sends the written data again
+      fl(4'd0, x, ST_E);
+      fill_q[$].data = new_data;
+      fl(4'd0, z, ST_S);
+      fill_q[$].data = z_new_data;
+      wait_quiet();
+      if (model.find(x) < 0 || model.find(z) < 0)
+        fail("fresh fills of X and Z were discarded by the model");
+      rq(OP_READ, 4'd7, x);
+      rq(OP_READ, 4'd7, z);
+      wait_quiet();
     endtask
 
     task run_backpressure();
@@ -2332,6 +2578,18 @@ package llc_bench_pkg;
         stuck_macro = -1;
         $display("BIST PLANTED END");
         bist_stop();
+
+        // a run after the failed one clears fail and the macro bits after done, and ends with them clear
+        bist_start(start_cycles);
+        polls = 0;
+        do begin
+          cycles(1000);
+          bist_status(status);
+          polls++;
+        end while (!status[0] && polls < 40);
+        if (status != 16'h0001)
+          fail($sformatf("MBIST_STATUS %h after a run on good memories that follows a failed run", status));
+        bist_stop();
         core_reset(4, 1'b0);
         bist_status(status);
         if (status != 16'h0000)
@@ -2384,6 +2642,90 @@ package llc_bench_pkg;
       for (int i = 0; i < 9; i++)
         rq(OP_READ, 4'd0, ln(wide_tag(4300 + i), 98));
       wait_quiet();
+
+      bist_cancel_with_responses();
+      bist_cancel_with_victims();
+    endtask
+
+    // run goes 1 and 50 cycles later 0 through the TAP, so BIST mode ends before the March test starts
+    task bist_cancel();
+      bit [31:0] unused;
+      tap_ir(IR_MBIST_CTRL);
+      tap_dr(1, 32'h1, unused);
+      cycles(BIST_START_CYCLES);
+      bist_hold = 1'b1;
+      cycles(50 - BIST_START_CYCLES);
+      tap_dr(1, 32'h0, unused);
+      bist_hold = 1'b0;
+      model.reset();
+    endtask
+
+    // Ten READs are accepted with rsp_ready low, eight fill the response queue and two wait in the request buffer.
+    // After the cancelled run the two issue into the initialized tags and miss.
+    task bist_cancel_with_responses();
+      bit [35:0] lines[$];
+      int accepted;
+
+      warm(113, 2, 1, 4800);
+      lines = warmed;
+      rsp_mode = 2;
+      accepted = n_req;
+      for (int i = 0; i < 12; i++)
+        rq(OP_READ, 4'(i), lines[i]);
+      cycles(40);
+      if (n_req - accepted != 10 || exp_rsp.size() != 10)
+        fail($sformatf("BIST cancel scenario lost its purpose: %0d READs accepted", n_req - accepted));
+      bist_cancel();
+      for (int i = 8; i < exp_rsp.size(); i++)
+        exp_rsp[i].r = model.request(exp_rsp[i].opcode, exp_rsp[i].r.id, exp_rsp[i].addr, exp_rsp[i].wdata);
+      cycles(20);
+      rsp_mode = 0;
+      wait_quiet();
+      if (n_req - accepted != 12)
+        fail("READs not accepted after a cancelled BIST run");
+
+      // a quiet point, where the design's assertions compare macro reads with the operations
+      cycles(40);
+    endtask
+
+    // Two fills fill the victim buffer with vict_ready low, a third waits for an entry and two READs wait behind
+    // it. After the cancelled run the fill installs into the initialized set with no victim, and the READs miss.
+    task bist_cancel_with_victims();
+      bit [35:0]  lines[$];
+      bit [35:0]  waiting;
+      fill_item_t item;
+      int         accepted;
+      int         filled;
+
+      warm(113, 3, 1, 4900);
+      lines = warmed;
+      vict_mode = 2;
+      accepted = n_req;
+      filled = n_fill;
+      waiting = ln(wide_tag(5102), 113);
+      fl(4'd0, ln(wide_tag(5100), 113), ST_E);
+      fl(4'd0, ln(wide_tag(5101), 114), ST_E);
+      fl(4'd0, waiting, ST_E);
+      for (int i = 0; i < 4; i++)
+        rq(OP_READ, 4'(i), lines[3 * i + 2], i == 0 ? 10 : 0);
+      cycles(40);
+      if (n_fill - filled != 3 || n_req - accepted != 2 || exp_vict.size() != 3 || exp_rsp.size() != 2)
+        fail($sformatf("BIST cancel scenario lost its purpose: %0d fills and %0d READs accepted",
+                       n_fill - filled, n_req - accepted));
+      bist_cancel();
+      void'(exp_vict.pop_back());
+      item = fills_taken[$];
+      model.fill(item.id, item.line, item.state, item.data, item.offered);
+      take_victims();
+      foreach (exp_rsp[i])
+        exp_rsp[i].r = model.request(exp_rsp[i].opcode, exp_rsp[i].r.id, exp_rsp[i].addr, exp_rsp[i].wdata);
+      cycles(20);
+      vict_mode = 0;
+      wait_quiet();
+      cycles(40);
+      rq(OP_READ, 4'd5, waiting);
+      wait_quiet();
+      cycles(40);
     endtask
 
     task run_random();
