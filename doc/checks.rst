@@ -113,9 +113,14 @@ was run once on a deliberately bad input to see it fail.
        reference model implies, no macro clock edge in the idle stretches,
        five reads and five writes of every row in a BIST run, and a stuck
        cell in tag macro 0 that fails that macro alone and is cleared by a
-       core reset
+       core reset. ``tb/llc_bist_status_check.sv``, bound into
+       ``llc_mbist`` in this build only, requires ``fail`` and the macro
+       fail bits to change only while ``done`` is low and at least two core
+       cycles from any change of ``done``
      - RTL copies that carry each of the survivors 2, 13, 25, 28, 94, 98
-       and 107 (see Surviving mutants)
+       and 107 (see Surviving mutants); the RTL of a3eb903, which set
+       ``done`` and ``fail`` on one edge (fail bits 0002 to 0003 at the edge
+       where ``done`` rose)
    * - ``scripts/power_ratio.tcl``
      - ``power-ratio``
      - standard-cell and macro power of the final netlist at full load, at a
@@ -170,9 +175,9 @@ Directed bench runs
 -------------------
 
 The bench is judged by the ``bench`` check of sign-off, which runs it on the
-RTL and on the netlists. The cases below guard the resets and the test port.
-Each is part of the named run of ``tb/llc_bench_pkg.sv`` and was seen to fail
-on the input given.
+RTL and on the netlists. The cases below guard the resets, the test port and
+the fill discard. Each is part of the named run of ``tb/llc_bench_pkg.sv`` and
+was seen to fail on the input given.
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +209,23 @@ on the input given.
        buffer with ``vict_ready`` low, at least 0.99 lines per cycle
      - the RTL of b44ed98, which held every new request one cycle while any
        victim waited (0.668 lines per cycle)
+   * - ``fills``
+     - a second FILL of X, with memory's old data, first offered 1 to 6
+       edges after the FILL that evicts X in M, or after an INVALIDATE of
+       X in M, is discarded, and one offered 7 or 8 edges after it with the
+       written data is installed; with ``vict_ready`` low, a FILL waiting in
+       a fill entry and one offered with ``fill_ready`` low are discarded
+       while the dirty victims of their lines leave
+     - the RTL of a3eb903, which installed the old data (unexpected victim
+       after the first sweep; every spacing from 1 to 6 with
+       ``+keep_going``)
+   * - ``bist``
+     - ``run`` written 0 fifty cycles after 1, before the March test
+       starts, once with eight responses held by ``rsp_ready`` low and two
+       READs waiting, once with a FILL waiting for the victim buffer; the
+       waiting operations issue after the initialization and the design's
+       assertions hold at the next quiet point
+     - the RTL of a3eb903, whose ``tag_reads_match`` assertion fired
    * - ``bist``
      - ``MBIST_STATUS`` reads 0 after start-up and after a core reset that
        follows a finished run
@@ -231,6 +253,17 @@ eight as in run full_2. In run full_3 (RTL of 89575b4) it caught 26 of 30
 (one more proved equivalent) and 15 of 20, and listed a ninth survivor,
 mutant 90, at the end of the table, which is equivalent to the design (the
 argument is in its row); run eco_3 listed the same nine.
+
+On the RTL and bench of cfdf270 the check caught 26 of 30 and 15 of 20, with
+no survivor on a changed line, and the mutant on the fill's stale bit in the
+issue logic was caught by ``fills``. A second draw (``--seed 2``, 28 of 30
+and 18 of 20) left mutant 97 in changed RTL: the match of the MBIST
+controller's CLEAR state stuck at 1 in the logic of ``bist_clear``, which
+clears the collars' fail flops at the end of a run, so a failing run reads
+fail clear. The bench that sign-off runs has no way to make a macro fail
+from the ports. The planted stuck cell of ``make macro-probe`` catches it
+(``MBIST_STATUS`` 0003 after a run with a stuck cell), but sign-off's draw
+counts it as a survivor.
 
 Seven of them change only what a macro sees on its pins, or whether the root
 gate stops the clock, and nothing at the ports. The bench that sign-off runs

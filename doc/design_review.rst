@@ -388,3 +388,84 @@ it that was tried (the enqueue term removed, the current set used in place
 of the next one) failed the proof. The copy that replaced it in 8351495 was
 not part of this review: its two assertions, the bench and a mutant that
 writes the wrong entry are what check it.
+
+Review of the fill discard
+--------------------------
+
+The discard of a FILL behind a dirty victim (commit cfdf270) was given to a
+fresh review with the requirements, the plan and the rule of *Interface of
+llc_bank*, section Operations, FILL step 1. It read the issue logic, the
+intake, the lookup pipeline, the line queue and the recency update in full,
+ran the bench and 64 random runs in Verilator with a checker of its own that
+applies the rule at the ports and compares it with the stale bit at every
+fill issue (35,282 fill issues, 78 of them stale, no disagreement), and did
+not run synthesis, timing, the Murphi models or a netlist simulation. The
+change to the MBIST controller and to the assertion module were not part of
+this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R23
+     - The reference model still discarded a FILL only on M, so the bench's
+       ``random`` and ``backpressure`` runs failed on the mended RTL while
+       the RTL followed the rule.
+     - high
+     - The model takes each fill's first offer edge and each dirty victim's
+       transfer edge and applies the rule at the ports.
+     - ``+test=fills`` (both sequences at every spacing), ``random``,
+       ``backpressure``
+   * - R24
+     - ``fill_addr`` reaches a 36-bit compare with the line of the victim
+       just taken, into the offer's stale flop and the fill entries' stale
+       flops, all new port registers. The offer's flop was outside the
+       south band where the fill entries are placed.
+     - medium
+     - The flop is named ``fill_offer_stale_q`` so that the floorplan's
+       band takes it. Its slack is read in the layout run.
+     - Layout run of cfdf270.
+   * - R25
+     - The fill head, whose set bits already lead to the tag macro
+       address, now also feeds three 36-bit compares on the way to the
+       stale bit.
+     - low
+     - Not changed; the compares could be made per skid entry and
+       selected by the pointer if the layout run shows the load.
+     - Layout run of cfdf270.
+   * - R26
+     - The copy of the victims grows from 14 to 74 flops on the ungated
+       clock, with three more in the intake, about 0.5% of the flops.
+     - low
+     - Accepted; the gated share stays far above its target.
+     - ``scripts/design_figures.tcl``
+   * - R27
+     - A skid entry never written has an unknown line, so at gate level its
+       stale flop can go unknown when a dirty victim leaves before the
+       first fill. The flop is loaded at acceptance and read only while a
+       fill waits.
+     - low
+     - Accepted.
+     - Not covered.
+   * - R28
+     - The integration notes, the specification, the models document and
+       the ordering table still stated the old rule.
+     - low
+     - Rewritten with the rule.
+     - Text only.
+
+These cases showed no fault: a victim at t+3 while the FILL issues, a victim
+taken at the edge at which the FILL is accepted, a FILL offered with
+``fill_ready`` low while the victim is taken, a FILL issuing in the cycle in
+which the copy drops the victim, FILLs of one line in both skid entries, and
+a FILL waiting beside an INVALIDATE of its line, which issues first and is
+discarded on M. Clean victims never mark a FILL, and only victims of
+operations issued before the FILL count. The same-set interlock and the
+reserved slot keep a victim of the FILL's set out of t+1 and t+2 when it
+issues, which the rule depends on; the Murphi pipeline model does not
+contain the rule.

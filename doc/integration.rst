@@ -158,7 +158,9 @@ Clocks
 ------
 
 The three clocks are asynchronous to each other. Their crossings are inside
-the block, so the chip sees no path between them.
+the block, so the chip sees no path between them. The crossings are specified
+for ``pclk`` and ``tck`` at any frequency up to 100 MHz with ``clk`` at
+1.0 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -431,10 +433,15 @@ Resets and test mode
 ``rst_n``, ``presetn`` and ``trst_n`` are active low and independent. Each may
 be asserted at any time without the others, asynchronously. ``rst_n`` and
 ``presetn`` are released through two-flop synchronizers inside the block, so
-their release needs no timing relation to a clock. ``trst_n`` clears the TAP
-directly, with no synchronizer. The width that each reset needs, the order in
-which they may be released and what each does at the ports are given in
-*Interface of llc_bank*, section Resets.
+their release needs no timing relation to a clock. ``req_ready``,
+``fill_ready``, ``rsp_valid`` and ``vict_valid`` fall with ``rst_n``, without
+a clock edge. The mesh stop and home agent must therefore be held in reset, or
+ignore these four signals, from the fall of ``rst_n`` until the second rising
+edge of ``clk`` after it, unless ``rst_n`` is driven from a register on
+``clk`` and its path through the block to their registers is timed as one
+cycle. ``trst_n`` clears the TAP directly, with no synchronizer. The width
+that each reset needs, the order in which they may be released and what each
+does at the ports are given in *Interface of llc_bank*, section Resets.
 
 In functional use ``test_mode`` and ``scan_en`` must be held low. With
 ``test_mode`` high, the reset synchronizers pass ``rst_n`` and ``presetn``
@@ -494,13 +501,16 @@ on no chain.
 Home agent
 ----------
 
-The bank answers a miss only when it holds no dirty copy of the line, and it
-relies on the home agent for the rest of the protocol. The home agent's
-duties are given in *Interface of llc_bank*, section Ordering where operations
-meet. It must accept victims without waiting for a response or a fill from
-the bank, or the channels can deadlock. It must not send a fill whose data it
-read from memory before it accepted a dirty victim of the same line, and must
-read memory again for such a fill or drop it. The system's bank selection must
+Except in a way whose tag entry failed parity, the bank answers a miss only
+when it holds no dirty copy of the line, and it discards a fill while it
+holds one (*Interface of llc_bank*, section Operations, FILL step 1). It relies
+on the home agent for the rest of the protocol, whose duties are given in
+*Interface of llc_bank*, section Ordering where operations meet. The home
+agent must accept victims without waiting for a response or a fill from the
+bank, or the channels can deadlock. A fill that it first offers at edge f
+must hold data read from memory after every dirty victim of the line that it
+accepted before edge f - 1, so it reads memory again for such a fill or
+drops it. The system's bank selection must
 not use address bits 12 to 6, which are the bank's set index (*Interface of
 llc_bank*, section Addresses).
 

@@ -18,7 +18,8 @@ use address bits 12:6, or the bank sees a constant set index.
 Ports
 -----
 
-All signals of a channel are sampled or driven on the rising edge of ``clk``.
+All signals of a channel are sampled or driven on the rising edge of ``clk``,
+except that the ready and valid outputs also fall with ``rst_n`` (see Resets).
 A transfer takes place at a rising edge where both ``valid`` and ``ready`` are
 high. A source holds ``valid`` and its fields stable until the transfer.
 
@@ -120,7 +121,8 @@ high. A source holds ``valid`` and its fields stable until the transfer.
      - line address of the victim, bits 41:6, from the stored tag
    * - ``vict_dirty``
      - 1
-     - the victim was in state M
+     - the victim was in state M. With ``vict_error`` set it is taken from the
+       failed entry's stored state bits and is not to be trusted.
    * - ``vict_error``
      - 1
      - the victim's tag entry failed its parity check
@@ -172,10 +174,15 @@ which their requests were accepted.
 
 A FILL proceeds as follows.
 
-1. If a way of the set holds the fill's tag in state M, the fill is
-   discarded. The stored line, its state and its position are kept, and no
-   victim is sent. The home agent can send such a fill when a second miss to a
-   line reaches it after a WRITE hit in the bank.
+1. If the bank still holds a dirty copy of the line, the fill is discarded.
+   This is the case when a way of the set holds the fill's tag in state M, or
+   when an operation that takes effect before the fill has made a victim of
+   the line with ``vict_dirty`` set, and the victim channel accepts that
+   victim no earlier than the edge before the one at which ``fill_valid``
+   first offers the fill. A copy of the line in a way keeps its data, state
+   and position, and no victim is sent. The home agent can send such a fill when a
+   second miss to a line reaches it after a WRITE hit in the bank, and the
+   fill's data is then older than the bank's.
 2. If a way holds the tag in state S or E, the fill's data and state are
    written to that way in place. Its position does not change and no victim
    is sent.
@@ -201,12 +208,17 @@ reset and after every BIST run, way w is at position w in every set.
 Throughput and latency
 ----------------------
 
-The bank issues one operation per clock. A request accepted at edge e with no
-contention drives ``rsp_valid`` high just after edge e + 4, so the response
-is first sampled at edge e + 5 and the accept-to-response latency is 5
-cycles. The bench measures latency this way, as the count of edges from
-acceptance to the first edge at which ``rsp_valid`` is sampled high. A sustained stream of READ hits with ``rsp_ready`` high
-returns one line per cycle whatever the mix of ways.
+The bank issues one operation per clock. A request or FILL accepted at edge e
+issues in the cycle that ends at edge e + 1, unless one of the cases below
+delays it. A request accepted at edge e with no contention drives
+``rsp_valid`` high just after edge e + 4, so the response is first sampled at
+edge e + 5 and the accept-to-response latency is 5 cycles. The bench measures
+latency this way, as the count of edges from acceptance to the first edge at
+which ``rsp_valid`` is sampled high. A sustained stream of READ hits with
+``rsp_ready`` high returns one line per cycle whatever the mix of ways. The
+fill channel accepts at most two fills in any six consecutive cycles, because
+each fill holds one of the two fill-buffer entries from its acceptance until
+its data write, four cycles after its issue.
 
 An operation is delayed at issue, never reordered against operations of its
 own channel, in these cases.
@@ -224,11 +236,16 @@ own channel, in these cases.
      - one cycle
    * - a request, with all eight response-queue entries in use
      - until an entry frees
-   * - a FILL or INVALIDATE, with both victim-buffer entries in use
-     - until an entry frees
+   * - a FILL or INVALIDATE, while two earlier FILLs or INVALIDATEs hold the
+       victim buffer's two entries, each from its issue until the end of the
+       second cycle after it or, when it makes a victim, until the end of the
+       cycle after that victim is accepted
+     - until one of the two entries frees
+   * - a request to the set of a FILL or INVALIDATE that makes no victim
+     - until the third cycle after that FILL or INVALIDATE issued
    * - a request to a set that has a victim not yet accepted on the victim
-       channel, or an operation in flight that may make one
-     - until the cycle after the victim is accepted
+       channel, or a FILL or INVALIDATE in flight that makes one
+     - until the end of the cycle after the victim is accepted
    * - a request, while a fill waits to issue
      - until the fill issues
 
@@ -253,14 +270,16 @@ Ordering where operations meet
        of the same set or line
      - sees its result
    * - READ of a line whose dirty victim is still in the victim buffer
-     - waits at issue until the cycle after the victim is accepted; then
-       misses
+     - waits at issue until the end of the cycle after the victim is
+       accepted, then misses
    * - a second FILL of a line present in S or E
      - updates data and state in place, no victim
-   * - a FILL of a line present in M
-     - discarded; the stored line is kept
+   * - a FILL of a line with a dirty copy in the bank (FILL step 1)
+     - discarded; a copy in a way is kept
    * - two FILLs to one set back to back
      - take effect in acceptance order; the second may evict the first
+   * - victims of several operations
+     - leave in the order in which the operations that made them issued
    * - ``rsp_ready`` held low
      - the response queue holds eight responses; then requests stop issuing
        and, once two more are waiting in the request buffer, ``req_ready``
@@ -270,16 +289,20 @@ Ordering where operations meet
        issuing, and requests behind a waiting FILL stop too
 
 The bank answers a miss for a line only when it holds no dirty copy of that
-line, in a way or in the victim buffer. The home agent has these duties.
+line, in a way or in the victim buffer, except in a way whose tag entry failed
+parity. Such a miss has ``rsp_error`` set, and the data of that way leaves
+with ``vict_error`` when a fill takes the way. The system reports both flags to
+its error handling and does not trust the data of the line concerned. The
+home agent has these duties.
 
 * It accepts victims without waiting for a response or a fill from the bank,
   otherwise the channels can deadlock.
-* It does not send a fill whose data it read from memory before it accepted a
-  dirty victim of the same line. Such a fill would reinstall old data, and
-  the bank cannot detect it once the M line has left (a WRITE hit made the
-  line M, an INVALIDATE then sent it out, and a fill for an earlier second
-  miss arrives afterwards). The home agent rereads memory for that fill or
-  drops it.
+* A fill that ``fill_valid`` first offers at edge f must hold data read from
+  memory after every dirty victim of its line that the home agent accepted
+  before edge f - 1. The bank discards a fill whose dirty victim it accepted
+  later (FILL step 1), so the home agent need only reread memory, or drop the
+  fill, when it has taken such a victim at least two edges before it offers
+  the fill.
 
 Parity and error injection
 --------------------------
@@ -336,15 +359,18 @@ Window end
    ``CWA_prev = CWA`` and ``N_prev = N``, writes each counter back as its
    value divided by four (rounded down) and clears the sample count.
    ``CWA_prev`` and ``N_prev`` are zero after reset, so the first window of
-   a requester always moves its position toward 7.
+   a requester always moves its position toward 7. The requester's FILLs
+   that issue up to T+31 cycles after the sampled request that ended the
+   window are placed at the old position, and later ones at the new
+   position.
 
 Dropped samples
-   The sequencer runs for T+30 cycles after the sample that ends a window
-   (38 cycles at T = 8). A sample that arrives meanwhile, from any
-   requester, is dropped: it changes no trace array, counter or sample
-   count, and ``MON_DROPS`` counts it. Samples are taken one cycle after
-   issue, so seen from the ports a sampled request is dropped when it
-   issues within T+30 cycles after the one that ended a window.
+   The sequencer starts three cycles after the issue of the sampled request
+   that ends a window and runs for T+30 cycles (38 at T = 8). A sample that
+   arrives meanwhile, from any requester, is dropped: it changes no trace
+   array, counter or sample count, and ``MON_DROPS`` counts it. Seen from
+   the ports, a sampled request is dropped when it issues 1 to T+30 cycles
+   after the one that ended a window.
 
 Insertion positions are 0 after reset. ``MON_WINDOW`` of 0 stops window
 ends, and the monitor then only counts. Lowering ``MON_WINDOW`` below a
@@ -357,7 +383,8 @@ APB registers
 
 Accesses are 32 bits wide at word addresses. An access to any other address
 completes with ``pslverr`` set and ``prdata`` zero, and changes nothing.
-Writes to read-only registers are ignored without an error.
+Writes to read-only registers are ignored without an error. Bits outside the
+named fields read as zero and are ignored on write, except in ``MON_LAMBDA``.
 
 .. list-table::
    :header-rows: 1
@@ -381,8 +408,8 @@ Writes to read-only registers are ignored without an error.
      - ``MON_LAMBDA``
      - RW
      - T+1
-     - [4:0] weight of counter T+1; a write outside T+1 to 2T sets
-       ``pslverr`` and keeps the old value
+     - [4:0] weight of counter T+1; a write whose whole 32-bit value lies
+       outside T+1 to 2T sets ``pslverr`` and keeps the old value
    * - 0x00C
      - ``ERR_INJECT``
      - RW, core
@@ -414,18 +441,24 @@ Writes to read-only registers are ignored without an error.
      - ``CORE_STATUS``
      - RO, core
      - 0
-     - [0] the core is out of reset and initialized and accepts transfers;
-       [1] BIST mode
+     - [0] 1 from the end of the initialization until the next core reset or
+       BIST mode, whatever the back-pressure; [1] BIST mode
 
 ``MON_WINDOW`` and ``MON_LAMBDA`` are held in the APB clock domain and are
 sent to the core through a toggle handshake with held data. A write completes
 in the access phase with ``pready`` high, unless an earlier write is still
-being sent, in which case ``pready`` stays low until it has arrived. Registers
-marked core are read through a snapshot handshake and ``pready`` stays low
-until the snapshot returns, typically within 8 ``pclk`` cycles. A write to
-``ERR_INJECT`` or ``ERR_STATUS`` is sent to the core as a command in the same
-way. While the core is in reset, an access to a core register completes at
-once with ``pslverr`` set and ``prdata`` zero.
+being sent, in which case ``pready`` stays low until it has arrived. Writes
+behave the same while the core is in reset. The core then acknowledges the
+handshake without taking the values, and the APB side sends the last values
+written when the core asks for them after its reset. Registers marked core are
+read through a snapshot handshake and ``pready`` stays low until the snapshot
+returns. With ``clk`` at 1.0 GHz and ``pclk`` at up to 100 MHz the access has
+four wait states, or up to six while an earlier write, or the sending of
+``MON_WINDOW`` and ``MON_LAMBDA`` after a reset, is still under way. A write
+of 1 to bit 0 of ``ERR_INJECT`` or to bit 31 of ``ERR_STATUS`` is sent to the
+core as a command in the same way. Any other write to these two registers has
+no effect and completes at once. While the core is in reset, an access to a
+core register completes at once with ``pslverr`` set and ``prdata`` zero.
 
 The core refuses an access to a core register that reaches it while it is in
 reset or running the initialization sequence, after ``rst_n`` or after BIST.
@@ -460,7 +493,7 @@ and ``trst_n`` and is in Shift-DR or Shift-IR.
      - 32 bits, 0x1000_1001; selected after a TAP reset
    * - ``MBIST_CTRL``
      - 1000
-     - 1 bit, ``run``
+     - 1 bit, ``run``, which Capture-DR loads with its current value
    * - ``MBIST_STATUS``
      - 1001
      - 16 bits, read only: [0] done, [1] fail, [15:2] fail of each macro
@@ -497,10 +530,14 @@ that at most two data macros run at once:
 When all groups have run, ``done`` is set and ``fail`` is the OR of the
 macro fail bits. Responses and victims already in their queues still leave
 during BIST. Writing ``run`` = 0 ends BIST mode: the initialization sequence
-runs and the ports then accept again. The cache contents are lost. A TAP
-reset clears ``run`` and so stops a run in progress, with the same
-initialization afterwards. ``done`` and the fail bits are cleared when
-``run`` rises.
+runs and the ports then accept again. The cache contents are lost. Requests
+and fills that were accepted but have not issued when ``run`` is written 0
+issue after the initialization. A TAP reset clears ``run`` and so stops a run
+in progress, with the same initialization afterwards. ``done`` is cleared
+when ``run`` rises, and ``fail`` and the macro fail bits two core cycles
+later. At the end of a run they are final two core cycles before ``done``
+rises, so every ``MBIST_STATUS`` capture that shows ``done`` set shows the
+final fail bits.
 
 Resets
 ------
@@ -511,18 +548,27 @@ at any time without the others.
 ``rst_n`` (core)
    Asserted asynchronously and released through a two-flop synchronizer.
    While it is low, and until initialization ends, ``req_ready``,
-   ``fill_ready``, ``rsp_valid`` and ``vict_valid`` are low. All accepted
+   ``fill_ready``, ``rsp_valid`` and ``vict_valid`` are low. These four
+   outputs fall with ``rst_n``, without a clock edge. The mesh stop and home
+   agent must therefore be held in reset, or ignore these four signals, from
+   the fall of ``rst_n`` until the second rising edge of ``clk`` after it,
+   unless ``rst_n`` is driven from a register on ``clk`` and its path through
+   the block to their registers is timed as one cycle. All accepted
    requests, queued responses and victims are dropped without a response. A
    BIST run is stopped, and ``done``, ``fail`` and the macro fail bits of
    ``MBIST_STATUS`` are cleared. A run does not start again while ``run``
-   stays 1; it starts when ``run`` is written 0 and then 1. After release the initialization sequence writes
+   stays 1, and a write of 1 to ``run`` while ``rst_n`` is low starts no run
+   either. To start one, ``run`` is written 0 and then 1 once
+   ``CORE_STATUS[0]`` is 1. After release the initialization sequence writes
    every tag entry invalid with good parity, every recency row to positions 0
    to 7 and every counter to zero, and clears the trace arrays, insertion
    positions and error status. It takes 128 cycles, and ``req_ready`` and
    ``fill_ready`` rise within 134 cycles of the release of ``rst_n``. A
    request or fill may be accepted at the first edge at which they are high.
-   The core then asks the APB side to send ``MON_WINDOW`` and ``MON_LAMBDA``
-   again, and uses the reset values until they arrive.
+   The core also asks the APB side to send ``MON_WINDOW`` and ``MON_LAMBDA``
+   again, and uses the reset values until they arrive. With ``presetn`` high
+   they arrive at most five ``pclk`` cycles after ``req_ready`` rises, and
+   before it with ``pclk`` at 100 MHz.
 
 ``presetn`` (APB)
    While it is low, ``pready`` and ``pslverr`` are low and ``prdata`` is

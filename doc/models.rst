@@ -33,9 +33,9 @@ the latest written value.
    * - requesters
      - 2, symmetric
    * - states explored
-     - 3,016,603
+     - 1,553,095
    * - run time (4 threads)
-     - 93 s (``make model`` of the RTL of 4654465, beside a flow run)
+     - 29 s (``make model`` of the models of 1e5cc64, beside a flow run)
 
 The model checks that a READ hit returns the latest value, that the latest
 value of every line is held in memory, in an M way or in a dirty victim, that
@@ -43,9 +43,12 @@ responses arrive in acceptance order and match an outstanding request, that
 recency stays a permutation, and that every state can drain to empty queues
 with no request outstanding.
 
-The model contains the two bank rules that guard the data. A request waits at
-issue while a victim of its set is in the victim buffer, and a FILL whose line
-is present in M is discarded. Switched off, each one loses a write:
+The model contains the three bank rules that guard the data. A request waits
+at issue while a victim of its set is in the victim buffer, a FILL whose line
+is present in M is discarded, and a FILL is discarded while a dirty victim of
+its line is in the victim buffer or once one has been taken while the FILL
+waited. The model also checks at every miss that the bank holds no dirty copy
+of the line. Switched off, each rule fails:
 
 .. list-table::
    :header-rows: 1
@@ -53,20 +56,18 @@ is present in M is discarded. Switched off, each one loses a write:
    * - rule removed
      - failing sequence
    * - hold behind a victim
-     - FILL A, WRITE A (M), INVALIDATE A with ``vict_ready`` low, READ A
-       misses, the home agent fills A from memory before it takes the victim,
-       READ A returns the old data
+     - FILL A in M, INVALIDATE A with the victim not yet taken, READ A misses
+       while the dirty victim waits
    * - discard of a FILL on M
      - two requesters miss on A, FILL A, WRITE A (M), the second FILL A
        overwrites the line in place with memory data, the write is lost
+   * - discard of a FILL behind a dirty victim
+     - two requesters miss on A, FILL A, WRITE A (M), INVALIDATE A, the home
+       agent reads memory for the second miss, takes the dirty victim and
+       then the second FILL A issues, the write is lost
 
-The model also finds a case that no bank rule covers. The home agent answers
-a second miss to A from memory after a WRITE hit has made A dirty, A then
-leaves the bank (INVALIDATE or eviction) before that fill issues, and the fill
-installs the old data. The discard rule does not apply because A is no longer
-present. The model sets these states aside with an assumption
-(``LATE_FILL_WHILE_M``) and the specification must state how the system avoids
-them.
+The home agent of the model reads memory when it offers a fill, so it meets
+its duty of *Interface of llc_bank*, section Ordering where operations meet.
 
 Pipeline model
 --------------
@@ -116,7 +117,7 @@ victim of its line waits, and every state must be able to drain.
    * - states explored
      - 804,830
    * - run time (4 threads)
-     - 53 s (``make model`` of the RTL of 4654465, beside a flow run)
+     - 34 s (``make model`` of the models of 1e5cc64, beside a flow run)
 
 Every stall is needed. Cycle numbers below are issue cycles, with the set
 holding tag 0 in way 0 and tag 1 in way 1, at positions 0 and 1, unless noted.
@@ -166,4 +167,5 @@ check does not finish within the limit, so ``make`` runs one set. Fills carry
 state E only, three operations are offered in all, and the skid buffers hold
 one operation each. Neither model contains parity, error injection, the
 access-pattern monitor, resets or BIST. Insertion positions are free choices
-at each fill.
+at each fill. The pipeline model leaves out the discard of a FILL behind a
+dirty victim, which only the message model and the testbench check.

@@ -189,8 +189,8 @@ Reserved slot
    a flop. The operation writes its tag row in cycle t+2, which is the
    reserved slot's tag cycle, and a FILL writes its data at t+4, which is that
    slot's bank cycle. The row written is the row read at t with one entry
-   replaced. A FILL that is discarded because its line is in M still holds
-   its reserved slot, which then does nothing.
+   replaced. A FILL that is discarded still holds its reserved slot, which
+   then does nothing.
 
 Interlock
    An operation is not issued in the cycle after a FILL, WRITE or INVALIDATE
@@ -255,12 +255,25 @@ Victim-buffer hold
    fetch stale data. The hold ends when ``vict_valid`` and ``vict_ready``
    transfer the victim, which is why the home agent must accept victims
    without waiting for a response. For the hold on a victim in the buffer
-   the issue logic keeps its own copy of the victims' sets, two entries in
-   enqueue order, because the buffer's header registers lie on the south
-   edge. An entry is written as its victim is enqueued and dropped one cycle
+   the issue logic keeps its own copy of the victims' lines and dirty bits,
+   two entries in enqueue order, because the buffer's header registers lie on
+   the south edge. An entry is written as its victim is enqueued and dropped one cycle
    after its dequeue, through a register, so ``vict_ready`` reaches no set
    compare and the hold ends one cycle after the transfer. The victim
    credits keep at most two victims between issue and that drop.
+
+Fill discard
+   A FILL whose data predates a dirty copy of its line in the bank is
+   discarded (*Interface of llc_bank*, section Operations, FILL step 1).
+   Beside the M hit found at t+1, the issue logic marks the FILL stale at
+   issue when a dirty victim of its line is being enqueued at t+3 of an
+   earlier operation or is held in its copy of the victims, or when the fill
+   entry was marked in the intake. The intake marks a waiting fill entry, and
+   the fill offered at the port until it is accepted, at the edge at which
+   the copy drops a dirty victim of the same line. A victim is therefore seen
+   by a FILL that issues up to the cycle of that drop, and by every FILL that
+   waits or is offered at it. The stale bit travels with the FILL to t+2,
+   where the FILL writes no tag, moves no position and makes no victim.
 
 Bank datapath
    Each data column handles one half-line. Its bank write data are the
@@ -320,10 +333,11 @@ Trace arrays
    select, T compares, the priority and the shift form a loop of one cycle.
 
 Sequencer
-   The sample that ends a window starts the sequencer, which runs for T + 29
-   cycles (37 for T = 8, 39 for T = 10) and owns the counter memory
-   throughout. Every sample that reaches s1 meanwhile is dropped and counted,
-   so no other window can end while it runs.
+   The sample that ends a window starts the sequencer in the cycle after its
+   s1. The sequencer runs for the time given in *Interface of llc_bank*,
+   section Access-pattern monitor, and owns the counter memory throughout.
+   Every sample that reaches s1 meanwhile is dropped and counted, so no other
+   window can end while it runs.
 
    .. list-table::
       :header-rows: 1
@@ -333,12 +347,14 @@ Sequencer
         - cycles
         - work
       * - start
-        - 2
-        - requester latched, its ``N_prev`` selected
+        - 1
+        - requester latched
       * - read
-        - T+1
-        - Counters are read one per cycle, T-1 down to 0 and then T. Each
-          is written back divided by four through the s3 write path.
+        - T+3
+        - Counters are read one per cycle, T-1 down to 0 and then T, with
+          the requester's ``N_prev`` and ``CWA_prev`` selected in the first
+          cycle. Each counter reaches the sequencer two cycles after its
+          read and is written back divided by four through the s3 write path.
       * - sum
         - overlapped
         - a running total adds each counter and the weighted sum adds the
@@ -352,7 +368,7 @@ Sequencer
         - ``CWA x N_prev - CWA_prev x N`` formed bit-serially from the low
           bits of ``N_prev`` and ``N``, keeping only its sign
       * - update
-        - last
+        - 1
         - The position moves one step toward 7 when the difference is not
           negative, else toward 0. ``CWA_prev``, ``N_prev`` and the position
           are stored.
@@ -549,8 +565,9 @@ Crossings
         - two-flop synchronizer (level)
       * - ``clk`` to ``tck``
         - ``done``, ``fail``, 14 macro fail bits
-        - two-flop synchronizer per bit, each bit sticky during a run and
-          settled before ``done`` rises
+        - two-flop synchronizer per bit; ``fail`` and the macro bits change
+          only while ``done`` is low, at least two core cycles from any
+          change of ``done``, and the paths are bounded to one core cycle
 
 Resets and initialization
 -------------------------
@@ -669,6 +686,13 @@ Memory BIST
 
    The four groups take 10,240 cycles, about 10.3 us at 1 GHz, followed by
    the 128-cycle initialization when ``run`` is cleared.
+
+   The status bits cross to ``tck`` through one synchronizer each, so the
+   controller changes ``fail`` and the macro fail bits only two core cycles
+   apart from ``done``. When ``run`` rises, ``done`` is cleared at once and
+   the fail bits two cycles later. At the end, ``fail`` is set two cycles
+   after the last read and ``done`` two cycles after that. The constraints
+   bound the crossing paths to one core cycle, less than that lead.
 
 Floorplan
 ---------
