@@ -429,15 +429,19 @@ this review.
      - medium
      - The flop is named ``fill_offer_stale_q`` so that the floorplan's
        band takes it. Its slack is read in the layout run.
-     - Layout run of cfdf270.
+     - Layout run of the RTL.
    * - R25
      - The fill head, whose set bits already lead to the tag macro
        address, now also feeds three 36-bit compares on the way to the
        stale bit.
      - low
-     - Not changed; the compares could be made per skid entry and
-       selected by the pointer if the layout run shows the load.
-     - Layout run of cfdf270.
+     - The layout run of cfdf270 showed it: from the fill head pointer
+       through the compares to the stale bit at t+1, -241.7 ps at SS
+       before the ECO stage, over two long wires. The marks are now
+       registered in each fill entry, set at acceptance and while the fill
+       waits, and the lookup reads the entry's mark at t+1, so no compare
+       lies on the issue path.
+     - Layout run of the RTL; the bench's ``fills`` run.
    * - R26
      - The copy of the victims grows from 14 to 74 flops on the ungated
        clock, with three more in the intake, about 0.5% of the flops.

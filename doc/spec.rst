@@ -265,15 +265,18 @@ Victim-buffer hold
 Fill discard
    A FILL whose data predates a dirty copy of its line in the bank is
    discarded (*Interface of llc_bank*, section Operations, FILL step 1).
-   Beside the M hit found at t+1, the issue logic marks the FILL stale at
-   issue when a dirty victim of its line is being enqueued at t+3 of an
-   earlier operation or is held in its copy of the victims, or when the fill
-   entry was marked in the intake. The intake marks a waiting fill entry, and
-   the fill offered at the port until it is accepted, at the edge at which
-   the copy drops a dirty victim of the same line. A victim is therefore seen
-   by a FILL that issues up to the cycle of that drop, and by every FILL that
-   waits or is offered at it. The stale bit travels with the FILL to t+2,
-   where the FILL writes no tag, moves no position and makes no victim.
+   Each fill entry of the intake holds a stale mark, set when the fill is
+   accepted while a dirty victim of its line is held in the issue logic's
+   copy of the victims or is being enqueued, and set while the fill waits
+   when such a victim is enqueued or the copy drops it after its transfer.
+   The fill offered at the port is marked by a drop until it is accepted.
+   The copy drops a victim one cycle after its transfer, so the marks cover
+   every dirty victim made before the FILL issues and every one taken from
+   the edge before the fill is first offered. The entry holds the FILL until
+   its data write, and the compare at t+1 reads its mark beside the M hit.
+   The marks are registered beside the entries so that no compare lies on
+   the issue path. The stale bit travels with the FILL to t+2, where the
+   FILL writes no tag, moves no position and makes no victim.
 
 Bank datapath
    Each data column handles one half-line. Its bank write data are the

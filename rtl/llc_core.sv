@@ -117,8 +117,11 @@ module llc_core (
   logic [41:6]       fill_head_line;
   logic [1:0]        fill_head_state;
   logic              fill_head_index;
-  logic              fill_head_stale;
-  logic              fill_stale;
+  logic [1:0]        fill_entry_stale;
+  logic              victim_enqueue;
+  logic [37:0]       victim_header;
+  logic [1:0]        victim_held_dirty;
+  logic [1:0][41:6]  victim_held_line;
   logic              victim_taken;
   logic [41:6]       victim_taken_line;
   logic [1:0][511:0] fill_entry_data;
@@ -162,9 +165,14 @@ module llc_core (
     .fill_head_line  (fill_head_line),
     .fill_head_state (fill_head_state),
     .fill_head_index (fill_head_index),
-    .fill_head_stale (fill_head_stale),
-    .victim_taken    (victim_taken),
-    .victim_taken_line (victim_taken_line),
+    .fill_entry_stale     (fill_entry_stale),
+    .victim_enqueue       (victim_enqueue),
+    .victim_enqueue_dirty (victim_header[1]),
+    .victim_enqueue_line  (victim_header[37:2]),
+    .victim_held_dirty    (victim_held_dirty),
+    .victim_held_line     (victim_held_line),
+    .victim_taken         (victim_taken),
+    .victim_taken_line    (victim_taken_line),
     .fill_entry_data (fill_entry_data),
     .issue_req       (issue_req),
     .issue_fill      (issue_fill),
@@ -183,8 +191,6 @@ module llc_core (
   logic              response_dequeue;
   logic              victim_dequeue;
   logic              victim_release;
-  logic              victim_enqueue;
-  logic [37:0]       victim_header;
 
   for (genvar i = 0; i < 2; i++) begin : g_victim_set
     assign victim_queued_set[i] = victim_queued_header[i][8:2];
@@ -199,8 +205,7 @@ module llc_core (
     .req_opcodes        (req_entry_opcodes),
     .req_sets           (req_entry_sets),
     .fill_waiting       (fill_waiting),
-    .fill_line          (fill_head_line),
-    .fill_marked        (fill_head_stale),
+    .fill_set           (fill_head_line[12:6]),
     .reserved           (reserved),
     .stage1_modify      (stage1_modify),
     .stage1_set         (stage1_set),
@@ -217,7 +222,8 @@ module llc_core (
     .issue_req          (issue_req),
     .issue_fill         (issue_fill),
     .issue              (issue),
-    .fill_stale         (fill_stale),
+    .victim_held_dirty  (victim_held_dirty),
+    .victim_held_line   (victim_held_line),
     .victim_taken       (victim_taken),
     .victim_taken_line  (victim_taken_line)
   );
@@ -262,7 +268,7 @@ module llc_core (
     .fill_line          (fill_head_line),
     .fill_state         (fill_head_state),
     .fill_index         (fill_head_index),
-    .fill_stale         (fill_stale),
+    .fill_entry_stale   (fill_entry_stale),
     .write_pointer      (write_pointer),
     .init_write         (init_write),
     .init_index         (init_index),

@@ -38,8 +38,13 @@ module llc_intake (
   output logic              fill_head_index,
   output logic [1:0][511:0] fill_entry_data,
 
-  output logic              fill_head_stale,
+  output logic [1:0]        fill_entry_stale,
 
+  input  logic              victim_enqueue,
+  input  logic              victim_enqueue_dirty,
+  input  logic [41:6]       victim_enqueue_line,
+  input  logic [1:0]        victim_held_dirty,
+  input  logic [1:0][41:6]  victim_held_line,
   input  logic              victim_taken,
   input  logic [41:6]       victim_taken_line,
 
@@ -198,12 +203,24 @@ module llc_intake (
   assign fill_waiting = fill_wait_count_q != 2'd0;
   assign fill_busy    = fill_busy_count_q != 2'd0;
 
-  // A dirty victim taken while a fill of its line is offered or waiting marks the fill, which is then discarded:
-  // its data was read from memory before the home agent had the victim. The offer is marked until accepted.
-  logic offered_match;
-  logic fill_offer_stale_q;
+  // A fill is marked stale, and then discarded, when a dirty victim of its line is in the bank as it is accepted,
+  // is made while it waits, or leaves while it is offered or waits: its data was read from memory before the home
+  // agent had the victim. The marks are registered beside the entries, so that no compare lies on the issue
+  // path; the lookup reads the entry's mark at t+1. The offer is marked until accepted.
+  logic       offered_match;
+  logic       accept_match;
+  logic [1:0] held_match;
+  logic       fill_offer_stale_q;
 
   assign offered_match = victim_taken & (fill_addr == victim_taken_line);
+
+  for (genvar i = 0; i < 2; i++) begin : g_held_match
+    assign held_match[i] = victim_held_dirty[i] & (fill_addr == victim_held_line[i]);
+  end
+
+  assign accept_match = offered_match
+                      | (|held_match)
+                      | (victim_enqueue & victim_enqueue_dirty & (fill_addr == victim_enqueue_line));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -214,7 +231,6 @@ module llc_intake (
   end
 
   // fill skid entries
-  logic [1:0]       fill_entry_stale;
   logic [1:0][3:0]  fill_entry_id;
   logic [1:0][41:6] fill_entry_line;
   logic [1:0][1:0]  fill_entry_state;
@@ -247,8 +263,9 @@ module llc_intake (
       if (!rst_n) begin
         stale_q <= 1'b0;
       end else if (fill_accept && fill_write_pointer_q == i[0]) begin
-        stale_q <= fill_offer_stale_q | offered_match;
-      end else if (victim_taken && line_q == victim_taken_line) begin
+        stale_q <= fill_offer_stale_q | accept_match;
+      end else if ((victim_taken && line_q == victim_taken_line)
+                   || (victim_enqueue && victim_enqueue_dirty && line_q == victim_enqueue_line)) begin
         stale_q <= 1'b1;
       end
     end
@@ -264,6 +281,5 @@ module llc_intake (
   assign fill_head_line  = fill_entry_line[fill_issue_pointer_q];
   assign fill_head_state = fill_entry_state[fill_issue_pointer_q];
   assign fill_head_index = fill_issue_pointer_q;
-  assign fill_head_stale = fill_entry_stale[fill_issue_pointer_q];
 
 endmodule

@@ -8,8 +8,7 @@ module llc_issue (
   input  logic [1:0][1:0] req_opcodes,
   input  logic [1:0][6:0] req_sets,
   input  logic       fill_waiting,
-  input  logic [41:6] fill_line,
-  input  logic       fill_marked,
+  input  logic [6:0] fill_set,
 
   input  logic       reserved,
   input  logic       stage1_modify,
@@ -29,7 +28,8 @@ module llc_issue (
   output logic       issue_req,
   output logic       issue_fill,
   output logic       issue,
-  output logic       fill_stale,
+  output logic [1:0] victim_held_dirty,
+  output logic [1:0][41:6] victim_held_line,
   output logic       victim_taken,
   output logic [41:6] victim_taken_line
 );
@@ -45,10 +45,8 @@ module llc_issue (
   assign victim_credit_available   = victim_credit_q != 2'd0;
 
   // same-set block, decided by opcode of the previous slot
-  logic [6:0] fill_set;
-  logic       fill_same_set;
+  logic fill_same_set;
 
-  assign fill_set      = fill_line[12:6];
   assign fill_same_set = stage1_modify & (stage1_set == fill_set);
 
   // The request checks (same-set block, victim hold on the set, victim credit for an INVALIDATE) are made for both
@@ -108,19 +106,9 @@ module llc_issue (
     assign held_set_q[i] = held_line_q[i][12:6];
   end
 
-  // The fill at the head is stale when a dirty victim of its line is being enqueued or held here, or was marked in
-  // the intake as taken while the fill was offered or waiting. The copy drops a victim the cycle after its
-  // transfer, and the intake marks fills at that same edge, so every victim taken before the fill issues is seen.
-  logic [1:0] held_dirty_match;
-
-  for (genvar i = 0; i < 2; i++) begin : g_held_dirty
-    assign held_dirty_match[i] = held_valid_q[i] & held_dirty_q[i] & (held_line_q[i] == fill_line);
-  end
-
-  assign fill_stale = fill_marked
-                    | (victim_enqueue & victim_enqueue_dirty & (victim_enqueue_line == fill_line))
-                    | (|held_dirty_match);
-
+  // dirty victims for the intake's fill marks; a victim counts until the cycle after its transfer
+  assign victim_held_dirty = held_valid_q & held_dirty_q;
+  assign victim_held_line  = held_line_q;
   assign victim_taken      = victim_dequeue_q & held_dirty_q[held_read_pointer_q];
   assign victim_taken_line = held_line_q[held_read_pointer_q];
 

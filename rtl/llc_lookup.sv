@@ -12,7 +12,7 @@ module llc_lookup (
   input  logic [41:6]          fill_line,
   input  logic [1:0]           fill_state,
   input  logic                 fill_index,
-  input  logic                 fill_stale,
+  input  logic [1:0]           fill_entry_stale,
   input  logic                 write_pointer,
 
   input  logic                 init_write,
@@ -113,7 +113,6 @@ module llc_lookup (
   logic [28:0] stage1_tag_q;
   logic [1:0]  stage1_fill_state_q;
   logic        stage1_fill_index_q;
-  logic        stage1_stale_q;
   logic        stage1_write_pointer_q;
   logic        stage1_modify_q;
   logic        stage1_victim_q;
@@ -133,7 +132,6 @@ module llc_lookup (
     stage1_tag_q           <= issue_tag;
     stage1_fill_state_q    <= fill_state;
     stage1_fill_index_q    <= fill_index;
-    stage1_stale_q         <= issue_from_fill & fill_stale;
     stage1_write_pointer_q <= write_pointer;
     stage1_modify_q        <= issue_from_fill | (req_opcode == OpWrite) | (req_opcode == OpInvalidate);
     stage1_victim_q        <= issue_from_fill | (req_opcode == OpInvalidate);
@@ -210,11 +208,13 @@ module llc_lookup (
   assign reserve   = stage1_fill_q
                    | (stage1_write & hit & ~hit_modified)
                    | (stage1_invalidate & hit);
-  // a fill is dropped on a line in M, or on one whose dirty victim is still in the bank or left while the fill
-  // waited, since its data predates that victim
+  // a fill is dropped on a line in M, or when its entry is marked stale, since its data predates a dirty victim
+  // of its line; the entry holds the fill until its data write, so its mark is read here
+  logic stage1_stale;
   logic fill_discard;
 
-  assign fill_discard = stage1_fill_q & (hit_modified | stage1_stale_q);
+  assign stage1_stale = stage1_fill_q & fill_entry_stale[stage1_fill_index_q];
+  assign fill_discard = stage1_fill_q & (hit_modified | stage1_stale);
   assign tag_write    = reserve & ~fill_discard;
 
   always_comb begin
@@ -228,7 +228,7 @@ module llc_lookup (
   end
 
   assign recency_move = (hit & (stage1_read | stage1_write | stage1_invalidate))
-                      | (stage1_fill_q & ~hit & ~stage1_stale_q);
+                      | (stage1_fill_q & ~hit & ~stage1_stale);
 
   always_comb begin
     if (stage1_fill_q) begin
@@ -311,7 +311,7 @@ module llc_lookup (
     stage2_set_q             <= stage1_set_q;
     stage2_tag_q             <= stage1_tag_q;
     stage2_fill_index_q      <= stage1_fill_index_q;
-    stage2_stale_q           <= stage1_stale_q;
+    stage2_stale_q           <= stage1_stale;
     stage2_write_pointer_q   <= stage1_write_pointer_q;
     stage2_hit_vector_q      <= hit_vector;
     stage2_fail_vector_q     <= fail_vector;
