@@ -399,6 +399,16 @@ full_2 give sign-off's figures on the extracted layout.
      - 0
      - 0
      - not measured
+   * - `full_9 <full_9.rst>`_
+     - cfdf270: the three mended faults
+     - flow from an empty build through detailed routing (0 violations, no overflow); stopped at the ECO stage's clock step for an RTL fix of its worst path (cbd07c9); no sign-off
+     - 45,083 after synthesis; 56,901 after global routing
+     - -241.7 on 7 (flow's extraction, SS, before the ECO stage)
+     - not read
+     - -16.6 on 503 (flow, FF, before the ECO stage); 79 slew pins
+     - 0
+     - 0
+     - 33,902 um2 of cells
 
 Records of checks on the layout of full_2 that are not flow runs:
 
