@@ -203,30 +203,29 @@ module llc_intake (
   assign fill_waiting = fill_wait_count_q != 2'd0;
   assign fill_busy    = fill_busy_count_q != 2'd0;
 
-  // A fill is marked stale, and then discarded, when a dirty victim of its line is in the bank as it is accepted,
-  // is made while it waits, or leaves while it is offered or waits: its data was read from memory before the home
-  // agent had the victim. The marks are registered beside the entries, so that no compare lies on the issue
-  // path; the lookup reads the entry's mark at t+1. The offer is marked until accepted.
-  logic       offered_match;
-  logic       accept_match;
-  logic [1:0] held_match;
-  logic       fill_offer_stale_q;
-
-  assign offered_match = victim_taken & (fill_addr == victim_taken_line);
-
-  for (genvar i = 0; i < 2; i++) begin : g_held_match
-    assign held_match[i] = victim_held_dirty[i] & (fill_addr == victim_held_line[i]);
-  end
-
-  assign accept_match = offered_match
-                      | (|held_match)
-                      | (victim_enqueue & victim_enqueue_dirty & (fill_addr == victim_enqueue_line));
+  // A fill is marked stale, and then discarded, when a dirty victim of its line is made before it issues, or leaves
+  // from the edge before the fill is first offered: its data was read from memory before the home agent had the
+  // victim. Only the offer compares with a port, against the victim taken in this cycle; a waiting entry compares
+  // its own line with the victims held, enqueued or taken in the cycle before, from registers. The marks sit
+  // beside the entries, and the lookup reads the entry's mark at t+1, so no compare lies on the issue path.
+  logic        fill_offer_stale_q;
+  logic        taken_before_q;
+  logic [41:6] taken_before_line_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_offer_stale_q <= 1'b0;
+      taken_before_q     <= 1'b0;
     end else begin
-      fill_offer_stale_q <= fill_valid & ~fill_accept & (fill_offer_stale_q | offered_match);
+      fill_offer_stale_q <= fill_valid & ~fill_accept
+                          & (fill_offer_stale_q | (victim_taken & (fill_addr == victim_taken_line)));
+      taken_before_q     <= victim_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (victim_taken) begin
+      taken_before_line_q <= victim_taken_line;
     end
   end
 
@@ -263,9 +262,11 @@ module llc_intake (
       if (!rst_n) begin
         stale_q <= 1'b0;
       end else if (fill_accept && fill_write_pointer_q == i[0]) begin
-        stale_q <= fill_offer_stale_q | accept_match;
-      end else if ((victim_taken && line_q == victim_taken_line)
-                   || (victim_enqueue && victim_enqueue_dirty && line_q == victim_enqueue_line)) begin
+        stale_q <= fill_offer_stale_q;
+      end else if ((victim_held_dirty[0] && line_q == victim_held_line[0])
+                   || (victim_held_dirty[1] && line_q == victim_held_line[1])
+                   || (victim_enqueue && victim_enqueue_dirty && line_q == victim_enqueue_line)
+                   || (taken_before_q && line_q == taken_before_line_q)) begin
         stale_q <= 1'b1;
       end
     end
