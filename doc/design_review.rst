@@ -428,7 +428,11 @@ this review.
        south band where the fill entries are placed.
      - medium
      - The flop is named ``fill_offer_stale_q`` so that the floorplan's
-       band takes it. Its slack is read in the layout run.
+       band takes it. After the clock tree of cbd07c9 the entries' marks,
+       which then compared the port with four victim lines, missed by
+       54.8 ps and the offer's flop by 17.8 ps (estimated wires, SS). In
+       ddb4d99 an entry compares its own registered line once accepted, and
+       only the offer compares with the port.
      - Layout run of the RTL.
    * - R25
      - The fill head, whose set bits already lead to the tag macro
@@ -440,7 +444,7 @@ this review.
        before the ECO stage, over two long wires. The marks are now
        registered in each fill entry, set at acceptance and while the fill
        waits, and the lookup reads the entry's mark at t+1, so no compare
-       lies on the issue path.
+       lies on the issue path (cbd07c9).
      - Layout run of the RTL; the bench's ``fills`` run.
    * - R26
      - The copy of the victims grows from 14 to 74 flops on the ungated

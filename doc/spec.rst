@@ -265,17 +265,18 @@ Victim-buffer hold
 Fill discard
    A FILL whose data predates a dirty copy of its line in the bank is
    discarded (*Interface of llc_bank*, section Operations, FILL step 1).
-   Each fill entry of the intake holds a stale mark, set when the fill is
-   accepted while a dirty victim of its line is held in the issue logic's
-   copy of the victims or is being enqueued, and set while the fill waits
-   when such a victim is enqueued or the copy drops it after its transfer.
-   The fill offered at the port is marked by a drop until it is accepted.
-   The copy drops a victim one cycle after its transfer, so the marks cover
-   every dirty victim made before the FILL issues and every one taken from
-   the edge before the fill is first offered. The entry holds the FILL until
-   its data write, and the compare at t+1 reads its mark beside the M hit.
-   The marks are registered beside the entries so that no compare lies on
-   the issue path. The stale bit travels with the FILL to t+2, where the
+   Each fill entry of the intake holds a stale mark. From the edge at which
+   the fill is accepted, the entry compares its line in every cycle with the
+   dirty victims held in the issue logic's copy of the victims, the one being
+   enqueued and the one taken in the cycle before, and a match sets the mark.
+   The fill offered at the port is marked, until it is accepted, by a dirty
+   victim of its line taken while it is offered, and the entry takes that
+   mark at acceptance. The copy holds a victim until one cycle after its
+   transfer, so the marks cover every dirty victim made before the FILL
+   issues and every one taken from the edge before the fill is first
+   offered. The entry holds the FILL until its data write, and the compare
+   at t+1 reads its mark beside the M hit. Only the offer compares with a
+   port, and no compare lies on the issue path. The stale bit travels with the FILL to t+2, where the
    FILL writes no tag, moves no position and makes no victim.
 
 Bank datapath

@@ -75,7 +75,7 @@ The RTL was frozen at a9b45c9. The changes since then each give their reason fro
 - Power comes from simulations without cell delays, so glitch power is not counted, and the BIST netlist simulation has no timing annotation (Verilator reads no SDF).
 - `make views-check` stops at the first corner whose comparison fails, so in release_1 only SS was compared.
 - The flops of `llc_sync` have no reset, so their outputs are unknown for two cycles after power-up.
-- The fill discard compares `fill_addr` with the lines of the held, enqueued and departing dirty victims (four 36-bit compares) into three new port registers, the offered fill's stale flag and each fill entry's (R24); their slack has not been read on a layout. The first form compared at issue, and missed setup by 241.7 ps at SS before the ECO stage in the layout of cfdf270 (R25). The Murphi pipeline model does not contain the discard; the message model and the bench's `fills` run check it.
+- The fill discard compares `fill_addr` with the line of the dirty victim just taken into a new port register, the offered fill's stale flag (R24); its slack has not been read on a routed layout. The first form compared at issue and missed setup by 241.7 ps at SS before the ECO stage in the layout of cfdf270 (R25); the second compared the port with four victim lines into the fill entries' marks and missed by 54.8 ps after the clock tree of cbd07c9 on estimated wires; ddb4d99 leaves one compare at the port. The Murphi pipeline model does not contain the discard; the message model and the bench's `fills` run check it.
 - A fill entry never written has an unknown line, so at gate level its stale flag can go unknown when a dirty victim leaves before the first fill; the flag is loaded at acceptance and read only while a fill waits (R27). The four-state reset simulation does not cover this case.
 - The MBIST status check (`tb/llc_bist_status_check.sv`) runs only in `make macro-probe`, since the bench given to sign-off may not reach inside the design; mutant 97 of a second draw of sign-off's `mutants` check (the controller's CLEAR state stuck in the logic of `bist_clear`) is caught only by that build's planted stuck cell (*Project checks*, Surviving mutants).
 - Verilator 5.046 was seen to run the statement that follows a `for` loop of task calls before the loop, in the bench; the bench sets such flags inside the called tasks, and other code of the bench may meet the same fault.
