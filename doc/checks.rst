@@ -258,7 +258,9 @@ On the RTL and bench of cfdf270 the check caught 26 of 30 and 15 of 20, with
 no survivor on a changed line, and the mutant on the fill's stale bit in the
 issue logic was caught by ``fills``. On cbd07c9, where the stale marks moved
 into the fill entries, it caught 26 of 30 and 16 of 20, all survivors on
-unchanged lines (3, 4, 14 and 28; 93, 94, 98 and 107). A second draw (``--seed 2``, 28 of 30
+unchanged lines (3, 4, 14 and 28; 93, 94, 98 and 107). On ddb4d99, where
+each entry compares its own line, it caught the same 26 and 16, again with
+every survivor on an unchanged line. A second draw (``--seed 2``, 28 of 30
 and 18 of 20) left mutant 97 in changed RTL: the match of the MBIST
 controller's CLEAR state stuck at 1 in the logic of ``bist_clear``, which
 clears the collars' fail flops at the end of a run, so a failing run reads

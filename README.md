@@ -4,7 +4,7 @@
 
 ![llc_bank after routing and the ECO stage, run full_8](runs/full_8.png)
 
-The design is **not signed off**. The RTL changed at cfdf270, which mends three faults, and at cbd07c9, which moves the fill discard's compares off the issue path (see RTL freeze). No layout of this RTL has been signed off: the layout of cfdf270, [full_9](runs/full_9.rst), routed clean but missed setup by 241.7 ps at SS on the new stale path before its ECO stage and was stopped for cbd07c9. The layout and sign-off figures in this section and the table come from the RTL of 4654465. The latest sign-off is that of [full_8](runs/full_8.rst): `make signoff` of commit 4654465 from a clean clone and an empty `build/`, in which a victim's credit comes back the cycle after its transfer so that `vict_ready` reaches no credit adder. Setup passes at SS in every mode (full_7: -7.7 ps on 2). Hold misses by 5.0 ps at FF on 1 of 27,900 endpoints and 7 pins are over the 320 ps slew limit at SS (worst 363 ps), both left by the ECO stage's routing. Sign-off ended `SIGNOFF FAIL llc_bank (not signed off): 24 passed; failed: clocks, electrical; open: slack`: `clocks` failed on one late port register (`u_core.u_victim_buffer.b_valid_q`, 73.1 ps from the mean at SS against 50 ps) and 6 register clock pins at 79.5 ps of slew at TT against 60 ps. `runs/signoff.csv` is renewed from full_8. Since then a patch stage (`make patch`, commit a023ff0) mends the last stragglers on the ECO stage's routed database with a few buffers. Its first run, [patch_1](runs/patch_1.rst) on full_8's build, then `make signoff` of d605e8e in the same clone, ended `SIGNOFF FAIL llc_bank (not signed off): 24 passed; failed: electrical; open: slack, clocks`, with `electrical` failed only on its pending row from full_8, which no longer applied and is removed (no pin over 320 ps). Hold misses by 1.4 ps at FF on 1 endpoint and setup by 4.8 ps at SS on 1 (`vict_ready` into the victim buffer), as the flow's extraction read; `clocks` misses on the victim buffer's valid registers, 53.1 ps from the mean at SS (73.1 in full_8; TT and FF now pass), and on 6 register clock pins at 86.8 ps of slew at TT (79.5 in full_8). `runs/signoff.csv` is renewed from patch_1. The project's steps did not run on patch_1.
+The design is **not signed off**. The RTL changed at cfdf270, which mends three faults, and at cbd07c9 and ddb4d99, which move the fill discard's compares off the issue path and away from the fill port (see RTL freeze). No layout of this RTL has been signed off: the layout of cfdf270, [full_9](runs/full_9.rst), routed clean but missed setup by 241.7 ps at SS on the new stale path before its ECO stage and was stopped for cbd07c9, whose own run was stopped after its clock tree for ddb4d99. The layout and sign-off figures in this section and the table come from the RTL of 4654465. The latest sign-off is that of [full_8](runs/full_8.rst): `make signoff` of commit 4654465 from a clean clone and an empty `build/`, in which a victim's credit comes back the cycle after its transfer so that `vict_ready` reaches no credit adder. Setup passes at SS in every mode (full_7: -7.7 ps on 2). Hold misses by 5.0 ps at FF on 1 of 27,900 endpoints and 7 pins are over the 320 ps slew limit at SS (worst 363 ps), both left by the ECO stage's routing. Sign-off ended `SIGNOFF FAIL llc_bank (not signed off): 24 passed; failed: clocks, electrical; open: slack`: `clocks` failed on one late port register (`u_core.u_victim_buffer.b_valid_q`, 73.1 ps from the mean at SS against 50 ps) and 6 register clock pins at 79.5 ps of slew at TT against 60 ps. `runs/signoff.csv` is renewed from full_8. Since then a patch stage (`make patch`, commit a023ff0) mends the last stragglers on the ECO stage's routed database with a few buffers. Its first run, [patch_1](runs/patch_1.rst) on full_8's build, then `make signoff` of d605e8e in the same clone, ended `SIGNOFF FAIL llc_bank (not signed off): 24 passed; failed: electrical; open: slack, clocks`, with `electrical` failed only on its pending row from full_8, which no longer applied and is removed (no pin over 320 ps). Hold misses by 1.4 ps at FF on 1 endpoint and setup by 4.8 ps at SS on 1 (`vict_ready` into the victim buffer), as the flow's extraction read; `clocks` misses on the victim buffer's valid registers, 53.1 ps from the mean at SS (73.1 in full_8; TT and FF now pass), and on 6 register clock pins at 86.8 ps of slew at TT (79.5 in full_8). `runs/signoff.csv` is renewed from patch_1. The project's steps did not run on patch_1.
 
 The run before it is [full_7](runs/full_7.rst): the ECO stage of commit e3fc73f on the routed database of [full_6](runs/full_6.rst) (made from an empty build, and bit for bit release 1.0's), then `signoff run`. It ended `SIGNOFF FAIL` with `slack` open and `clocks` and `record` failed only on the records (the pending row of `clocks`, which no longer failed, and the recorded setup figure); with the row removed, a repeat with `--record` was cut off by a machine stop, so no figures were recorded from full_7. Its figures: setup -7.7 ps at SS on 2 of 27,924 endpoints (`vict_ready` into `u_core.u_issue.victim_credit_q[1]` and `[0]`, 14.0 ps in all); `clocks` passed (port registers within 49.5 ps of the mean, clock-pin slew 37.9 ps) and hold passed at every corner. The project's power-ratio, drop and views steps were not run on full_7 and had not ended on full_8; their figures below are release 1.0's.
 
@@ -44,7 +44,7 @@ Commit 390d971, run [release_1](runs/release_1.rst): `make signoff` from a clean
 
 Closed: the specification, the interface and the reviews; the Murphi models; the RTL at full size with its reference model and bench, which passes, with mutants and coverage over their bars and the macro probes; the four-state reset simulation on the RTL and the final netlist; constraints by mode, which sign-off's `sdc`, `constrained` and `exceptions` pass item by item; synthesis, floorplan, power grid, scan with 16 chains, placement, the clock tree, routing with no DRC violation, the ECO stage, GDS and whole sign-off runs (full_1 to full_5, release_1); hold at every corner, slew and capacitance (release_1); power and IR at three loads and per BIST group, memory BIST, scan shift on the final netlist (release_1); the hand-off views written from the release database; `make signoff` from a clean checkout (release 1.0).
 
-Open without a row in `signoff/pending`, since no sign-off has run on it: the layout of the current RTL (cbd07c9). The figures below are of the RTL of 4654465, and `make signoff` has not run on cfdf270 or cbd07c9.
+Open without a row in `signoff/pending`, since no sign-off has run on it: the layout of the current RTL (ddb4d99). The figures below are of the RTL of 4654465, and `make signoff` has not run on cfdf270 or later.
 
 Open, each with its row in `signoff/pending`:
 
@@ -56,7 +56,7 @@ Open, each with its row in `signoff/pending`:
 
 ## RTL freeze
 
-The RTL was frozen at a9b45c9. The changes since then each give their reason from a report, a review finding or a failing test in their commit message: slot A and slot B on both output channels, the kept control copies, the APB crossing's reset fixes, and the issue logic's request checks made for both skid entries and selected by the read pointer (89575b4; pipeline and clock gating unchanged, proved equivalent to the logic before it). Then (a5efe38): each 64-bit write-data slice has its own copy of the fill index, for setup into the data macros (eco_3), and the APB request toggle is cleared in a block of its own, the same function, since four-state simulation read the synthesized form as unknown. A fresh review of the changed clock gating (R15 to R19 in the design review) took the skid entries back to their accept strobes. Then (b44ed98, 8351495), for setup at SS in full_4: the victim hold compares the skid entries with a copy of the victims' sets kept beside the issue logic, the write staging captures whenever the request head is a WRITE, and each 64-bit slice registers a response select and a victim select with the keep folded in. A fresh review of these changes (R20 to R22) found that the first form of the hold delayed requests to other sets while a victim waited, which 8351495 fixed and the bench's `backpressure` run now checks. Then (4654465), for setup at SS in full_7: a victim's credit comes back the cycle after its transfer, from the register that already drops the issue logic's copy of the victim's set, so `vict_ready` reaches no adder; pipeline and clock gating are unchanged, the bench passes 17 of 17, and the Murphi pipeline model, whose victim credit counts buffer occupancy, was not rerun. Then (cfdf270), three faults, each with a bench case that fails on the RTL before it: a FILL is discarded while a dirty victim of its line is in the bank or leaves while the fill is offered or waits (a second-miss fill had installed memory's old data after the dirty line was evicted or invalidated), the MBIST controller changes `fail` and the macro fail bits only two core cycles apart from `done` (a capture could show `done` with `fail` clear after a failing run), and the assertion module counts operations from reset, so that requests accepted before a cancelled BIST run no longer trip `tag_reads_match`. Then (cbd07c9), for setup in full_9: the fill's stale marks are registered in each fill entry and read by the lookup at t+1, with the same rule at the ports. Pipeline depth, stalls and clock gating are unchanged; a fresh review of the discard (R23 to R28 in the design review) found no fault in the RTL, and the Murphi message model now holds the discard in place of the assumption that set such fills aside.
+The RTL was frozen at a9b45c9. The changes since then each give their reason from a report, a review finding or a failing test in their commit message: slot A and slot B on both output channels, the kept control copies, the APB crossing's reset fixes, and the issue logic's request checks made for both skid entries and selected by the read pointer (89575b4; pipeline and clock gating unchanged, proved equivalent to the logic before it). Then (a5efe38): each 64-bit write-data slice has its own copy of the fill index, for setup into the data macros (eco_3), and the APB request toggle is cleared in a block of its own, the same function, since four-state simulation read the synthesized form as unknown. A fresh review of the changed clock gating (R15 to R19 in the design review) took the skid entries back to their accept strobes. Then (b44ed98, 8351495), for setup at SS in full_4: the victim hold compares the skid entries with a copy of the victims' sets kept beside the issue logic, the write staging captures whenever the request head is a WRITE, and each 64-bit slice registers a response select and a victim select with the keep folded in. A fresh review of these changes (R20 to R22) found that the first form of the hold delayed requests to other sets while a victim waited, which 8351495 fixed and the bench's `backpressure` run now checks. Then (4654465), for setup at SS in full_7: a victim's credit comes back the cycle after its transfer, from the register that already drops the issue logic's copy of the victim's set, so `vict_ready` reaches no adder; pipeline and clock gating are unchanged, the bench passes 17 of 17, and the Murphi pipeline model, whose victim credit counts buffer occupancy, was not rerun. Then (cfdf270), three faults, each with a bench case that fails on the RTL before it: a FILL is discarded while a dirty victim of its line is in the bank or leaves while the fill is offered or waits (a second-miss fill had installed memory's old data after the dirty line was evicted or invalidated), the MBIST controller changes `fail` and the macro fail bits only two core cycles apart from `done` (a capture could show `done` with `fail` clear after a failing run), and the assertion module counts operations from reset, so that requests accepted before a cancelled BIST run no longer trip `tag_reads_match`. Then (cbd07c9), for setup in full_9: the fill's stale marks are registered in each fill entry and read by the lookup at t+1, with the same rule at the ports; then (ddb4d99), for setup on the fill port after the clock tree, a waiting entry compares its own line with the victims, and only the offer compares with the port. Pipeline depth, stalls and clock gating are unchanged; a fresh review of the discard (R23 to R28 in the design review) found no fault in the RTL, and the Murphi message model now holds the discard in place of the assumption that set such fills aside.
 
 ## Known weaknesses
 
