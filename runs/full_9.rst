@@ -67,3 +67,15 @@ of cbd07c9 started at 07:06.
 
 Not done: no layout picture was taken of this run's routed database, and no
 sign-off, power or project step ran on it.
+
+The run of cbd07c9
+------------------
+
+The same flow on cbd07c9 started at 07:06 and was stopped during global
+routing at 07:52. A timing session on its clock-tree database (estimated
+wires, func at SS) read the new paths: the stale bit into t+2 met with
+474.3 ps to spare, but the fill entries' marks, which then compared
+``fill_addr`` with four victim lines at acceptance, missed by 54.8 ps (flops
+clocked 102 ps before the mean of ``clk``, against the port budget counted
+from the mean), and the offer's mark by 17.8 ps. ddb4d99 leaves only the
+offer's compare at the port; its run started at 07:53.
