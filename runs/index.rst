@@ -409,6 +409,16 @@ full_2 give sign-off's figures on the extracted layout.
      - 0
      - 0
      - 33,902 um2 of cells
+   * - `full_10 <full_10.rst>`_
+     - ddb4d99: the fill's stale marks compared inside the fill entries
+     - flow from an empty build through detailed routing (0 violations, no overflow) and the ECO stage's repair; ended during the ECO stage's detailed routing; no sign-off
+     - 45,322 after synthesis; 57,472 after global routing; 326 added by the ECO stage
+     - -17.7 on 20 (flow's extraction, SS, before the ECO stage)
+     - not read
+     - -10.4 on 73 (flow, FF, before the ECO stage); 119 slew pins
+     - 0
+     - 0
+     - 33,962 um2 of cells
 
 Records of checks on the layout of full_2 that are not flow runs:
 
