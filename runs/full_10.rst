@@ -8,9 +8,9 @@ What ran
 clone of the RTL, constraints and flow of ddb4d99 (the three mended faults,
 with the fill's stale marks compared inside the fill entries), with an empty
 ``build/``, from 07:53 UTC on 2026-12-24, with CI and mutant runs beside it
-for part of the time. The run was ended during the ECO stage's detailed
-routing, before the stage wrote its database, so no patch stage, sign-off,
-power or project step ran on it, and no layout picture was taken.
+for part of the time. The run was ended at 10:20 in the patch stage, after
+the ECO stage had written its database, so no sign-off, power or project
+step ran on it, and no layout picture was taken.
 
 Flow stages (elapsed, from the flow's logs): synthesis 0.8 min (45,322
 cells), floorplan 0.8 min, global placement 5.6 min, resizing 2.1 min,
@@ -30,6 +30,15 @@ database, then estimated wires for the nets that it changes)::
     eco: clock clk after 12 chains, 31 buffers : 4945 port registers from -37.7 to +38.7 ps of the mean
     eco: setup repair, unrouted nets estimated: slow setup 0.0 ps 0, fast setup 0.0 ps 0, slow hold 0.0 ps 0, fast hold 0.0 ps 0, slew 0 pins
     eco: cells: 326 added, 0 removed, 6 resized, 12 swapped to another vt
+    eco: step detailed route: 37.3 min, peak 33.6 GB
+    eco: routing violations: 0
+    eco: after: slow setup -41.0 ps 54, fast setup 0.0 ps 0, slow hold 0.0 ps 0, fast hold -4.0 ps 6, slew 9 pins
+    eco: vt swaps: slow setup -37.9 ps 27, fast setup 0.0 ps 0, slow hold 0.0 ps 0, fast hold -4.0 ps 6, slew 9 pins
+
+The patch stage's first report, on the ECO stage's database::
+
+    eco: before: port registers from -39.0 to +44.9 ps of the mean, 0 beyond 45 ps (worst by 0.0)
+    eco: before: 3 register clock pins over 64 ps of slew at any corner (worst 121.0)
 
 Before the ECO stage the 20 setup misses at SS (a timing session on the
 same database and extraction) were the fill head into the tag macros'
@@ -66,6 +75,9 @@ estimated wires and is not among the misses after routing.
      - -81.3 to +68.5 ps
      - -52.9 to +50.5 ps
 
-Not done: the ECO stage's routing and its checks after routing, the patch
-stage, sign-off and the project's steps. ``make signoff`` of ddb4d99 from a
+As in full_8, the ECO stage's own routing undoes much of its repair on
+estimated wires (setup -41.0 ps on 54 after routing, -37.9 ps on 27 after
+its Vt swaps); the endpoints after routing were not read.
+
+Not done: the rest of the patch stage, sign-off and the project's steps. ``make signoff`` of ddb4d99 from a
 clean checkout is the next run.

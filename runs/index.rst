@@ -411,7 +411,7 @@ full_2 give sign-off's figures on the extracted layout.
      - 33,902 um2 of cells
    * - `full_10 <full_10.rst>`_
      - ddb4d99: the fill's stale marks compared inside the fill entries
-     - flow from an empty build through detailed routing (0 violations, no overflow) and the ECO stage's repair; ended during the ECO stage's detailed routing; no sign-off
+     - flow from an empty build through the ECO stage (0 violations, no overflow; after it setup -37.9 ps on 27 and hold -4.0 ps on 6 at FF, 9 slew pins, flow's extraction); ended in the patch stage; no sign-off
      - 45,322 after synthesis; 57,472 after global routing; 326 added by the ECO stage
      - -17.7 on 20 (flow's extraction, SS, before the ECO stage)
      - not read

@@ -4,7 +4,7 @@
 
 ![llc_bank after routing and the ECO stage, run full_8](runs/full_8.png)
 
-The design is **not signed off**. The RTL changed at cfdf270, which mends three faults, and at cbd07c9 and ddb4d99, which move the fill discard's compares off the issue path and away from the fill port (see RTL freeze). No layout of this RTL has been signed off: the layout of cfdf270, [full_9](runs/full_9.rst), routed clean but missed setup by 241.7 ps at SS on the new stale path before its ECO stage and was stopped for cbd07c9, whose own run was stopped after its clock tree for ddb4d99. The layout of ddb4d99, [full_10](runs/full_10.rst), routed clean with setup -17.7 ps on 20 endpoints at SS before its ECO stage (full_8: -33.8 ps on 25), none of them on the fill discard, and its port registers within -52.9 and +50.5 ps of the mean (-37.7 to +38.7 after the ECO stage's clock step); it was ended in the ECO stage's detailed routing, so no sign-off ran on it. The layout and sign-off figures in this section and the table come from the RTL of 4654465. The latest sign-off is that of [full_8](runs/full_8.rst): `make signoff` of commit 4654465 from a clean clone and an empty `build/`, in which a victim's credit comes back the cycle after its transfer so that `vict_ready` reaches no credit adder. Setup passes at SS in every mode (full_7: -7.7 ps on 2). Hold misses by 5.0 ps at FF on 1 of 27,900 endpoints and 7 pins are over the 320 ps slew limit at SS (worst 363 ps), both left by the ECO stage's routing. Sign-off ended `SIGNOFF FAIL llc_bank (not signed off): 24 passed; failed: clocks, electrical; open: slack`: `clocks` failed on one late port register (`u_core.u_victim_buffer.b_valid_q`, 73.1 ps from the mean at SS against 50 ps) and 6 register clock pins at 79.5 ps of slew at TT against 60 ps. `runs/signoff.csv` is renewed from full_8. Since then a patch stage (`make patch`, commit a023ff0) mends the last stragglers on the ECO stage's routed database with a few buffers. Its first run, [patch_1](runs/patch_1.rst) on full_8's build, then `make signoff` of d605e8e in the same clone, ended `SIGNOFF FAIL llc_bank (not signed off): 24 passed; failed: electrical; open: slack, clocks`, with `electrical` failed only on its pending row from full_8, which no longer applied and is removed (no pin over 320 ps). Hold misses by 1.4 ps at FF on 1 endpoint and setup by 4.8 ps at SS on 1 (`vict_ready` into the victim buffer), as the flow's extraction read; `clocks` misses on the victim buffer's valid registers, 53.1 ps from the mean at SS (73.1 in full_8; TT and FF now pass), and on 6 register clock pins at 86.8 ps of slew at TT (79.5 in full_8). `runs/signoff.csv` is renewed from patch_1. The project's steps did not run on patch_1.
+The design is **not signed off**. The RTL changed at cfdf270, which mends three faults, and at cbd07c9 and ddb4d99, which move the fill discard's compares off the issue path and away from the fill port (see RTL freeze). No layout of this RTL has been signed off: the layout of cfdf270, [full_9](runs/full_9.rst), routed clean but missed setup by 241.7 ps at SS on the new stale path before its ECO stage and was stopped for cbd07c9, whose own run was stopped after its clock tree for ddb4d99. The layout of ddb4d99, [full_10](runs/full_10.rst), routed clean with setup -17.7 ps on 20 endpoints at SS before its ECO stage (full_8: -33.8 ps on 25), none of them on the fill discard, and its port registers within -52.9 and +50.5 ps of the mean (-37.7 to +38.7 after the ECO stage's clock step); after the ECO stage's routing (0 violations) setup was -37.9 ps on 27 and hold -4.0 ps on 6 at FF by the flow's extraction; it was ended in the patch stage, so no sign-off ran on it. The layout and sign-off figures in this section and the table come from the RTL of 4654465. The latest sign-off is that of [full_8](runs/full_8.rst): `make signoff` of commit 4654465 from a clean clone and an empty `build/`, in which a victim's credit comes back the cycle after its transfer so that `vict_ready` reaches no credit adder. Setup passes at SS in every mode (full_7: -7.7 ps on 2). Hold misses by 5.0 ps at FF on 1 of 27,900 endpoints and 7 pins are over the 320 ps slew limit at SS (worst 363 ps), both left by the ECO stage's routing. Sign-off ended `SIGNOFF FAIL llc_bank (not signed off): 24 passed; failed: clocks, electrical; open: slack`: `clocks` failed on one late port register (`u_core.u_victim_buffer.b_valid_q`, 73.1 ps from the mean at SS against 50 ps) and 6 register clock pins at 79.5 ps of slew at TT against 60 ps. `runs/signoff.csv` is renewed from full_8. Since then a patch stage (`make patch`, commit a023ff0) mends the last stragglers on the ECO stage's routed database with a few buffers. Its first run, [patch_1](runs/patch_1.rst) on full_8's build, then `make signoff` of d605e8e in the same clone, ended `SIGNOFF FAIL llc_bank (not signed off): 24 passed; failed: electrical; open: slack, clocks`, with `electrical` failed only on its pending row from full_8, which no longer applied and is removed (no pin over 320 ps). Hold misses by 1.4 ps at FF on 1 endpoint and setup by 4.8 ps at SS on 1 (`vict_ready` into the victim buffer), as the flow's extraction read; `clocks` misses on the victim buffer's valid registers, 53.1 ps from the mean at SS (73.1 in full_8; TT and FF now pass), and on 6 register clock pins at 86.8 ps of slew at TT (79.5 in full_8). `runs/signoff.csv` is renewed from patch_1. The project's steps did not run on patch_1.
 
 The run before it is [full_7](runs/full_7.rst): the ECO stage of commit e3fc73f on the routed database of [full_6](runs/full_6.rst) (made from an empty build, and bit for bit release 1.0's), then `signoff run`. It ended `SIGNOFF FAIL` with `slack` open and `clocks` and `record` failed only on the records (the pending row of `clocks`, which no longer failed, and the recorded setup figure); with the row removed, a repeat with `--record` was cut off by a machine stop, so no figures were recorded from full_7. Its figures: setup -7.7 ps at SS on 2 of 27,924 endpoints (`vict_ready` into `u_core.u_issue.victim_credit_q[1]` and `[0]`, 14.0 ps in all); `clocks` passed (port registers within 49.5 ps of the mean, clock-pin slew 37.9 ps) and hold passed at every corner. The project's power-ratio, drop and views steps were not run on full_7 and had not ended on full_8; their figures below are release 1.0's.
 
