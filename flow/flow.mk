@@ -131,10 +131,27 @@ $(FLOW_WORK)/patch.odb: $(FLOW_WORK)/patch.sha
 	$(PATCH_ORFS) PATCH_DATABASE=$(abspath $(FLOW_WORK)/eco.odb) \
 	  PATCH_SPEF=$(abspath $(FLOW_ECO_RESULTS)/5_5_eco.spef) RUN_SCRIPT=$(abspath flow/patch.tcl) \
 	  RUN_LOG_NAME_STEM=5_6_patch run
-	$(PATCH_ORFS) RUN_SCRIPT=$(abspath flow/patch_route.tcl) RUN_LOG_NAME_STEM=5_6_patch_route run
+	# a routing that stops on pins without an access point (DRT-1231) is run again with their nets stripped
+	# (flow/patch_route.tcl says why), at most four times, and only while each attempt names a pin not named before
+	rm -f $(PATCH_STRIP_PINS)
+	for attempt in 1 2 3 4; do \
+	  if $(PATCH_ORFS) PATCH_STRIP_PINS=$(abspath $(PATCH_STRIP_PINS)) RUN_SCRIPT=$(abspath flow/patch_route.tcl) \
+	    RUN_LOG_NAME_STEM=5_6_patch_route run; then exit 0; fi; \
+	  cp $(PATCH_ROUTE_LOG) $(PATCH_ROUTE_LOG).$$attempt; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(PATCH_ROUTE_LOG)); \
+	  if [ -z "$$pins" ]; then echo "patch: routing failed without DRT-1231"; exit 1; fi; \
+	  for pin in $$pins; do \
+	    if grep -qxF -- "$$pin" $(PATCH_STRIP_PINS) 2>/dev/null; then echo "patch: $$pin named again"; exit 1; fi; \
+	    echo "$$pin" >> $(PATCH_STRIP_PINS); \
+	  done; \
+	  echo "patch: routing attempt $$attempt stopped on DRT-1231 at: $$pins"; \
+	done; echo "patch: four routing attempts failed"; exit 1
 	cp $(FLOW_ECO_REPORTS)/5_6_patch.rpt $(FLOW_WORK)/patch.rpt
 	cp $(FLOW_ECO_RESULTS)/5_6_patch.sdc $(FLOW_WORK)/patch.sdc
 	cp $(FLOW_ECO_RESULTS)/5_6_patch.odb $@
+
+PATCH_STRIP_PINS = $(FLOW_ECO_RESULTS)/5_6_patch_strip_pins.txt
+PATCH_ROUTE_LOG = $(FLOW_WORK)/logs/asap7/llc_bank/eco/5_6_patch_route.log
 
 # the flow's finishing steps start from 5_route.odb and .sdc, so the patch stage's result takes those names in its variant
 $(FLOW_WORK)/final.odb: $(FLOW_WORK)/final.sha

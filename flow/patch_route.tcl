@@ -13,8 +13,42 @@ read_db $::env(RESULTS_DIR)/5_6_patch_placed.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 eco_step "read"
 
+# A detailed routing that keeps the other wires computes pin access only for the pins of nets without wires, and
+# stops with DRT-1231 when it must rip up a kept net at a pin that it has no access point for (in the first run of this
+# stage on full_10, the scan enable pin of a response queue register, far from any changed cell). The make rule then
+# lists each such pin in PATCH_STRIP_PINS and runs this session again from the same placed database: the nets on those
+# pins lose their wires here and are routed again from the guides that they keep from the ECO stage's global route.
+set block [ord::get_db_block]
+set stripped {}
+if {[info exists ::env(PATCH_STRIP_PINS)] && [file exists $::env(PATCH_STRIP_PINS)]} {
+  set file [open $::env(PATCH_STRIP_PINS)]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name $names {
+    set cut [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "patch: no instance for pin $name in $::env(PATCH_STRIP_PINS)"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "patch: no connected pin $name"
+    }
+    set net [$iterm getNet]
+    if {[lsearch -exact $stripped [$net getName]] >= 0} continue
+    if {[llength [$net getGuides]] == 0} {
+      error "patch: net [$net getName] on $name has no global route guide"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend stripped [$net getName]
+  }
+}
+eco_note "nets stripped for pin access: [llength $stripped] $stripped"
+
 set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" \
       && [$net getITermCount] + [$net getBTermCount] > 1} {
     incr unrouted
