@@ -8,17 +8,16 @@ pins on M9, and runs its core at 1.0 GHz at the SS corner. Its behaviour at
 the ports is given in *Interface of llc_bank*. This document gives what the
 chip needs to place, supply, clock and time it.
 
-The block is not signed off. Release 1.0 (run release_1, ``make signoff``
-from a clean checkout of commit 390d971) ended in SIGNOFF OPEN with setup
-missing by 38.0 ps at SS on 16 endpoints, one port register of ``clk`` 54.2
-ps from the mean against 50 ps, and one register clock pin at 80.9 ps of slew
-at TT; hold passes at every corner. The views are written from that database.
-The next section gives the release's figures that the chip uses; the
-sections after it were written from run full_2 and keep its figures, where
-they say so.
+The block is not signed off. Its latest layout, run full_10 (the RTL of
+ddb4d99, ``make signoff`` of commit 64c6f4a), misses setup by 39.2 ps at SS
+on 32 endpoints, 31 of them ``vict_ready`` into the victim buffer's output
+data; hold, slew and the clock checks pass at every corner. The views are
+written from that database. The next section gives that run's figures that
+the chip uses; the sections after it were written from run full_2 and keep
+its figures, where they say so.
 
-Release 1.0 figures
--------------------
+Figures of run full_10
+----------------------
 
 Mean clock arrival at the block's registers in sign-off's timing (with the
 budgets' driver on the clock pin and the derates), in ps:
@@ -31,21 +30,22 @@ budgets' driver on the clock pin and the derates), in ps:
      - TT
      - FF
    * - ``clk``
-     - 607.9
-     - 455.7
-     - 370.9
+     - 654.0
+     - 490.9
+     - 399.5
    * - ``pclk``
-     - 111.7
-     - 80.8
-     - 64.3
+     - 112.3
+     - 81.4
+     - 64.8
    * - ``tck``
-     - 123.4
-     - 89.7
-     - 72.0
+     - 114.7
+     - 84.0
+     - 67.5
 
-The project's clock report puts the port registers of ``clk`` from -40.9 to
-+54.2 ps of the mean at SS and from -20.9 to +46.5 ps at FF, with 110.2 ps of
-register skew at SS.
+These are the means over each clock's port registers that sign-off's
+``clocks`` check reports. The project's clock report puts the port registers
+of ``clk`` from -38.1 to +45.2 ps of the mean at SS and from -24.7 to +35.0 ps
+at FF, with 137.3 ps of register skew at SS.
 
 Power at TT with sign-off's TT extraction (*Power and static IR drop of
 llc_bank*), in mW:
@@ -57,23 +57,23 @@ llc_bank*), in mW:
      - standard cells
      - macros, rated
    * - full load (the workload run)
-     - 19.220
+     - 19.468
      - 37.58
    * - a quarter of the request rate
-     - 9.561
+     - 10.070
      - 12.21
    * - idle
-     - 2.331
+     - 2.989
      - 0.85
 
-Sign-off's own power figure at full load is 80.14 mW (with the macros' Liberty
+Sign-off's own power figure at full load is 80.37 mW (with the macros' Liberty
 power added to the configured macro power). Sign-off's ``ir`` check reads
-1.99% (13.9 mV) of drop at that power, and the project's analysis with the
+2.00% (14.0 mV) of drop at that power, and the project's analysis with the
 same inputs 2.00% on ``VDD`` and 1.91% on ``VSS``, against 2.4%: the block
 leaves 0.40 points (2.8 mV at 0.7 V) of the specification's 2.4% for any drop
 between the bumps and its straps. ``make views-check`` compared the timing
-model with the block at SS only: every port within 2.6 ps for setup but
-``scan_out[0]``, 16.0 ps apart.
+model with the block at SS only: every port within 1.8 ps for setup but
+``scan_out[0]``, 17.0 ps apart.
 
 Views
 -----

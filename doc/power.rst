@@ -9,7 +9,8 @@ idle (``+test=idle``). The specification limits standard-cell power at idle to
 drop of each rail to 2.4% of the supply at the workload's power. Power is
 taken at the typical corner (0.7 V, 25 C), the corner of the specification's
 power analysis, with sign-off's extraction of that corner. The tables below
-belong to release 1.0 (run release_1, ``make signoff`` of commit 390d971);
+and the figures in the text belong to run full_10 (``make signoff`` of commit
+64c6f4a on the layout of the RTL of ddb4d99) unless they name another run;
 the section on agreement with sign-off belongs to run full_2.
 
 Activity
@@ -84,19 +85,21 @@ Parts across the loads
 
 At a quarter of the request rate the root gate stays open, so the clock
 network between the root gate and the group gates runs as at full load. In
-release 1.0 that part (the trunk below the root gate, the balancing and delay
-buffers ahead of the group gates, 165 balancing buffers by the clock report,
-and the gates' own clock pins) draws 2.65 mW at both loads, and the branch
-ahead of the root gate another 1.45 mW at a quarter of the rate. Together they
-are 4.10 mW, 43% of the quarter-rate figure. The registers, logic and hold
-buffers scale with the traffic and draw 37% of their full-load power, and the
-clock branches below the group gates 29%. Without the 4.10 mW the
-quarter-rate figure would be 28% of full load. The limit of 40% (7.69 mW) is
-met only if the clock network above the group gates falls to about 2.2 mW at
-this load, which needs the root gate to close between requests or the
-balancing and delay buffers to sit below the group gates. At idle the root
-gate is closed and only the branch ahead of it keeps running (1.40 mW), which
-is 60% of the idle figure.
+full_10 that part (the trunk below the root gate, the balancing and delay
+buffers ahead of the group gates, and the gates' own clock pins) draws 2.67 mW
+at both loads, and the branch ahead of the root gate another 1.79 mW at a
+quarter of the rate. Together they are 4.46 mW, 44% of the quarter-rate
+figure. The registers, logic and hold buffers scale with the traffic and draw
+39% of their full-load power, and the clock branches below the group gates
+29%. Without the 4.46 mW the quarter-rate figure would be 29% of full load.
+The limit of 40% (7.79 mW) is met only if the clock network above the group
+gates falls to about 2.2 mW at this load, which needs the root gate to close
+between requests or the balancing and delay buffers to sit below the group
+gates. At idle the root gate is closed and only the branch ahead of it keeps
+running (1.75 mW, against 1.40 mW in release 1.0), which is 58% of the idle
+figure and puts idle at 15.35% of full load, over the limit of 15%. That
+branch clocks 145 flops on every edge in full_10 and 45 in release 1.0; which
+registers the 100 more are was not read.
 
 Static IR drop
 --------------
@@ -110,7 +113,7 @@ at its measured access rate. A BIST group puts its macros at one access a
 cycle, with at most two data macros, and stops the others. Its standard cells
 draw their power in the first March C- pass of the bench's BIST run
 (``+test=bist``, traced on the netlist and counted from 3,572.2 to 13,815.2 ns,
-while ``bist_active`` is set), 10.10 mW in all in release 1.0. In that pass each data macro
+while ``bist_active`` is set), 10.52 mW in all in full_10. In that pass each data macro
 is accessed in 25% of the cycles (measured on full_2), one group after the other, which confirms
 that only one group runs at a time. The case ``signoff`` repeats sign-off's inputs (its power report and its
 ``macro_mw`` figures) to compare the flow's analysis with sign-off's ``ir``
@@ -118,12 +121,11 @@ check on the same database.
 
 .. include:: generated/ir_drop.rst
 
-Every case passes. In release 1.0, at full load the drop is 1.53% on VDD and
-1.57% on VSS with the macros at their measured rates, and 2.00% and 1.91%
+Every case passes. In full_10, at full load the drop is 1.47% on VDD and
+1.41% on VSS with the macros at their measured rates, and 2.00% and 1.91%
 with sign-off's own figures, which give every copy of a macro the rate of its
-busiest copy. The worst BIST group is group 1 (bank 1, tag 1 and the counter
-file), at 1.42% on VDD and 1.50% on VSS. Sign-off's ``ir`` check of release
-1.0 read 1.99% (13.9 mV) at full load.
+busiest copy. The worst BIST group is group 2, at 1.49% on VDD and 0.86% on
+VSS. Sign-off's ``ir`` check of full_10 read 2.00% (14.0 mV) at full load.
 
 ``make ir-grid`` runs the same script on the floorplan, where the standard-cell
 power is spread over the tap cells. It serves before placement, with
@@ -184,7 +186,7 @@ Limitations
 - The whole-run windows include reset, initialization and warm-up. Over the
   load phases alone (from the first accepted request to 40 quiet cycles after
   the last transfer, and for idle from 200 quiet cycles to the next transfer)
-  the same annotation gives 20.813 mW at full load, 49.73% at a quarter of the
-  rate and 4.65% at idle.
+  the same annotation gave 20.813 mW at full load, 49.73% at a quarter of the
+  rate and 4.65% at idle in run power_1 (on full_2); not measured on full_10.
 - A BIST group's standard-cell power is the average over the whole March C-
   pass, not that of the group's own stretch.

@@ -410,12 +410,12 @@ full_2 give sign-off's figures on the extracted layout.
      - 0
      - 33,902 um2 of cells
    * - `full_10 <full_10.rst>`_
-     - ddb4d99: the fill's stale marks compared inside the fill entries
-     - flow from an empty build through the ECO stage (0 violations, no overflow; after it setup -37.9 ps on 27 and hold -4.0 ps on 6 at FF, 9 slew pins, flow's extraction); ended in the patch stage; no sign-off
-     - 45,322 after synthesis; 57,472 after global routing; 326 added by the ECO stage
-     - -17.7 on 20 (flow's extraction, SS, before the ECO stage)
-     - not read
-     - -10.4 on 73 (flow, FF, before the ECO stage); 119 slew pins
+     - ddb4d99: the fill's stale marks compared inside the fill entries; patch stage and sign-off by make signoff of 64c6f4a on the same build
+     - flow from an empty build through the ECO stage (0 violations, no overflow), then the patch stage (35 cells, 0 violations), GDS and sign-off: SIGNOFF FAIL (clocks on a stale pending row; slack open), then OPEN with the rows renewed
+     - 45,322 after synthesis; 57,472 after global routing; 60,057 placed at sign-off
+     - -39.2 on 32 (sign-off, SS); -17.7 on 20 before the ECO stage (flow)
+     - -350.5 (sign-off, SS)
+     - +1.4 (sign-off, FF); 0 slew pins over 320 ps
      - 0
      - 0
      - 33,962 um2 of cells
