@@ -98,8 +98,12 @@ between requests or the balancing and delay buffers to sit below the group
 gates. At idle the root gate is closed and only the branch ahead of it keeps
 running (1.75 mW, against 1.40 mW in release 1.0), which is 58% of the idle
 figure and puts idle at 15.35% of full load, over the limit of 15%. That
-branch clocks 145 flops on every edge in full_10 and 45 in release 1.0; which
-registers the 100 more are was not read.
+branch clocks 145 flops on every edge in full_10 and 45 in release 1.0. The
+100 more are mainly registers of the fill discard that the RTL clocks on the
+ungated clock: the issue logic's held victim lines (72 flops, where 14 held
+only the victims' sets before) and the intake's ``taken_before_line_q`` (36),
+as a trace of each flop's clock net to a clock gate or the port on the final
+database of full_10 reads.
 
 Static IR drop
 --------------

@@ -208,7 +208,14 @@ Project steps of ``make signoff``:
        5 ps); FF and TT not compared
 
 At idle, the clock network ahead of the root gate drew 1.75 mW (1.40 in
-release 1.0) and 145 flops were clocked on every edge (45 in release 1.0);
-which registers the 100 more are was not read. At a quarter of the rate, the
+release 1.0) and 145 flops were clocked on every edge (45 in release 1.0).
+A script run by hand on the final database (not committed) traced each flop's
+clock net through buffers to a clock gate or a port: of the 243 flops that
+reach a clock port ungated (``clk``, ``pclk`` and ``tck`` together), the
+largest groups on ``clk`` are
+``u_core.u_issue.victim_held_line`` (the held victim lines, 72 flops; the
+held copy kept 14 bits of sets before cfdf270) and
+``u_core.u_intake.taken_before_line_q`` (36, new in ddb4d99), the rest single
+control bits. At a quarter of the rate, the
 clock cells between the root gate and the group gates drew 2.67 mW, as at
 full load.

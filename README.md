@@ -46,7 +46,7 @@ Open, each with its row in `signoff/pending`:
 
 - Setup at SS: -39.2 ps on 32 endpoints in full_10. 31 are `vict_ready` into `u_core.u_victim_buffer.out_data` bits 16 to 70: the port's buffers drive 82 loads, and on the worst path the last select gate's line reads 176 ps with its wire. Before the ECO stage the flow's extraction read -17.7 ps on 20; the ECO stage's repair is made on estimated wires, and its own routing left -37.9 ps on 27 (after its Vt swaps), which the patch stage does not repair. Earlier attempts at setup: the RTL changes of b44ed98, 8351495 and 4654465, the clock pass of c5faaaa, [eco_5](runs/eco_5.rst), and the ECO stage's clock step and Vt-swap pass (full_7, -7.7 ps on 2; full_8 +1.4 ps on the RTL of 4654465).
 - Standard-cell power at a quarter of the request rate is 51.72% of full load against 40% (release_1 49.74%; the attempts at it are recorded in [eco_3](runs/eco_3.rst) and [power_1](runs/power_1.rst)). The clock network between the root gate and the group gates draws the same 2.67 mW at both loads, since the root gate stays open at that rate (*Power and static IR drop of llc_bank*).
-- Standard-cell power at idle is 15.35% of full load against 15% (release_1 12.13%): the clock network ahead of the root gate draws 1.75 mW at idle (1.40 in release_1) and clocks 145 flops on every edge (45 in release_1). Which registers of the RTL changes since release 1.0 the 100 more are was not read.
+- Standard-cell power at idle is 15.35% of full load against 15% (release_1 12.13%): the clock network ahead of the root gate draws 1.75 mW at idle (1.40 in release_1) and clocks 145 flops on every edge (45 in release_1). The 100 more are mainly registers of the fill discard, which the RTL clocks on the ungated clock: the issue logic's held victim lines (`u_core.u_issue.held_line_q`, named `victim_held_line` in the netlist, 72 flops, where 14 held only the sets before cfdf270) and `u_core.u_intake.taken_before_line_q` (36); putting them behind a group gate is an RTL change that has not been made.
 - The timing model puts `scan_out[0]` 17.0 ps from the block's own timing at SS (tolerance 5 ps); FF and TT were not compared.
 
 ## RTL freeze
