@@ -432,8 +432,9 @@ this review.
        which then compared the port with four victim lines, missed by
        54.8 ps and the offer's flop by 17.8 ps (estimated wires, SS). In
        ddb4d99 an entry compares its own registered line once accepted, and
-       only the offer compares with the port.
-     - Layout run of the RTL.
+       only the offer compares with the port. At sign-off of run full_10
+       (ddb4d99) no stale mark is among the setup misses.
+     - Sign-off of run full_10.
    * - R25
      - The fill head, whose set bits already lead to the tag macro
        address, now also feeds three 36-bit compares on the way to the
@@ -448,10 +449,16 @@ this review.
      - Layout run of the RTL; the bench's ``fills`` run.
    * - R26
      - The copy of the victims grows from 14 to 74 flops on the ungated
-       clock, with three more in the intake, about 0.5% of the flops.
-     - low
-     - Accepted; the gated share stays far above its target.
-     - ``scripts/design_figures.tcl``
+       clock, and ddb4d99 adds 36 line bits and a few marks in the intake,
+       about 1% of the flops.
+     - medium
+     - Accepted at review for the gated share, which stays far above its
+       target (98.1% in run full_10). The layout shows the cost at idle:
+       in full_10 the clock network ahead of the root gate clocks 145
+       flops on every edge (45 in release 1.0), and standard-cell power at
+       idle is 15.35% of full load, over the 15% limit. Open: these
+       registers behind a group gate.
+     - ``scripts/design_figures.tcl``; ``make power-ratio``
    * - R27
      - A skid entry never written has an unknown line, so at gate level its
        stale flop can go unknown when a dirty victim leaves before the
