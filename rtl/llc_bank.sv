@@ -435,6 +435,7 @@ module llc_bank #(
   ) u_checks (
     .clk           (clk),
     .rst_n         (rst_n),
+    .core_rst_n    (core_rst_n),
     .req_valid     (req_valid),
     .req_ready     (req_ready),
     .req_opcode    (req_opcode),

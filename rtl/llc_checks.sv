@@ -3,6 +3,7 @@ module llc_checks #(
 ) (
   input logic         clk,
   input logic         rst_n,
+  input logic         core_rst_n,
   input logic         req_valid,
   input logic         req_ready,
   input logic [1:0]   req_opcode,
@@ -254,13 +255,15 @@ module llc_checks #(
 
   // Counted from reset and never cleared, so that operations accepted before a BIST run or initialization and
   // issued after it still meet their macro reads. The macro side leaves out the BIST collars' own accesses and the
-  // initialization's recency writes; the initialization writes tags only, which are not tag reads.
+  // initialization's recency writes; the initialization writes tags only, which are not tag reads. The counters are
+  // cleared by the synchronized core reset, as the pipeline is, because rst_n can fall and rise between two edges
+  // while the pipeline still holds an operation that was counted.
   logic functional_side;
 
   assign functional_side = !bist_active;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       operations_q     <= '0;
       lookups_q        <= '0;
       fills_q          <= '0;

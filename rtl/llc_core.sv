@@ -199,6 +199,7 @@ module llc_core (
   llc_issue u_issue (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .issue_enable       (~init_running),
     .req_waiting        (req_waiting),
     .req_pointer        (req_pointer),

@@ -208,25 +208,36 @@ module llc_intake (
   // victim. Only the offer compares with a port, against the victim taken in this cycle; a waiting entry compares
   // its own line with the victims held, enqueued or taken in the cycle before, from registers. The marks sit
   // beside the entries, and the lookup reads the entry's mark at t+1, so no compare lies on the issue path.
+  // The offer's mark has no reset, since an offer can outlast a core reset. It clears when the offer ends and is
+  // unknown at power-up until the first edge with fill_valid low.
   logic        fill_offer_stale_q;
   logic        taken_before_q;
   logic [41:6] taken_before_line_q;
+  logic        taken_line_clock;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_offer_stale_q <= 1'b0;
-      taken_before_q     <= 1'b0;
-    end else begin
-      fill_offer_stale_q <= fill_valid & ~fill_accept
-                          & (fill_offer_stale_q | (victim_taken & (fill_addr == victim_taken_line)));
-      taken_before_q     <= victim_taken;
-    end
+    fill_offer_stale_q <= fill_valid & ~fill_accept
+                        & (fill_offer_stale_q | (victim_taken & (fill_addr == victim_taken_line)));
   end
 
   always_ff @(posedge clk) begin
-    if (victim_taken) begin
-      taken_before_line_q <= victim_taken_line;
+    if (!rst_n) begin
+      taken_before_q <= 1'b0;
+    end else begin
+      taken_before_q <= victim_taken;
     end
+  end
+
+  // taken line, clocked only on a take
+  llc_clock_gate u_taken_line_gate (
+    .clk     (clk),
+    .en      (victim_taken),
+    .test_en (scan_en),
+    .gclk    (taken_line_clock)
+  );
+
+  always_ff @(posedge taken_line_clock) begin
+    taken_before_line_q <= victim_taken_line;
   end
 
   // fill skid entries

@@ -1,6 +1,7 @@
 module llc_issue (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       issue_enable,
 
   input  logic       req_waiting,
@@ -93,12 +94,20 @@ module llc_issue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (victim_enqueue && held_write_pointer_q == i[0]) begin
-        held_line_q[i]  <= victim_enqueue_line;
-        held_dirty_q[i] <= victim_enqueue_dirty;
-      end
+  // held lines, clocked only on their own enqueue
+  for (genvar i = 0; i < 2; i++) begin : g_held_entry
+    logic entry_clock;
+
+    llc_clock_gate u_gate (
+      .clk     (clk),
+      .en      (victim_enqueue & (held_write_pointer_q == i[0])),
+      .test_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      held_line_q[i]  <= victim_enqueue_line;
+      held_dirty_q[i] <= victim_enqueue_dirty;
     end
   end
 
