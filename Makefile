@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 SIGNOFF_CONFIG = signoff/llc_bank.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all ci bench mutants coverage global-place early check-floorplan model clean
+.PHONY: all ci bench mutants coverage global-place early check-floorplan clock-gating model clean
 
 all: place
 
@@ -35,11 +35,15 @@ early: global-place
 check-floorplan: global-place
 	CHECK_ODB=$(FLOW_WORK)/global_place.odb openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
 
+# flops on an ungated clock against scripts/always_clocked.txt, with the other design figures, on the placed database
+clock-gating: global-place
+	DB=$(FLOW_WORK)/global_place.odb OUT=build/design_figures_place.txt openroad -exit -no_init -no_splash -threads 4 scripts/design_figures.tcl
+
 # murphi models of the messages and of the pipeline; outside CI
 model:
 	$(MAKE) -C model
 
-ci: bench mutants coverage reset-sim macro-probe global-place early check-floorplan
+ci: bench mutants coverage reset-sim macro-probe global-place early check-floorplan clock-gating
 
 clean:
 	rm -rf build/*

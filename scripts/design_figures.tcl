@@ -1,5 +1,6 @@
 # usage: openroad -exit -no_init scripts/design_figures.tcl  (env DB = database, OUT = figures file)
 # prints and writes: placed cells, utilization, SLVT share, flops behind clock gates; exits 1 on a missed target
+# or on a flop on an ungated clock whose register always_clocked.txt does not list
 
 set db_file $::env(DB)
 set out_file $::env(OUT)
@@ -97,6 +98,42 @@ foreach flop $flops {
     }
   }
 }
+# flops on an ungated clock, by register, against the list of those that must see every edge
+set register_flops [dict create]
+foreach name $ungated {
+  regsub -all {\\} $name {} register
+  regsub {\$_.*$} $register {} register
+  regsub -all {\[[0-9]+\]$} $register {} register
+  regsub -all {\[[0-9]+\]$} $register {} register
+  dict incr register_flops $register
+}
+set allowed {}
+set list_file [file join [file dirname [info script]] always_clocked.txt]
+set fh [open $list_file]
+foreach line [split [read $fh] "\n"] {
+  if {[regexp {^\s*(#.*)?$} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+\S} $line -> pattern]} {
+    puts "error: $list_file: no reason in '$line'"
+    exit 1
+  }
+  lappend allowed $pattern
+}
+close $fh
+set unlisted {}
+dict for {register count} $register_flops {
+  set listed 0
+  foreach pattern $allowed {
+    if {[string match $pattern $register]} {
+      set listed 1
+    }
+  }
+  if {!$listed} {
+    lappend unlisted "$register ($count)"
+  }
+}
+
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set flop_count [llength $flops]
@@ -107,6 +144,8 @@ set figures [dict create \
   flops $flop_count \
   gated_flops_pct [format %.1f [expr {$flop_count ? 100.0 * $gated / $flop_count : 0.0}]] \
   root_gate_only_flops $root_only \
+  ungated_flops [llength $ungated] \
+  ungated_unlisted_flops [llength $unlisted] \
   core_width_um [format %.2f [expr {double([$core dx]) / $dbu}]] \
   core_height_um [format %.2f [expr {double([$core dy]) / $dbu}]]]
 
@@ -124,6 +163,10 @@ if {[dict get $figures slvt_pct] > 35.0} {
 }
 if {[dict get $figures gated_flops_pct] < 92.0} {
   puts "miss: fewer than 92% of flops behind clock gates"
+  set status 1
+}
+if {[llength $unlisted] > 0} {
+  puts "miss: flops on an ungated clock that always_clocked.txt does not list: [join $unlisted {, }]"
   set status 1
 }
 exit $status
