@@ -56,10 +56,15 @@ was run once on a deliberately bad input to see it fail.
        the die 200 um wide, a database with one macro flipped, the floorplan
        before the chains are stitched
    * - ``scripts/design_figures.tcl``
-     - 
+     - ``clock-gating`` (placed database), and in ``signoff`` on the final
+       database
      - placed cells, utilization, SLVT share (at most 35%), flops behind
-       clock gates (at least 92%)
-     - a copy of the placed database with every cell swapped to SLVT
+       clock gates (at least 92%), and every flop on an ungated clock in a
+       register that ``scripts/always_clocked.txt`` lists with its reason
+     - a copy of the placed database with every cell swapped to SLVT; the
+       final database of run full_10 (RTL of ddb4d99), whose held victim
+       lines, their dirty bits and the taken victim's line (110 flops) ran
+       on the ungated clock
    * - ``scripts/clock_report.tcl``
      - ``clock-report``
      - reports, at SS, FF or TT, the clock tree, balancing and hold

@@ -452,13 +452,12 @@ this review.
        clock, and ddb4d99 adds 36 line bits and a few marks in the intake,
        about 1% of the flops.
      - medium
-     - Accepted at review for the gated share, which stays far above its
-       target (98.1% in run full_10). The layout shows the cost at idle:
-       in full_10 the clock network ahead of the root gate clocks 145
-       flops on every edge (45 in release 1.0), and standard-cell power at
-       idle is 15.35% of full load, over the 15% limit. Open: these
-       registers behind a group gate.
-     - ``scripts/design_figures.tcl``; ``make power-ratio``
+     - The held lines and dirty bits are clocked through a gate for each
+       entry, opened by its enqueue, and the taken line through a gate
+       opened by the take (33fdb80). Only the valid bits, pointers and
+       marks stay on the ungated clock.
+     - ``scripts/design_figures.tcl`` against ``scripts/always_clocked.txt``
+       (``make clock-gating``); ``make power-ratio``
    * - R27
      - A skid entry never written has an unknown line, so at gate level its
        stale flop can go unknown when a dirty victim leaves before the
@@ -473,6 +472,26 @@ this review.
      - low
      - Rewritten with the rule.
      - Text only.
+   * - R29
+     - A fill first offered while its dirty victim waits for ``vict_ready``,
+       and kept on offer through a core reset that falls just after the
+       victim leaves, was installed after the initialization, because the
+       core reset cleared the offer's mark. A later READ hit with memory's
+       old data.
+     - high
+     - The offer's mark has no reset and clears only when the offer ends
+       (33fdb80).
+     - ``+test=reset_core``
+   * - R30
+     - A core reset that falls and rises between two edges, after an
+       operation was accepted, cleared the assertion module's counts while
+       the pipeline, reset only at the next edge, still read the macros
+       for that operation, so ``tag_reads_match``, ``recency_bounded`` or
+       ``data_writes_bounded`` failed at every later quiet point.
+     - medium
+     - The counts are cleared by the synchronized core reset, as the
+       pipeline is (33fdb80).
+     - ``+test=reset_core``
 
 These cases showed no fault: a victim at t+3 while the FILL issues, a victim
 taken at the edge at which the FILL is accepted, a FILL offered with

@@ -443,6 +443,14 @@ cycle. ``trst_n`` clears the TAP directly, with no synchronizer. The width
 that each reset needs, the order in which they may be released and what each
 does at the ports are given in *Interface of llc_bank*, section Resets.
 
+A fill that the home agent keeps on offer through a core reset keeps the
+discard rule of its first offer (*Interface of llc_bank*, FILL step 1). The
+register that marks the offer has no reset for that reason, so a four-state
+simulation must hold ``fill_valid`` low at one ``clk`` edge or more after
+power-up before the first fill. In silicon any power-up level is safe: a
+fill offered from power-up can at worst be discarded, and a later miss to
+its line then reaches the home agent as usual.
+
 In functional use ``test_mode`` and ``scan_en`` must be held low. With
 ``test_mode`` high, the reset synchronizers pass ``rst_n`` and ``presetn``
 straight through, so the tester drives every reset directly.

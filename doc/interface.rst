@@ -555,6 +555,8 @@ at any time without the others.
    unless ``rst_n`` is driven from a register on ``clk`` and its path through
    the block to their registers is timed as one cycle. All accepted
    requests, queued responses and victims are dropped without a response. A
+   fill still on offer is not dropped, and FILL step 1 judges it from its
+   first offer, before the reset. A
    BIST run is stopped, and ``done``, ``fail`` and the macro fail bits of
    ``MBIST_STATUS`` are cleared. A run does not start again while ``run``
    stays 1, and a write of 1 to ``run`` while ``rst_n`` is low starts no run

@@ -271,7 +271,9 @@ Fill discard
    enqueued and the one taken in the cycle before, and a match sets the mark.
    The fill offered at the port is marked, until it is accepted, by a dirty
    victim of its line taken while it is offered, and the entry takes that
-   mark at acceptance. The copy holds a victim until one cycle after its
+   mark at acceptance. The offer's mark has no reset, because the home
+   agent may keep an offer through a core reset, and it clears when the
+   offer ends. The copy holds a victim until one cycle after its
    transfer, so the marks cover every dirty victim made before the FILL
    issues and every one taken from the edge before the fill is first
    offered. The entry holds the FILL until its data write, and the compare
@@ -410,11 +412,16 @@ The three clocks are asynchronous to each other. All gates are the
 
 Always-on branch
    The always-on branch of ``clk`` clocks the intake control (ready, counts,
-   pointers), the credit counters, the reset synchronizer, the core side of
-   every synchronizer, the root-gate enable register and, each through its
-   own gate opened by its accept strobe, the entries of both skid buffers. A
-   transfer accepted while the rest of the core is stopped is therefore
-   captured.
+   pointers), the credit counters, the fill discard's marks and the valid
+   bits and pointers of the issue logic's copy of the victims, the reset
+   synchronizer, the core side of every synchronizer, the root-gate enable
+   register and, each through its own gate opened by its accept strobe, the
+   entries of both skid buffers. The lines and dirty bits of the copy of the
+   victims are clocked through a gate for each entry, opened by its enqueue,
+   and the line of the victim just taken through a gate opened by the take.
+   A transfer accepted while the rest of the core is stopped is therefore
+   captured. ``scripts/always_clocked.txt`` lists every register allowed on
+   an ungated clock.
 
 Root gate
    One gate (``u_root_gate``) sits next to the clock root at the west edge
