@@ -198,6 +198,25 @@ was seen to fail on the input given.
        write. Each must end with ``pslverr`` and change nothing.
      - the RTL of a9b45c9, which answered all three without ``pslverr``
        and armed the injection (four BENCH FAIL lines)
+   * - ``reset_core``
+     - a FILL of X, with memory's old data, first offered while the dirty
+       victim of X waits with ``vict_ready`` low; the victim is taken 1 to 5
+       edges later, ``rst_n`` falls just after that edge for 2 to 7 ns and
+       the offer stays up through the reset. The FILL is accepted after the
+       initialization and must be discarded, so a READ of X misses.
+     - the RTL of 73097a1, whose core reset cleared the offer's stale mark
+       (the READ hit in E with the old data, in all five cases with
+       ``+keep_going``)
+   * - ``reset_core``
+     - ``rst_n`` low for 100 to 600 ps within the cycle after a READ,
+       WRITE, INVALIDATE, LOOKUP or FILL is accepted on an idle bank, and
+       two and four cycles after a FILL, ahead of its recency and data
+       writes. The design's assertions must hold at the quiet point after
+       the initialization.
+     - the RTL of 73097a1, whose assertion counters were cleared by the
+       pulse while the pipeline still used the macros (``tag_reads_match``,
+       ``recency_bounded`` and, for the pulse four cycles after a FILL,
+       ``data_writes_bounded``)
    * - ``reset_apb``
      - an ``ERR_STATUS`` clear taken by the core, an error after it, and
        ``presetn`` falling before ``pready``, at both levels of the request

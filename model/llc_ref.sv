@@ -108,8 +108,9 @@ package llc_ref_pkg;
       window_ends = 0;
       last_window_id = -1;
       victims.delete();
+      // dirty_taken is kept, since a fill offered before a core reset or a BIST run and accepted after it is still
+      // discarded by a dirty victim taken from the edge before its offer on.
       dirty_held.delete();
-      dirty_taken.delete();
     endfunction
 
     function void arm_inject();

@@ -146,11 +146,28 @@ module llc_bank_tb;
     end
   end
 
+  // A pulse armed by the class is driven here at its own offset from the rising edge, since the copy on the
+  // falling edge cannot make a reset shorter than a cycle. The copy leaves rst_n alone while the pulse is low.
+  bit rst_pulse_low = 1'b0;
+
+  always @(posedge clk) begin
+    if (bus.rst_pulse_armed) begin
+      bus.rst_pulse_armed = 1'b0;
+      #(bus.rst_pulse_delay_ns);
+      rst_pulse_low = 1'b1;
+      rst_n = 1'b0;
+      #(bus.rst_pulse_width_ns);
+      rst_pulse_low = 1'b0;
+      rst_n = bus.rst_n;
+    end
+  end
+
   // Processes here never wait on interface members that the class writes, because the simulator release in
   // use does not always wake them on such a write. Inputs are copied on the falling edge of clk, so the design
   // sees every change, resets included, half a cycle ahead of the rising edge that samples it.
   always @(negedge clk) begin
-    rst_n = bus.rst_n;
+    if (!rst_pulse_low)
+      rst_n = bus.rst_n;
     presetn = bus.presetn;
     trst_n = bus.trst_n;
     req_valid = bus.req_valid;

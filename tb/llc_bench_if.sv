@@ -65,4 +65,9 @@ interface llc_bench_if;
   real period_ns = 1.0;
   bit  tck_run = 1'b1;
 
+  // core reset pulse, timed from the next rising edge of clk
+  bit  rst_pulse_armed = 1'b0;
+  real rst_pulse_delay_ns = 0.0;
+  real rst_pulse_width_ns = 0.0;
+
 endinterface

@@ -1075,11 +1075,8 @@ package llc_bench_pkg;
       end
     endtask
 
-    // core reset at an odd point of the cycle
-    task core_reset(int low_cycles, bit with_access = 1'b1);
-      @(posedge vif.clk);
-      #(vif.period_ns * 0.37);
-      vif.rst_n = 1'b0;
+    // a core reset drops every open transfer, and initialization follows
+    function void expect_reset();
       exp_rsp.delete();
       exp_vict.delete();
       rsp_hold = 1'b0;
@@ -1088,6 +1085,14 @@ package llc_bench_pkg;
       core_init = 1'b1;
       release_edges = 0;
       first_access_cyc = -1;
+    endfunction
+
+    // core reset at an odd point of the cycle
+    task core_reset(int low_cycles, bit with_access = 1'b1);
+      @(posedge vif.clk);
+      #(vif.period_ns * 0.37);
+      vif.rst_n = 1'b0;
+      expect_reset();
       if (with_access && req_q.size() == 0 && !vif.req_valid)
         rq(OP_LOOKUP, 4'd1, ln(wide_tag(1), 1));
       if (with_access && fill_q.size() == 0 && !vif.fill_valid)
@@ -1099,6 +1104,17 @@ package llc_bench_pkg;
         @(posedge vif.clk);
       if (with_access && first_access_cyc != first_ready_cyc)
         fail("no access in the first cycle after reset");
+    endtask
+
+    // A pulse of rst_n that the bench module drives from delay_ns after the next rising edge, for resets that
+    // the copy on the falling edge cannot make. Returns just after that edge, once its transfers are judged.
+    task reset_pulse(real delay_ns, real width_ns);
+      vif.rst_pulse_delay_ns = delay_ns;
+      vif.rst_pulse_width_ns = width_ns;
+      vif.rst_pulse_armed = 1'b1;
+      @(posedge vif.clk);
+      #(vif.period_ns * 0.02);
+      expect_reset();
     endtask
 
     task startup();
@@ -2321,6 +2337,132 @@ package llc_bench_pkg;
       end
       apb_check(A_ERR_INJECT, 32'h0, 32'h1);
       set_window(0);
+
+      // resets of 2 to 7 ns just after a dirty victim leaves, under a fill of its line offered before it
+      stale_offer_over_reset(1, 0.05, 2.0, 6000);
+      stale_offer_over_reset(2, 0.15, 3.3, 6100);
+      stale_offer_over_reset(3, 0.30, 4.6, 6200);
+      stale_offer_over_reset(1, 0.20, 5.9, 6300);
+      stale_offer_over_reset(5, 0.10, 7.0, 6400);
+
+      short_reset_cases();
+    endtask
+
+    // A fill of X is first offered at edge f while the dirty victim of X waits with vict_ready low. The victim
+    // leaves at f + distance, and rst_n falls just after that edge while the home agent keeps the offer up. The
+    // fill is accepted after the initialization and must be discarded, since its data predates the victim.
+    task stale_offer_over_reset(int distance, real delay_ns, real width_ns, int tag_base);
+      bit [35:0]  x;
+      bit [511:0] old_data;
+      bit [511:0] new_data;
+      transfer_t  offer;
+      transfer_t  victim;
+      int         accepted;
+      int         waited;
+      int         first;
+      int         pulsed;
+
+      x = ln(wide_tag(tag_base), 90);
+      warm(91, 3, 1, tag_base + 10);
+      dirty_at_bottom(x, tag_base, old_data, new_data);
+
+      // victims of X and of a clean line fill the victim buffer, and two fills wait for an entry
+      vict_mode = 2;
+      accepted = n_fill;
+      fl(4'd0, ln(wide_tag(tag_base + 8), 90), ST_E);
+      fl(4'd0, ln(wide_tag(tag_base + 40), 91), ST_E);
+      fl(4'd0, ln(wide_tag(tag_base + 41), 92), ST_E);
+      fl(4'd0, ln(wide_tag(tag_base + 42), 93), ST_E);
+      fl(4'd0, x, ST_E);
+      fill_q[$].data = old_data;
+
+      // first offer of X, then the victim and the reset
+      waited = 0;
+      while (!(vif.fill_valid && vif.fill_addr == x) && waited < 200) begin
+        @(posedge vif.clk);
+        #(vif.period_ns * 0.05);
+        waited++;
+      end
+      first = cyc;
+      repeat (distance - 1) begin
+        @(posedge vif.clk);
+        #(vif.period_ns * 0.05);
+      end
+      vict_mode = 0;
+      reset_pulse(delay_ns, width_ns);
+      pulsed = cyc;
+      if (n_fill - accepted != 4 || !vif.fill_valid || vif.fill_addr != x)
+        fail($sformatf("stale fill scenario lost its purpose: %0d fills accepted with the victim buffer full",
+                       n_fill - accepted));
+      while (core_init)
+        @(posedge vif.clk);
+      wait_quiet();
+
+      offer = last_transfer(fill_events, x);
+      victim = last_transfer(vict_events, x);
+      if (offer.offered != first || victim.at != first + distance || victim.at != pulsed || offer.at != first_ready_cyc)
+        fail($sformatf("stale fill scenario lost its purpose: fill of X offered %0d and accepted %0d, victim at %0d, ready %0d",
+                       offer.offered, offer.at, victim.at, first_ready_cyc));
+      if (model.find(x) >= 0)
+        fail("model installs a fill of X offered before its dirty victim left and accepted after a core reset");
+      rq(OP_READ, 4'd3, x);
+      wait_quiet();
+    endtask
+
+    // Resets shorter than a cycle between the edge that accepts an operation and the next, and a few cycles
+    // after a FILL, while its data write is in flight. The design's assertions compare macro use with the
+    // operations at the quiet point after the initialization.
+    task short_reset_cases();
+      bit [35:0] x;
+      bit [35:0] y;
+
+      x = ln(wide_tag(6600), 97);
+      y = ln(wide_tag(6601), 97);
+      for (int op = 0; op < 4; op++) begin
+        fl(4'd0, x, 2'(op) == OP_INVALIDATE ? ST_M : ST_E);
+        wait_quiet();
+        cycles(30);
+        short_reset(1'b0, 2'(op), x, 0, 0.05 + 0.06 * op, 0.6 - 0.15 * op);
+      end
+      short_reset(1'b1, OP_READ, y, 0, 0.25, 0.6);
+
+      // the recency write of the FILL follows the pulse at e + 2, its data write the pulse at e + 4
+      short_reset(1'b1, OP_READ, y, 2, 0.2, 0.3);
+      short_reset(1'b1, OP_READ, y, 4, 0.1, 0.5);
+      short_reset(1'b1, OP_READ, y, 4, 0.24, 0.12);
+    endtask
+
+    // An operation on an idle bank is accepted at edge e, and the pulse falls delay_ns after edge e + after.
+    task short_reset(bit is_fill, bit [1:0] opcode, bit [35:0] line, int after, real delay_ns, real width_ns);
+      transfer_t taken;
+      int        pulsed;
+
+      @(posedge vif.clk);
+      #(vif.period_ns * 0.05);
+      if (is_fill)
+        fl(4'd3, line, ST_E);
+      else
+        rq(opcode, 4'd3, line);
+      repeat (after) begin
+        @(posedge vif.clk);
+        #(vif.period_ns * 0.05);
+      end
+      reset_pulse(delay_ns, width_ns);
+      pulsed = cyc;
+      if (is_fill)
+        taken = last_transfer(fill_events, line);
+      else
+        taken = last_transfer(req_events, line);
+      while (core_init)
+        @(posedge vif.clk);
+      if (taken.at != pulsed - after || first_ready_cyc - pulsed < 128)
+        fail($sformatf("short reset scenario lost its purpose: accepted %0d, pulse after %0d, ready %0d",
+                       taken.at, pulsed, first_ready_cyc));
+
+      // the checker's quiet point needs 16 idle cycles after the initialization
+      cycles(100);
+      rq(OP_LOOKUP, 4'd4, line);
+      wait_quiet();
     endtask
 
     task run_reset_apb();
