@@ -51,7 +51,7 @@ Open, each with its row in `signoff/pending`:
 
 ## RTL freeze
 
-The RTL was frozen at a9b45c9. The changes since then each give their reason from a report, a review finding or a failing test in their commit message: slot A and slot B on both output channels, the kept control copies, the APB crossing's reset fixes, and the issue logic's request checks made for both skid entries and selected by the read pointer (89575b4; pipeline and clock gating unchanged, proved equivalent to the logic before it). Then (a5efe38): each 64-bit write-data slice has its own copy of the fill index, for setup into the data macros (eco_3), and the APB request toggle is cleared in a block of its own, the same function, since four-state simulation read the synthesized form as unknown. A fresh review of the changed clock gating (R15 to R19 in the design review) took the skid entries back to their accept strobes. Then (b44ed98, 8351495), for setup at SS in full_4: the victim hold compares the skid entries with a copy of the victims' sets kept beside the issue logic, the write staging captures whenever the request head is a WRITE, and each 64-bit slice registers a response select and a victim select with the keep folded in. A fresh review of these changes (R20 to R22) found that the first form of the hold delayed requests to other sets while a victim waited, which 8351495 fixed and the bench's `backpressure` run now checks. Then (4654465), for setup at SS in full_7: a victim's credit comes back the cycle after its transfer, from the register that already drops the issue logic's copy of the victim's set, so `vict_ready` reaches no adder; pipeline and clock gating are unchanged, the bench passes 17 of 17, and the Murphi pipeline model, whose victim credit counts buffer occupancy, was not rerun. Then (cfdf270), three faults, each with a bench case that fails on the RTL before it: a FILL is discarded while a dirty victim of its line is in the bank or leaves while the fill is offered or waits (a second-miss fill had installed memory's old data after the dirty line was evicted or invalidated), the MBIST controller changes `fail` and the macro fail bits only two core cycles apart from `done` (a capture could show `done` with `fail` clear after a failing run), and the assertion module counts operations from reset, so that requests accepted before a cancelled BIST run no longer trip `tag_reads_match`. Then (cbd07c9), for setup in full_9: the fill's stale marks are registered in each fill entry and read by the lookup at t+1, with the same rule at the ports; then (ddb4d99), for setup on the fill port after the clock tree, a waiting entry compares its own line with the victims, and only the offer compares with the port. Pipeline depth, stalls and clock gating are unchanged; a fresh review of the discard (R23 to R28 in the design review) found no fault in the RTL, and the Murphi message model now holds the discard in place of the assumption that set such fills aside.
+The RTL was frozen at a9b45c9. Every change since then gives its reason, a report, a review finding or a failing bench case, in its commit message, and the design review lists the faults that were mended. The current RTL is that of 33fdb80. The pipeline depth, the stalls, the ports and the memories are those of the specification.
 
 ## Known weaknesses
 
@@ -70,11 +70,11 @@ The RTL was frozen at a9b45c9. The changes since then each give their reason fro
 - Power comes from simulations without cell delays, so glitch power is not counted, and the BIST netlist simulation has no timing annotation (Verilator reads no SDF).
 - `make views-check` stops at the first corner whose comparison fails, so in full_10 only SS was compared.
 - The flops of `llc_sync` have no reset, so their outputs are unknown for two cycles after power-up.
-- The fill discard compares `fill_addr` with the line of the dirty victim just taken into a new port register, the offered fill's stale flag (R24). In full_10 no stale mark is among the setup misses at sign-off; the first form compared at issue and missed setup by 241.7 ps at SS before the ECO stage in the layout of cfdf270 (R25), the second missed by 54.8 ps after the clock tree of cbd07c9 on estimated wires. The Murphi pipeline model does not contain the discard; the message model and the bench's `fills` run check it.
+- The fill discard compares `fill_addr` with the line of the dirty victim just taken, into a register at the port, the offered fill's mark (R24). That mark has no reset, because an offer can outlast a core reset, so a four-state simulation needs `fill_valid` low at one `clk` edge after power-up (*Integration notes*, Resets and test mode). The Murphi pipeline model does not contain the discard; the message model and the bench's `fills` and `reset_core` runs check it.
 - A fill entry never written has an unknown line, so at gate level its stale flag can go unknown when a dirty victim leaves before the first fill; the flag is loaded at acceptance and read only while a fill waits (R27). The four-state reset simulation does not cover this case.
 - The MBIST status check (`tb/llc_bist_status_check.sv`) runs only in `make macro-probe`, since the bench given to sign-off may not reach inside the design; mutant 97 of a second draw of sign-off's `mutants` check (the controller's CLEAR state stuck in the logic of `bist_clear`) is caught only by that build's planted stuck cell (*Project checks*, Surviving mutants).
 - Verilator 5.046 was seen to run the statement that follows a `for` loop of task calls before the loop, in the bench; the bench sets such flags inside the called tasks, and other code of the bench may meet the same fault.
-- The bench runs at T = 8 only.
+- The bench runs at T = 8 only, and with Verilator's default initialization of the design's flops: with `+verilator+rand+reset+1` or `+2`, `rsp_data_zero` or `bist_side_off` of `rtl/llc_checks.sv` was seen to fire at time 0, because the bench starts with `rst_n` high, so `disable iff (!rst_n)` does not cover the unknown state before the first reset.
 
 ## Documents
 
