@@ -293,6 +293,13 @@ from the ports. The planted stuck cell of ``make macro-probe`` catches it
 (``MBIST_STATUS`` 0003 after a run with a stuck cell), but sign-off's draw
 counts it as a survivor.
 
+On 33fdb80, where the held victim lines and the taken line moved behind
+clock gates and the offer's mark lost its reset, with the bench of 615eee9,
+the check caught 26 of 30 and 15 of 20. Its survivors are the mutations of
+rows 2, 13, 25, 28, 90, 93, 94, 98 and 107 below, drawn under other numbers
+(2, 14, 3, 28, 90, 93, 94, 98 and 108), every one on an unchanged line.
+``make macro-probe`` was not run on copies carrying them for this draw.
+
 Seven of them change only what a macro sees on its pins, or whether the root
 gate stops the clock, and nothing at the ports. The bench that sign-off runs
 may not reach inside the design, and its design check counts a ``bind`` into
