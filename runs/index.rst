@@ -419,6 +419,16 @@ full_2 give sign-off's figures on the extracted layout.
      - 0
      - 0
      - 33,962 um2 of cells
+   * - `full_11 <full_11.rst>`_
+     - 33fdb80: the offer's mark kept through a core reset, the discard's registers behind clock gates, the checker's counts on the core reset, a fanout limit of 32 in the flow; sign-off by make signoff of 35506c4 on the same build
+     - flow from an empty build through the patch stage (0 routing violations, no overflow), GDS and sign-off: SIGNOFF FAIL on drc alone (one V1.S.2 marker)
+     - 45,134 after synthesis; 57,762 after global routing
+     - +1.0 (sign-off, SS); -24.9 on 10 before the ECO stage (flow)
+     - 0 (sign-off, SS)
+     - +1.1 (sign-off, FF); 0 slew pins over 320 ps
+     - 0
+     - 1 marker (sign-off)
+     - 33,984 um2 of cells after global routing
 
 Records of checks on the layout of full_2 that are not flow runs:
 

@@ -2,53 +2,54 @@
 
 `llc_bank` is one 64 KB bank of a shared last-level cache: 1,024 lines of 64 bytes in 128 sets of eight ways, with one lookup per clock at 1.0 GHz and a fill insertion position that adapts to each requester's access pattern. It is implemented flat in ASAP7 with 14 SRAM macros (four tag, one recency, eight data, one monitor counter memory); it is a single level with no partitions, so flat timing across a hierarchy does not apply. The bank answers hit or miss on a valid/ready request channel, accepts fills from the home agent and returns victims to it, and has an APB register port, full scan, memory BIST and an IEEE 1149.1 test access port.
 
-![llc_bank after routing, the ECO stage and the patch stage, run full_10](runs/full_10.png)
+![llc_bank after routing, the ECO stage and the patch stage, run full_11](runs/full_11.png)
 
-The design is **not signed off**. The current RTL is that of ddb4d99 (see RTL freeze), and its layout is run [full_10](runs/full_10.rst): the flow from an empty `build/` through the ECO stage on ddb4d99, then `make signoff SIGNOFF_RUN_ARGS=--record` of commit 64c6f4a on that build, which ran the patch stage, the finishing steps, GDS, `signoff run` and the project's steps (their input hashes through the ECO stage matched, so those stages were not rerun; the commits between change documents, run records and the patch stage's routing), so no `make signoff` of this RTL has run from an empty `build/` in one piece. That sign-off ended `SIGNOFF FAIL llc_bank (not signed off): 26 passed; failed: clocks; open: slack`, where `clocks` failed only on its pending row from an earlier layout, under which nothing failed. With the pending rows renewed (6314e53), `signoff run` on the same build ended `SIGNOFF OPEN llc_bank (not signed off): 28 passed; open: slack` (14:07 UTC), its `record` check within 2% of the figures recorded by the first. The misses: setup -39.2 ps at SS on 32 of 28,130 endpoints, 31 of them `vict_ready` into the victim buffer's output data; standard-cell power at idle 15.35% of full load against 15% and at a quarter of the request rate 51.72% against 40%; the timing model's `scan_out[0]` 17.0 ps from the block's own timing at SS against 5 ps. Hold, slew and `clocks` pass at every corner. `runs/signoff.csv` and the generated power and drop tables are renewed from full_10. No layout has been signed off at any commit.
+The design is **not signed off**. The current RTL is that of 33fdb80, and its layout is run [full_11](runs/full_11.rst): `make synth floorplan place cts grt route eco patch final gds` of 33fdb80 from an empty `build/`, then `make signoff SIGNOFF_RUN_ARGS=--record` of 35506c4 on that build, whose flow step found every stage up to date (the commits between change the bench, the project's scripts, documents and `signoff/pending`). Sign-off ended `SIGNOFF FAIL llc_bank (not signed off): 27 passed; failed: drc`. The one failure is a single V1.S.2 marker (corner-to-corner spacing of two V1 vias) at (50.11, 270.17) in the north band, which the detailed router, reporting 0 violations, does not model; it has its row in `signoff/pending` now, and no reroute of it has been run. Setup, hold, slew, `clocks`, IR, LVS and the rest pass at every corner. The project's steps after sign-off (power ratios, drop at three loads, design figures, views) had not finished when this README was written; their rows say so. `runs/signoff.csv` and the generated power and drop tables are renewed from full_11. No layout has been signed off at any commit.
 
-Every figure in the table comes from full_10 (RTL ddb4d99, `make signoff` of 64c6f4a) unless it names another run.
+Every figure in the table comes from full_11 (RTL 33fdb80, `make signoff` of 35506c4) unless it names another run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| read lines per cycle, four banks | at least 0.99 | 1.0 | sign-off `bench` of full_10 |
-| hit latency, no contention | at most 7 cycles | 5 | sign-off `bench` of full_10 |
-| setup, all modes, SS | slack at least 0 | -39.2 ps on 32 of 28,130 endpoints in modes func and bist (`vict_ready` into `u_core.u_victim_buffer.out_data`, 31; a fill index into a data macro's write data, 1); +53.0 ps at TT, +94.8 ps at FF | sign-off `slack` of full_10 |
-| hold, SS and FF | slack at least 0 | +1.4 ps at FF, +13.4 ps at SS | sign-off `slack` of full_10 |
-| slew | at most 320 ps | pass at every corner | sign-off `electrical` of full_10 |
-| clock tree: port registers from the mean, clock-pin slew | 50 ps at every corner, 60 ps at TT | 45.2 ps at SS (39.6 TT, 35.0 FF); clock-pin slew 51.0 ps at TT | sign-off `clocks` of full_10 |
-| static IR drop per rail | at most 2.4% at the workload's power | 2.00% (14.0 mV) at 80.37 mW | sign-off `ir` and `power` of full_10 |
-| static IR drop at three loads | at most 2.4% | 1.47% full (workload), 1.30% quarter, 1.20% idle (worst rail); 2.00% with sign-off's inputs | `make ir-loads` in full_10 |
-| static IR drop per BIST group | at most 2.4% | 1.49% worst (group 2, VDD) | `make ir-loads` in full_10 |
-| DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing` of full_10 |
-| die area (goal) | at most 58,201 um2 | 58,200 um2, the outline fixed at 197.645 x 294.468 um | sign-off `goals` of full_10 |
-| SLVT share | at most 35% of cells | 6.5% of 60,057 placed cells (60.5% utilization) | `scripts/design_figures.tcl` in full_10 |
-| flops behind clock gates | at least 92% | 98.1% of 12,658 flops | `scripts/design_figures.tcl` in full_10 |
-| idle power / full load | at most 15% | 15.35% over whole runs (TT), over the limit (release_1: 12.13%) | `make power-ratio` in full_10 |
-| quarter-rate power / full load | at most 40% | 51.72% over whole runs (TT), over the limit (release_1: 49.74%) | `make power-ratio` in full_10 |
-| idle macro enables | none | 0 enabled cycles in 3,307 idle cycles | `make macro-power` in full_10 |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20; survivors are listed in *Project checks* | sign-off `mutants` of full_10 |
-| coverage | 90% of lines and of branches | 99.48% and 98.6% | sign-off `coverage` of full_10 |
-| scan shift through every chain | all 16 chains | 16 chains, 958 shifts, no wrong bit | `make scan-shift` in full_10 |
-| memory BIST on the final netlist | every macro | 14 of 14 in 4 groups, and the planted run reports tag 0 (full_10); with a read bit of data bank 2 low stuck (`BIST_FAULT`), that macro alone fails, and the target exits 1 because the bench then stops on `MBIST_STATUS` 1003 (full_5) | `make bist-netlist` in full_10; [full_5](runs/full_5.rst) |
-| four-state reset simulation | no control output unknown | 4 of 4 cases on the RTL and on the final netlist | `make reset-sim` in full_10 |
-| hand-off views | read back as a chip would | written from the final database (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode); at SS every port's setup within 1.8 ps but `scan_out[0]`, 17.0 ps apart (tolerance 5 ps); FF and TT not compared once SS failed | `make views views-check` in full_10; [views_1](runs/views_1.rst) on full_2 |
-| gate-level bench, equivalence, structure, crossings | pass | gatesim 24 of 24, equiv 6 of 6, structure 7 of 7, crossings 14 of 14 | sign-off of full_10 |
+| read lines per cycle, four banks | at least 0.99 | 1.0 | sign-off `bench` of full_11 |
+| hit latency, no contention | at most 7 cycles | 5 | sign-off `bench` of full_11 |
+| setup, all modes, SS | slack at least 0 | +1.0 ps at SS (`u_core_reset.sync_q` into tag macro 2's write data), +109.7 ps at TT, +155.5 ps at FF, 88,228 timed endpoints | sign-off `slack` of full_11 |
+| hold, SS and FF | slack at least 0 | +1.1 ps at FF, +16.1 ps at SS | sign-off `slack` of full_11 |
+| slew | at most 320 ps | pass at every corner | sign-off `electrical` of full_11 |
+| clock tree: port registers from the mean, clock-pin slew | 50 ps at every corner, 60 ps at TT | 45.6 ps at SS (40.3 TT, 37.1 FF); clock-pin slew 51.1 ps at TT | sign-off `clocks` of full_11 |
+| static IR drop per rail | at most 2.4% at the workload's power | 2.01% (14.1 mV) at 81.03 mW | sign-off `ir` and `power` of full_11 |
+| static IR drop at three loads | at most 2.4% | not yet measured on full_11: the step was still running when this README was written | `make ir-loads` in full_11 |
+| static IR drop per BIST group | at most 2.4% | not yet measured on full_11: the step was still running when this README was written; 1.18% worst per BIST group on the floorplan grid with sign-off's inputs (`make ir-grid`) | `make ir-loads` in full_11 |
+| DRC | clean | **1 marker** (V1.S.2 at 50.11, 270.17) | sign-off `drc` of full_11 |
+| LVS, routing | clean | pass | sign-off `lvs`, `routing` of full_11 |
+| die area (goal) | at most 58,201 um2 | 58,200 um2, the outline fixed at 197.645 x 294.468 um | sign-off `goals` of full_11 |
+| SLVT share | at most 35% of cells | not yet measured on full_11: the step was still running when this README was written | `scripts/design_figures.tcl` in full_11 |
+| flops behind clock gates | at least 92% | not yet measured on full_11: the step was still running when this README was written | `scripts/design_figures.tcl` in full_11 |
+| flops on an ungated clock | only registers listed in `scripts/always_clocked.txt` | 0 unlisted flops, 133 flops on ungated clocks, on the globally placed database (`make clock-gating` in CI of a60cba7); the final database its step was still running when this README was written | `scripts/design_figures.tcl` in full_11 |
+| idle power / full load | at most 15% | not yet measured on full_11: the step was still running when this README was written | `make power-ratio` in full_11 |
+| quarter-rate power / full load | at most 40% | not yet measured on full_11: the step was still running when this README was written | `make power-ratio` in full_11 |
+| idle macro enables | none | 0 enabled cycles in 3,307 idle cycles | `make macro-power` in full_11 |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20; survivors are listed in *Project checks* | sign-off `mutants` of full_11 |
+| coverage | 90% of lines and of branches | 99.48% and 98.59% | sign-off `coverage` of full_11 |
+| scan shift through every chain | all 16 chains | 16 chains, 958 shifts, no wrong bit | `make scan-shift` in full_11 |
+| memory BIST on the final netlist | every macro | 14 of 14 in 4 groups, and the planted run reports tag 0 (full_11); with a read bit of data bank 2 low stuck (`BIST_FAULT`), that macro alone fails, and the target exits 1 because the bench then stops on `MBIST_STATUS` 1003 (full_5) | `make bist-netlist` in full_11; [full_5](runs/full_5.rst) |
+| four-state reset simulation | no control output unknown | 4 of 4 cases on the RTL and on the final netlist | `make reset-sim` in full_11 |
+| hand-off views | read back as a chip would | not yet measured on full_11: the step was still running when this README was written | `make views views-check` in full_11; [views_1](runs/views_1.rst) on full_2 |
+| gate-level bench, equivalence, structure, crossings | pass | gatesim 24 of 24, equiv 6 of 6, structure 7 of 7, crossings 14 of 14 | sign-off of full_11 |
 
 ## Earlier sign-offs
 
-Release 1.0 is `make signoff SIGNOFF_RUN_ARGS=--record` of commit 390d971 from a clean clone and an empty `build/` ([release_1](runs/release_1.rst), 2026-12-22 22:54 to 2026-12-23 01:45 UTC): `SIGNOFF OPEN llc_bank (not signed off): 25 passed; open: slack, clocks`, with setup -38.0 ps at SS on 16 endpoints; `signoff run --release` was not run. Its RTL predates the three faults mended at cfdf270, so it is not a release of the current design. The sign-offs after it, of the RTL of 4654465 ([full_8](runs/full_8.rst), [patch_1](runs/patch_1.rst)), ended `SIGNOFF FAIL`; [runs/index.rst](runs/index.rst) lists every run.
+Release 1.0 is `make signoff SIGNOFF_RUN_ARGS=--record` of commit 390d971 from a clean clone and an empty `build/` ([release_1](runs/release_1.rst), 2026-12-22 22:54 to 2026-12-23 01:45 UTC): `SIGNOFF OPEN llc_bank (not signed off): 25 passed; open: slack, clocks`, with setup -38.0 ps at SS on 16 endpoints; `signoff run --release` was not run. Its RTL predates the faults mended since, so it is not a release of the current design. The sign-offs after it ([full_8](runs/full_8.rst), [patch_1](runs/patch_1.rst), [full_10](runs/full_10.rst)) did not pass either; [runs/index.rst](runs/index.rst) lists every run.
 
 ## Closed and open
 
-Closed: the specification, the interface and the reviews; the Murphi models; the RTL at full size with its reference model and bench, which passes, with mutants and coverage over their bars and the macro probes; the four-state reset simulation on the RTL and the final netlist; constraints by mode, which sign-off's `sdc`, `constrained` and `exceptions` pass item by item; synthesis, floorplan, power grid, scan with 16 chains, placement, the clock tree, routing with no DRC violation, the ECO and patch stages, GDS and `make signoff` of the current RTL (full_10); hold at every corner, slew, capacitance and `clocks` (full_10); IR drop at three loads and per BIST group, memory BIST and scan shift on the final netlist (full_10); the hand-off views written from the final database.
+Closed: the specification, the interface and the reviews; the Murphi models; the RTL at full size with its reference model and bench, which passes, with mutants and coverage over their bars and the macro probes; the four-state reset simulation on the RTL and the final netlist; constraints by mode, which sign-off's `sdc`, `constrained` and `exceptions` pass item by item; synthesis, floorplan, power grid, scan with 16 chains, placement, the clock tree, routing, the ECO and patch stages, GDS and `make signoff` of the current RTL (full_11); setup and hold at every corner, slew, capacitance and `clocks` (full_11); IR drop, memory BIST and scan shift on the final netlist (full_11); the hand-off views written from the final database.
 
 Open, each with its row in `signoff/pending`:
 
-- Setup at SS: -39.2 ps on 32 endpoints in full_10. 31 are `vict_ready` into `u_core.u_victim_buffer.out_data` bits 16 to 70: the port's buffers drive 82 loads, and on the worst path the last select gate's line reads 176 ps with its wire. Before the ECO stage the flow's extraction read -17.7 ps on 20; the ECO stage's repair is made on estimated wires, and its own routing left -37.9 ps on 27 (after its Vt swaps), which the patch stage does not repair. Earlier attempts at setup: the RTL changes of b44ed98, 8351495 and 4654465, the clock pass of c5faaaa, [eco_5](runs/eco_5.rst), and the ECO stage's clock step and Vt-swap pass (full_7, -7.7 ps on 2; full_8 +1.4 ps on the RTL of 4654465).
-- Standard-cell power at a quarter of the request rate is 51.72% of full load against 40% (release_1 49.74%; the attempts at it are recorded in [eco_3](runs/eco_3.rst) and [power_1](runs/power_1.rst)). The clock network between the root gate and the group gates draws the same 2.67 mW at both loads, since the root gate stays open at that rate (*Power and static IR drop of llc_bank*).
-- Standard-cell power at idle is 15.35% of full load against 15% (release_1 12.13%): the clock network ahead of the root gate draws 1.75 mW at idle (1.40 in release_1) and clocks 145 flops on every edge (45 in release_1). The 100 more are mainly registers of the fill discard, which the RTL clocks on the ungated clock: the issue logic's held victim lines (`u_core.u_issue.held_line_q`, named `victim_held_line` in the netlist, 72 flops, where 14 held only the sets before cfdf270) and `u_core.u_intake.taken_before_line_q` (36); putting them behind a group gate is an RTL change that has not been made.
-- The timing model puts `scan_out[0]` 17.0 ps from the block's own timing at SS (tolerance 5 ps); FF and TT were not compared.
-
+- DRC: one V1.S.2 marker at (50.11, 270.17) in full_11, the only failure of its sign-off. A scripted reroute of the nets at the marker on the routed database is the next step; it has not been written.
+- Standard-cell power at a quarter of the request rate: 51.72% of full load against 40% in full_10 (release_1 49.74%), not yet measured on full_11. The clock network between the root gate and the group gates draws the same power at both loads, since the root gate stays open at that rate (*Power and static IR drop of llc_bank*).
+- Standard-cell power at idle: 15.35% of full load against 15% in full_10, whose fill-discard registers (110 flops) ran on the ungated clock; they are behind clock gates in 33fdb80, and the figure of full_11 is not yet measured.
+- The timing model put `scan_out[0]` 17.0 ps from the block's own timing at SS in full_10 (tolerance 5 ps); not yet compared on full_11.
 ## RTL freeze
 
 The RTL was frozen at a9b45c9. Every change since then gives its reason, a report, a review finding or a failing bench case, in its commit message, and the design review lists the faults that were mended. The current RTL is that of 33fdb80. The pipeline depth, the stalls, the ports and the memories are those of the specification.
