@@ -4,7 +4,7 @@
 
 ![llc_bank after routing, the ECO stage and the patch stage, run full_11](runs/full_11.png)
 
-The design is **not signed off**. The current RTL is that of 33fdb80, and its layout is run [full_11](runs/full_11.rst): `make synth floorplan place cts grt route eco patch final gds` of 33fdb80 from an empty `build/`, then `make signoff SIGNOFF_RUN_ARGS=--record` of 35506c4 on that build, whose flow step found every stage up to date (the commits between change the bench, the project's scripts, documents and `signoff/pending`). Sign-off ended `SIGNOFF FAIL llc_bank (not signed off): 27 passed; failed: drc`. The one failure is a single V1.S.2 marker (corner-to-corner spacing of two V1 vias) at (50.11, 270.17) in the north band, which the detailed router, reporting 0 violations, does not model; it has its row in `signoff/pending` now, and no reroute of it has been run. Setup, hold, slew, `clocks`, IR, LVS and the rest pass at every corner. The project's steps after sign-off (power ratios, drop at three loads, design figures, views) had not finished when this README was written; their rows say so. `runs/signoff.csv` and the generated power and drop tables are renewed from full_11. No layout has been signed off at any commit.
+The design is **not signed off**. The current RTL is that of 33fdb80, and its layout is run [full_11](runs/full_11.rst): `make synth floorplan place cts grt route eco patch final gds` of 33fdb80 from an empty `build/`, then `make signoff SIGNOFF_RUN_ARGS=--record` of 35506c4 on that build, whose flow step found every stage up to date (the commits between change the bench, the project's scripts, documents and `signoff/pending`). Sign-off ended `SIGNOFF FAIL llc_bank (not signed off): 27 passed; failed: drc`. The one failure is a single V1.S.2 marker (corner-to-corner spacing of two V1 vias) at (50.11, 270.17) in the north band, which the detailed router, reporting 0 violations, does not model; it has its row in `signoff/pending` now, and no reroute of it has been run. Setup, hold, slew, `clocks`, IR, LVS and the rest pass at every corner. The project's steps after sign-off (power ratios, drop at three loads, design figures, views) had not finished when this README was written; their rows say so. `runs/signoff.csv` is renewed from full_11; the generated power and drop tables under `doc/generated` are still those of full_10. No layout has been signed off at any commit.
 
 Every figure in the table comes from full_11 (RTL 33fdb80, `make signoff` of 35506c4) unless it names another run.
 
