@@ -143,9 +143,8 @@ Clocks: port registers of ``clk`` within 45.6 ps of the mean at SS (40.3 TT,
 99.48% of lines and 98.59% of branches, gatesim 24 of 24, equiv 6 of 6.
 
 Project steps of ``make signoff``, as far as they had run when this record
-was written (21:05 UTC); power-ratio was running, and ir-loads,
-power-tables, clock-report, design-figures, views and views-check had not
-started:
+was written (21:16 UTC); ir-loads was running, and power-tables,
+clock-report, design-figures, views and views-check had not started:
 
 .. list-table::
    :header-rows: 1
@@ -173,8 +172,17 @@ started:
      - pass
      - floorplan grid 1.93% VDD, 1.87% VSS with sign-off's inputs; BIST
        groups 1.18% at most
+   * - power-ratio
+     - **fail**
+     - idle 12.19% of full load (limit 15%), quarter rate 52.52% (limit
+       40%); standard cells 20.12 mW at full load, 10.57 quarter, 2.45 idle
 
 On the globally placed database of the same RTL (``make clock-gating`` in CI
 of a60cba7), 133 flops run on ungated clocks, every one in a register that
 ``scripts/always_clocked.txt`` lists, against 243 on full_10's final
-database, where the check fails on the fill discard's 110 flops.
+database, where the check fails on the fill discard's 110 flops. At idle the
+power-ratio step counts 35 flops clocked on every edge, all on the ``clk``
+port's ungated branch (145 in full_10), and 1.56 mW in the clock network
+ahead of the root gate (1.75 mW in full_10). At a quarter of the rate the
+clock network between the root gate and the group gates draws 3.83 mW, as
+at full load (3.81 mW).

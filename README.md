@@ -4,7 +4,7 @@
 
 ![llc_bank after routing, the ECO stage and the patch stage, run full_11](runs/full_11.png)
 
-The design is **not signed off**. The current RTL is that of 33fdb80, and its layout is run [full_11](runs/full_11.rst): `make synth floorplan place cts grt route eco patch final gds` of 33fdb80 from an empty `build/`, then `make signoff SIGNOFF_RUN_ARGS=--record` of 35506c4 on that build, whose flow step found every stage up to date (the commits between change the bench, the project's scripts, documents and `signoff/pending`). Sign-off ended `SIGNOFF FAIL llc_bank (not signed off): 27 passed; failed: drc`. The one failure is a single V1.S.2 marker (corner-to-corner spacing of two V1 vias) at (50.11, 270.17) in the north band, which the detailed router, reporting 0 violations, does not model; it has its row in `signoff/pending` now, and no reroute of it has been run. Setup, hold, slew, `clocks`, IR, LVS and the rest pass at every corner. The project's steps after sign-off (power ratios, drop at three loads, design figures, views) had not finished when this README was written; their rows say so. `runs/signoff.csv` is renewed from full_11; the generated power and drop tables under `doc/generated` are still those of full_10. No layout has been signed off at any commit.
+The design is **not signed off**. The current RTL is that of 33fdb80, and its layout is run [full_11](runs/full_11.rst): `make synth floorplan place cts grt route eco patch final gds` of 33fdb80 from an empty `build/`, then `make signoff SIGNOFF_RUN_ARGS=--record` of 35506c4 on that build, whose flow step found every stage up to date (the commits between change the bench, the project's scripts, documents and `signoff/pending`). Sign-off ended `SIGNOFF FAIL llc_bank (not signed off): 27 passed; failed: drc`. The one failure is a single V1.S.2 marker (corner-to-corner spacing of two V1 vias) at (50.11, 270.17) in the north band, which the detailed router, reporting 0 violations, does not model; it has its row in `signoff/pending` now, and no reroute of it has been run. Setup, hold, slew, `clocks`, IR, LVS and the rest pass at every corner. The project's power-ratio step gives idle at 12.19% of full load, within its limit, and a quarter of the request rate at 52.52% against 40%. The steps after it (drop at three loads, design figures, views) had not finished when this README was written; their rows say so. `runs/signoff.csv` is renewed from full_11; the generated power and drop tables under `doc/generated` are still those of full_10. No layout has been signed off at any commit.
 
 Every figure in the table comes from full_11 (RTL 33fdb80, `make signoff` of 35506c4) unless it names another run.
 
@@ -25,8 +25,8 @@ Every figure in the table comes from full_11 (RTL 33fdb80, `make signoff` of 355
 | SLVT share | at most 35% of cells | not yet measured on full_11: the step was still running when this README was written | `scripts/design_figures.tcl` in full_11 |
 | flops behind clock gates | at least 92% | not yet measured on full_11: the step was still running when this README was written | `scripts/design_figures.tcl` in full_11 |
 | flops on an ungated clock | only registers listed in `scripts/always_clocked.txt` | 0 unlisted flops, 133 flops on ungated clocks, on the globally placed database (`make clock-gating` in CI of a60cba7); the final database its step was still running when this README was written | `scripts/design_figures.tcl` in full_11 |
-| idle power / full load | at most 15% | not yet measured on full_11: the step was still running when this README was written | `make power-ratio` in full_11 |
-| quarter-rate power / full load | at most 40% | not yet measured on full_11: the step was still running when this README was written | `make power-ratio` in full_11 |
+| idle power / full load | at most 15% | 12.19% over whole runs (TT): 2.45 mW of 20.12 mW; 35 flops clocked on every edge (145 in full_10) | `make power-ratio` in full_11 |
+| quarter-rate power / full load | at most 40% | 52.52% over whole runs (TT), over the limit (full_10 51.72%, release_1 49.74%) | `make power-ratio` in full_11 |
 | idle macro enables | none | 0 enabled cycles in 3,307 idle cycles | `make macro-power` in full_11 |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20; survivors are listed in *Project checks* | sign-off `mutants` of full_11 |
 | coverage | 90% of lines and of branches | 99.48% and 98.59% | sign-off `coverage` of full_11 |
@@ -47,8 +47,7 @@ Closed: the specification, the interface and the reviews; the Murphi models; the
 Open, each with its row in `signoff/pending`:
 
 - DRC: one V1.S.2 marker at (50.11, 270.17) in full_11, the only failure of its sign-off. A scripted reroute of the nets at the marker on the routed database is the next step; it has not been written.
-- Standard-cell power at a quarter of the request rate: 51.72% of full load against 40% in full_10 (release_1 49.74%), not yet measured on full_11. The clock network between the root gate and the group gates draws the same power at both loads, since the root gate stays open at that rate (*Power and static IR drop of llc_bank*).
-- Standard-cell power at idle: 15.35% of full load against 15% in full_10, whose fill-discard registers (110 flops) ran on the ungated clock; they are behind clock gates in 33fdb80, and the figure of full_11 is not yet measured.
+- Standard-cell power at a quarter of the request rate is 52.52% of full load against 40% in full_11 (full_10 51.72%, release_1 49.74%; the attempts at it are recorded in [eco_3](runs/eco_3.rst) and [power_1](runs/power_1.rst)). The clock network between the root gate and the group gates draws 3.81 mW at full load and 3.83 mW at a quarter of the rate, since the root gate stays open at that rate (*Power and static IR drop of llc_bank*).
 - The timing model put `scan_out[0]` 17.0 ps from the block's own timing at SS in full_10 (tolerance 5 ps); not yet compared on full_11.
 ## RTL freeze
 
