@@ -109,8 +109,7 @@ Since 33fdb80 those registers are clocked through gates opened by their
 writes. On the final netlist of full_11 the power-ratio step gives idle at
 12.19% of full load, with 35 flops clocked on every edge and 1.56 mW ahead of
 the root gate, and a quarter of the request rate at 52.52%, with 3.83 mW
-between the root gate and the group gates. The tables above are still those of
-full_10.
+between the root gate and the group gates. The tables above are those of full_11.
 
 Static IR drop
 --------------

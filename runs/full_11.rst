@@ -143,8 +143,8 @@ Clocks: port registers of ``clk`` within 45.6 ps of the mean at SS (40.3 TT,
 99.48% of lines and 98.59% of branches, gatesim 24 of 24, equiv 6 of 6.
 
 Project steps of ``make signoff``, as far as they had run when this record
-was written (21:16 UTC); ir-loads was running, and power-tables,
-clock-report, design-figures, views and views-check had not started:
+was written (21:22 UTC); clock-report was running, and design-figures,
+views and views-check had not started:
 
 .. list-table::
    :header-rows: 1
@@ -176,6 +176,13 @@ clock-report, design-figures, views and views-check had not started:
      - **fail**
      - idle 12.19% of full load (limit 15%), quarter rate 52.52% (limit
        40%); standard cells 20.12 mW at full load, 10.57 quarter, 2.45 idle
+   * - ir-loads
+     - pass
+     - sign-off inputs 2.01%, workload 1.53%, quarter 1.14%, idle 0.45%,
+       BIST groups 1.40% at most
+   * - power-tables
+     - pass
+     - ``doc/generated`` tables written from this run
 
 On the globally placed database of the same RTL (``make clock-gating`` in CI
 of a60cba7), 133 flops run on ungated clocks, every one in a register that

@@ -4,7 +4,7 @@
 
 ![llc_bank after routing, the ECO stage and the patch stage, run full_11](runs/full_11.png)
 
-The design is **not signed off**. The current RTL is that of 33fdb80, and its layout is run [full_11](runs/full_11.rst): `make synth floorplan place cts grt route eco patch final gds` of 33fdb80 from an empty `build/`, then `make signoff SIGNOFF_RUN_ARGS=--record` of 35506c4 on that build, whose flow step found every stage up to date (the commits between change the bench, the project's scripts, documents and `signoff/pending`). Sign-off ended `SIGNOFF FAIL llc_bank (not signed off): 27 passed; failed: drc`. The one failure is a single V1.S.2 marker (corner-to-corner spacing of two V1 vias) at (50.11, 270.17) in the north band, which the detailed router, reporting 0 violations, does not model; it has its row in `signoff/pending` now, and no reroute of it has been run. Setup, hold, slew, `clocks`, IR, LVS and the rest pass at every corner. The project's power-ratio step gives idle at 12.19% of full load, within its limit, and a quarter of the request rate at 52.52% against 40%. The steps after it (drop at three loads, design figures, views) had not finished when this README was written; their rows say so. `runs/signoff.csv` is renewed from full_11; the generated power and drop tables under `doc/generated` are still those of full_10. No layout has been signed off at any commit.
+The design is **not signed off**. The current RTL is that of 33fdb80, and its layout is run [full_11](runs/full_11.rst): `make synth floorplan place cts grt route eco patch final gds` of 33fdb80 from an empty `build/`, then `make signoff SIGNOFF_RUN_ARGS=--record` of 35506c4 on that build, whose flow step found every stage up to date (the commits between change the bench, the project's scripts, documents and `signoff/pending`). Sign-off ended `SIGNOFF FAIL llc_bank (not signed off): 27 passed; failed: drc`. The one failure is a single V1.S.2 marker (corner-to-corner spacing of two V1 vias) at (50.11, 270.17) in the north band, which the detailed router, reporting 0 violations, does not model; it has its row in `signoff/pending` now, and no reroute of it has been run. Setup, hold, slew, `clocks`, IR, LVS and the rest pass at every corner. The project's power-ratio step gives idle at 12.19% of full load, within its limit, and a quarter of the request rate at 52.52% against 40%. The drop at three loads and per BIST group passes; the steps after it (clock report, design figures, views) had not finished when this README was written; their rows say so. `runs/signoff.csv` is renewed from full_11; the generated power and drop tables under `doc/generated` are renewed from full_11 too. No layout has been signed off at any commit.
 
 Every figure in the table comes from full_11 (RTL 33fdb80, `make signoff` of 35506c4) unless it names another run.
 
@@ -17,8 +17,8 @@ Every figure in the table comes from full_11 (RTL 33fdb80, `make signoff` of 355
 | slew | at most 320 ps | pass at every corner | sign-off `electrical` of full_11 |
 | clock tree: port registers from the mean, clock-pin slew | 50 ps at every corner, 60 ps at TT | 45.6 ps at SS (40.3 TT, 37.1 FF); clock-pin slew 51.1 ps at TT | sign-off `clocks` of full_11 |
 | static IR drop per rail | at most 2.4% at the workload's power | 2.01% (14.1 mV) at 81.03 mW | sign-off `ir` and `power` of full_11 |
-| static IR drop at three loads | at most 2.4% | not yet measured on full_11: the step was still running when this README was written | `make ir-loads` in full_11 |
-| static IR drop per BIST group | at most 2.4% | not yet measured on full_11: the step was still running when this README was written; 1.18% worst per BIST group on the floorplan grid with sign-off's inputs (`make ir-grid`) | `make ir-loads` in full_11 |
+| static IR drop at three loads | at most 2.4% | 1.53% full (workload), 1.14% quarter, 0.45% idle (worst rail); 2.01% with sign-off's inputs | `make ir-loads` in full_11 |
+| static IR drop per BIST group | at most 2.4% | 1.40% worst (group 1, VDD) |
 | DRC | clean | **1 marker** (V1.S.2 at 50.11, 270.17) | sign-off `drc` of full_11 |
 | LVS, routing | clean | pass | sign-off `lvs`, `routing` of full_11 |
 | die area (goal) | at most 58,201 um2 | 58,200 um2, the outline fixed at 197.645 x 294.468 um | sign-off `goals` of full_11 |
