@@ -92,7 +92,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 
 ## Use
 
-    make ci            # the test command: bench, mutants, coverage, reset simulation, macro probes, global placement, early sign-off, floorplan check
+    make ci            # the test command: bench, mutants, coverage, reset simulation, macro probes, global placement, early sign-off, floorplan check, ungated-flop check (`make clock-gating`)
     make model         # Murphi models of the messages and the pipeline (outside CI, about five minutes)
     make gds           # synthesis through routing and GDS under build/flow
     make eco           # the ECO stage on the routed database (between route and final)
