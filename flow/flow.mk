@@ -33,7 +33,9 @@ FLOW_INPUTS_eco = $(FLOW_WORK)/route.sha $(FLOW_SDC) flow/setup.tcl flow/grt.tcl
   flow/eco_timing.tcl flow/eco_clock.tcl flow/eco_swap.tcl flow/eco_apply.tcl
 FLOW_INPUTS_patch = $(FLOW_WORK)/eco.sha $(FLOW_SDC) flow/setup.tcl flow/grt.tcl flow/eco_timing.tcl flow/patch.tcl \
   flow/patch_timing.tcl flow/patch_route.tcl
-FLOW_INPUTS_final = $(FLOW_WORK)/patch.sha flow/final.tcl
+FLOW_INPUTS_drc_fix = $(FLOW_WORK)/patch.sha flow/drc_fix.tcl flow/drc_markers.txt flow/eco_timing.tcl \
+  flow/patch_timing.tcl
+FLOW_INPUTS_final = $(FLOW_WORK)/drc_fix.sha flow/final.tcl
 FLOW_INPUTS_gds = $(FLOW_WORK)/final.sha
 
 # settings that no stage before the clock tree reads; every other line of config.mk belongs to synthesis
@@ -44,12 +46,13 @@ FLOW_SETTINGS_final = PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY SKIP_REPORT_METRICS
 # DONT_USE_CELLS belongs to synthesis too, so the ECO's settings stay out of FLOW_LATE
 FLOW_SETTINGS_eco = DONT_USE_CELLS TREE_SDC_FILE HOLD_SLACK_MARGIN PRE_GLOBAL_ROUTE_TCL DETAILED_ROUTE_END_ITERATION
 FLOW_SETTINGS_patch = DONT_USE_CELLS TREE_SDC_FILE PRE_GLOBAL_ROUTE_TCL DETAILED_ROUTE_END_ITERATION
+FLOW_SETTINGS_drc_fix = TREE_SDC_FILE DETAILED_ROUTE_END_ITERATION
 FLOW_LATE = $(FLOW_SETTINGS_cts) $(FLOW_SETTINGS_grt) $(FLOW_SETTINGS_route) $(FLOW_SETTINGS_final)
 flow_space := $(subst ,, )
 flow_pattern = '^\s*(override\s+)?(export\s+)?($(subst $(flow_space),|,$(strip $1)))\s*[:?+]?='
 flow_settings = $(if $(filter synth floorplan place,$1),grep -v -E $(call flow_pattern,$(FLOW_LATE)),grep -E $(call flow_pattern,$(FLOW_SETTINGS_$1))) flow/config.mk
 
-.PHONY: synth floorplan place cts grt route eco patch final gds flow-force
+.PHONY: synth floorplan place cts grt route eco patch drc-fix final gds flow-force
 synth: $(FLOW_WORK)/synth.odb
 floorplan: $(FLOW_WORK)/floorplan.odb
 place: $(FLOW_WORK)/place.odb
@@ -58,6 +61,7 @@ grt: $(FLOW_WORK)/grt.odb
 route: $(FLOW_WORK)/route.odb
 eco: $(FLOW_WORK)/eco.odb
 patch: $(FLOW_WORK)/patch.odb
+drc-fix: $(FLOW_WORK)/drc_fix.odb
 final: $(FLOW_WORK)/final.odb
 gds: $(FLOW_WORK)/final.gds
 
@@ -74,7 +78,8 @@ $(FLOW_WORK)/grt.sha: $(FLOW_WORK)/cts.odb
 $(FLOW_WORK)/route.sha: $(FLOW_WORK)/grt.odb
 $(FLOW_WORK)/eco.sha: $(FLOW_WORK)/route.odb
 $(FLOW_WORK)/patch.sha: $(FLOW_WORK)/eco.odb
-$(FLOW_WORK)/final.sha: $(FLOW_WORK)/patch.odb
+$(FLOW_WORK)/drc_fix.sha: $(FLOW_WORK)/patch.odb
+$(FLOW_WORK)/final.sha: $(FLOW_WORK)/drc_fix.odb
 $(FLOW_WORK)/gds.sha: $(FLOW_WORK)/final.odb
 
 $(FLOW_WORK)/synth.odb: $(FLOW_WORK)/synth.sha
@@ -153,10 +158,22 @@ $(FLOW_WORK)/patch.odb: $(FLOW_WORK)/patch.sha
 PATCH_STRIP_PINS = $(FLOW_ECO_RESULTS)/5_6_patch_strip_pins.txt
 PATCH_ROUTE_LOG = $(FLOW_WORK)/logs/asap7/llc_bank/eco/5_6_patch_route.log
 
-# the flow's finishing steps start from 5_route.odb and .sdc, so the patch stage's result takes those names in its variant
+# sign-off DRC markers that detailed routing does not see, listed in flow/drc_markers.txt, cleared on the patch
+# stage's routed database by routing the nets at them again (flow/drc_fix.tcl says how); its detailed routing runs
+# alone, as the router's does
+$(FLOW_WORK)/drc_fix.odb: $(FLOW_WORK)/drc_fix.sha
+	rm -f $(FLOW_ECO_RESULTS)/5_7_drc_fix.odb $(FLOW_ECO_RESULTS)/5_7_drc_fix.sdc
+	$(PATCH_ORFS) DRC_FIX_DATABASE=$(abspath $(FLOW_WORK)/patch.odb) DRC_FIX_MARKERS=$(abspath flow/drc_markers.txt) \
+	  RUN_SCRIPT=$(abspath flow/drc_fix.tcl) RUN_LOG_NAME_STEM=5_7_drc_fix run
+	cp $(FLOW_ECO_REPORTS)/5_7_drc_fix.rpt $(FLOW_WORK)/drc_fix.rpt
+	cp $(FLOW_ECO_RESULTS)/5_7_drc_fix.sdc $(FLOW_WORK)/drc_fix.sdc
+	cp $(FLOW_ECO_RESULTS)/5_7_drc_fix.odb $@
+
+# the flow's finishing steps start from 5_route.odb and .sdc, so the DRC repair stage's result takes those names in
+# its variant
 $(FLOW_WORK)/final.odb: $(FLOW_WORK)/final.sha
-	cp $(FLOW_WORK)/patch.odb $(FLOW_ECO_RESULTS)/5_route.odb
-	cp $(FLOW_WORK)/patch.sdc $(FLOW_ECO_RESULTS)/5_route.sdc
+	cp $(FLOW_WORK)/drc_fix.odb $(FLOW_ECO_RESULTS)/5_route.odb
+	cp $(FLOW_WORK)/drc_fix.sdc $(FLOW_ECO_RESULTS)/5_route.sdc
 	$(FLOW_ECO) do-finish
 	cp $(FLOW_ECO_RESULTS)/6_final.v $(FLOW_WORK)/final.v
 	cp $(FLOW_ECO_RESULTS)/6_final.sdc $(FLOW_WORK)/final.sdc

@@ -138,7 +138,7 @@ endef
 .PHONY: signoff
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_SUMMARY)); printf '%-16s %s\n' step status > $(SIGNOFF_SUMMARY)
-	$(call signoff_step,flow,$(MAKE) synth floorplan place cts grt route eco patch final gds)
+	$(call signoff_step,flow,$(MAKE) synth floorplan place cts grt route eco patch drc-fix final gds)
 	$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/llc_bank -j 8 $(SIGNOFF_RUN_ARGS))
 	$(call signoff_step,reset-sim,$(MAKE) reset-sim)
 	$(call signoff_step,reset-sim-netlist,$(MAKE) reset-sim RESET_SIM_NETLIST=$(FLOW_WORK)/final.v)
@@ -148,6 +148,7 @@ signoff:
 	$(call signoff_step,macro-power,$(MAKE) macro-power)
 	$(call signoff_step,ir-grid,$(MAKE) ir-grid)
 	$(call signoff_step,power-ratio,$(MAKE) power-ratio ACTIVITY_DB=$(FLOW_WORK)/final.odb)
+	$(call signoff_step,root-network,$(MAKE) root-network ACTIVITY_DB=$(FLOW_WORK)/final.odb)
 	$(call signoff_step,ir-loads,$(MAKE) ir-loads ACTIVITY_DB=$(FLOW_WORK)/final.odb)
 	$(call signoff_step,power-tables,$(MAKE) power-tables ACTIVITY_DB=$(FLOW_WORK)/final.odb POWER_RUN="$(SIGNOFF_RUN_NAME)")
 	$(call signoff_step,clock-report,$(MAKE) clock-report)

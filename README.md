@@ -97,6 +97,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
     make gds           # synthesis through routing and GDS under build/flow
     make eco           # the ECO stage on the routed database (between route and final)
     make patch         # the patch stage on the ECO stage's routed database: a few buffers, only changed nets rerouted
+    make drc-fix       # the DRC repair stage: the nets at the sign-off DRC markers listed in flow/drc_markers.txt rerouted
     make signoff       # the whole flow, the signoff command, the project's scripts and the hand-off views
     make clock-report  # insertion delay, skew, port registers and macro clock pins of the final database
 
