@@ -135,6 +135,24 @@ was run once on a deliberately bad input to see it fail.
        nearly every cycle
      - one trace given for all three loads; a quarter-rate activity file cut
        to half its lines (84.8% of the pins annotated)
+   * - ``scripts/root_network.py``
+     - ``root-network``
+     - the clock network between the root gate and the group gates, walked
+       from the root gate's output to the clock gates, registers and macros,
+       by kind of cell with its power at full load, a quarter of the rate and
+       idle, from the tables of the last ``power-ratio``; fails when the
+       walk reaches no clock gate or a cell has no row in a table
+     - the database of full_11 with the power tables of full_10 (stops on
+       ``clkbuf_3_2_0_clk_core``, which has no row)
+   * - ``flow/drc_fix.tcl``
+     - ``drc-fix``
+     - the flow's DRC repair stage: for each sign-off marker listed in
+       ``flow/drc_markers.txt``, the routed cut at the marker is found, its
+       net rerouted with the cut layer blocked there, and the stage fails
+       when a marker has no routed cut within 0.05 um, when a rerouted cut
+       stands on a blockage, or when routing leaves violations
+     - a marker list with one V1.S.2 marker at (10.0, 10.0), where no V1 of
+       a net lies (stops before routing)
    * - ``scripts/power_tables.py``
      - ``power-tables``
      - writes the power and drop tables of ``doc/generated`` from the last

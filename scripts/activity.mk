@@ -120,7 +120,7 @@ POWER_RUN ?=
 # grid-only static drop on the floorplan; standard-cell and macro power at all three loads on the netlist;
 # static drop at the three loads and per bist group on the routed database. The databases are tested, not
 # named as prerequisites, since a flow folder's stage hashes would otherwise start the flow in it.
-.PHONY: ir-grid power-ratio power-tables ir-loads
+.PHONY: ir-grid power-ratio power-tables ir-loads root-network
 ir-grid: scripts/ir_grid.tcl
 	@test -f $(FLOW_WORK)/floorplan.odb || { echo "no database $(FLOW_WORK)/floorplan.odb"; exit 1; }
 	@mkdir -p $(POWER_WORK)
@@ -140,6 +140,14 @@ power-ratio: $(POWER_ACTIVITY_workload) $(POWER_ACTIVITY_quarter) $(POWER_ACTIVI
 	  POWER_ACTIVITY_idle=$(POWER_ACTIVITY_idle) POWER_ACTIVITY_bist=$(POWER_ACTIVITY_bist) \
 	  openroad -no_init -no_splash -exit -threads $(ACTIVITY_THREADS) scripts/power_ratio.tcl > $(POWER_WORK)/$(ACTIVITY_NAME)/power_ratio.log 2>&1; \
 	  status=$$?; grep -v "^\[WARNING" $(POWER_WORK)/$(ACTIVITY_NAME)/power_ratio.log | tail -60; exit $$status
+
+# the clock network between the root gate and the group gates, by kind of cell, from the power-ratio step's tables
+root-network: scripts/root_network.py
+	@test -f $(POWER_WORK)/$(ACTIVITY_NAME)/instances_quarter.tsv || { echo "run make power-ratio first"; exit 1; }
+	DB=$(or $(ACTIVITY_DB),$(FLOW_WORK)/final.odb) POWER=$(POWER_WORK)/$(ACTIVITY_NAME) \
+	  openroad -python -exit scripts/root_network.py 2>&1 | grep -v "^\[WARNING ORD-0039\]\|memory leak\|^OpenROAD\|^Features\|^This program\|^Components" \
+	  > $(POWER_WORK)/$(ACTIVITY_NAME)/root_network.txt; cat $(POWER_WORK)/$(ACTIVITY_NAME)/root_network.txt; \
+	  grep -q "^total" $(POWER_WORK)/$(ACTIVITY_NAME)/root_network.txt
 
 power-tables: scripts/power_tables.py
 	@test -n "$(POWER_RUN)" || { echo "power-tables needs POWER_RUN, the run that the tables name"; exit 1; }
