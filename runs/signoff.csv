@@ -12,7 +12,7 @@ llc_bank,exceptions,20
 llc_bank,hold_slack_ns,0.001129
 llc_bank,max_delays_ns,11
 llc_bank,period_ns,1
-llc_bank,power_mw,81.0258
+llc_bank,power_mw,81.0257
 llc_bank,setup_slack_ns,0.001016
 llc_bank,synth_cells,45120
 llc_bank,timed_endpoints,88228
