@@ -8,16 +8,17 @@ pins on M9, and runs its core at 1.0 GHz at the SS corner. Its behaviour at
 the ports is given in *Interface of llc_bank*. This document gives what the
 chip needs to place, supply, clock and time it.
 
-The block is not signed off. Its latest layout, run full_10 (the RTL of
-ddb4d99, ``make signoff`` of commit 64c6f4a), misses setup by 39.2 ps at SS
-on 32 endpoints, 31 of them ``vict_ready`` into the victim buffer's output
-data; hold, slew and the clock checks pass at every corner. The views are
-written from that database. The next section gives that run's figures that
-the chip uses; the sections after it were written from run full_2 and keep
-its figures, where they say so.
+Sign-off passes on the current layout: run drc_1 (the RTL of 33fdb80, the
+layout of run full_11 with one clock net rerouted by the DRC repair stage;
+``signoff run`` of commit 070a915) ended ``SIGNOFF PASS``. Two of the
+requirements' targets that sign-off does not measure are missed: power at a
+quarter of the request rate (52.52% of full load against 40%) and the timing
+model of ``scan_out[0]`` (below). The views are written from that database.
+The next section gives that run's figures that the chip uses; the sections
+after it were written from run full_2 and keep its figures, where they say so.
 
-Figures of run full_10
-----------------------
+Figures of run drc_1
+--------------------
 
 Mean clock arrival at the block's registers in sign-off's timing (with the
 budgets' driver on the clock pin and the derates), in ps:
@@ -30,22 +31,22 @@ budgets' driver on the clock pin and the derates), in ps:
      - TT
      - FF
    * - ``clk``
-     - 654.0
-     - 490.9
-     - 399.5
+     - 650.5
+     - 487.7
+     - 397.1
    * - ``pclk``
-     - 112.3
-     - 81.4
-     - 64.8
+     - 124.0
+     - 90.0
+     - 71.4
    * - ``tck``
-     - 114.7
-     - 84.0
-     - 67.5
+     - 114.3
+     - 83.3
+     - 66.5
 
 These are the means over each clock's port registers that sign-off's
 ``clocks`` check reports. The project's clock report puts the port registers
-of ``clk`` from -38.1 to +45.2 ps of the mean at SS and from -24.7 to +35.0 ps
-at FF, with 137.3 ps of register skew at SS.
+of ``clk`` from -37.5 to +45.6 ps of the mean at SS and from -28.1 to +37.1 ps
+at FF, with 110.1 ps of register skew at SS.
 
 Power at TT with sign-off's TT extraction (*Power and static IR drop of
 llc_bank*), in mW:
@@ -57,23 +58,27 @@ llc_bank*), in mW:
      - standard cells
      - macros, rated
    * - full load (the workload run)
-     - 19.468
+     - 20.12
      - 37.58
    * - a quarter of the request rate
-     - 10.070
+     - 10.57
      - 12.21
    * - idle
-     - 2.989
+     - 2.45
      - 0.85
 
-Sign-off's own power figure at full load is 80.37 mW (with the macros' Liberty
+Sign-off's own power figure at full load is 81.03 mW (with the macros' Liberty
 power added to the configured macro power). Sign-off's ``ir`` check reads
-2.00% (14.0 mV) of drop at that power, and the project's analysis with the
-same inputs 2.00% on ``VDD`` and 1.91% on ``VSS``, against 2.4%: the block
-leaves 0.40 points (2.8 mV at 0.7 V) of the specification's 2.4% for any drop
+2.01% (14.1 mV) of drop at that power, and the project's analysis with the
+same inputs 2.01% on ``VDD`` and 1.91% on ``VSS``, against 2.4%: the block
+leaves 0.39 points (2.7 mV at 0.7 V) of the specification's 2.4% for any drop
 between the bumps and its straps. ``make views-check`` compared the timing
-model with the block at SS only: every port within 1.8 ps for setup but
-``scan_out[0]``, 17.0 ps apart.
+model with the block at each corner: every port within 5 ps but
+``scan_out[0]``, 16.5 ps apart at SS, 18.2 ps at FF and 17.6 ps at TT, with
+the model's setup slack the larger; its last buffer drives 324 um of Manhattan
+distance to the pin. A chip should take that port's timing from the block's
+netlist and SPEF, or allow at least 18.2 ps less setup slack on it than the
+model gives.
 
 Views
 -----

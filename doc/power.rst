@@ -84,32 +84,57 @@ Parts across the loads
    .. include:: generated/power_parts.rst
 
 At a quarter of the request rate the root gate stays open, so the clock
-network between the root gate and the group gates runs as at full load. In
-full_10 that part (the trunk below the root gate, the balancing and delay
-buffers ahead of the group gates, and the gates' own clock pins) draws 2.67 mW
-at both loads, and the branch ahead of the root gate another 1.79 mW at a
-quarter of the rate. Together they are 4.46 mW, 44% of the quarter-rate
-figure. The registers, logic and hold buffers scale with the traffic and draw
-39% of their full-load power, and the clock branches below the group gates
-29%. Without the 4.46 mW the quarter-rate figure would be 29% of full load.
-The limit of 40% (7.79 mW) is met only if the clock network above the group
-gates falls to about 2.2 mW at this load, which needs the root gate to close
-between requests or the balancing and delay buffers to sit below the group
-gates. At idle the root gate is closed and only the branch ahead of it keeps
-running (1.75 mW, against 1.40 mW in release 1.0), which is 58% of the idle
-figure and puts idle at 15.35% of full load, over the limit of 15%. That
-branch clocks 145 flops on every edge in full_10 and 45 in release 1.0. The
-100 more are mainly registers of the fill discard that the RTL clocks on the
-ungated clock: the issue logic's held victim lines (72 flops, where 14 held
-only the victims' sets before) and the intake's ``taken_before_line_q`` (36),
-as a trace of each flop's clock net to a clock gate or the port on the final
-database of full_10 reads.
+network between the root gate and the group gates runs as at full load. On
+the final netlist of drc_1 the power-ratio step gives idle at 12.19% of full
+load, with 35 flops clocked on every edge (all on the ``clk`` port's ungated
+branch) and 1.56 mW ahead of the root gate, and a quarter of the request rate
+at 52.52%, with 3.81 mW at full load and 3.83 mW at a quarter between the root
+gate and the group gates. ``make root-network`` walks that network from the
+root gate to the clock gates, registers and macros that it reaches:
 
-Since 33fdb80 those registers are clocked through gates opened by their
-writes. On the final netlist of full_11 the power-ratio step gives idle at
-12.19% of full load, with 35 flops clocked on every edge and 1.56 mW ahead of
-the root gate, and a quarter of the request rate at 52.52%, with 3.83 mW
-between the root gate and the group gates. The tables above are those of full_11.
+.. list-table::
+   :header-rows: 1
+
+   * - cells below the root gate, drc_1
+     - count
+     - full load (mW)
+     - quarter (mW)
+   * - the tree builder's delay buffers (BUFx12)
+     - 167
+     - 1.372
+     - 1.385
+   * - the tree builder's buffers (BUFx12)
+     - 88
+     - 1.087
+     - 1.098
+   * - the flow's balancing buffers (BUFx2, BUFx4, BUFx12)
+     - 180
+     - 0.758
+     - 0.765
+   * - the flow's dummy loads
+     - 54
+     - 0.329
+     - 0.332
+   * - others (buffers named wire, max, clock and patch)
+     - 19
+     - 0.123
+     - 0.124
+   * - total
+     - 508
+     - 3.668
+     - 3.703
+
+It reaches 243 clock gates. The walk counts buffers and inverters only; the
+power-ratio step's class also holds cells that its own trace puts there, so
+the two totals differ (3.67 against 3.81 mW at full load). On full_10's final
+database the same walk reaches 153 gates through 305 cells (2.76 mW at a
+quarter): since then the tree stage has judged the monitor's 14 trace row
+gates and 8 sequencer gates tight (132 to 147 ps of enable slack with ideal
+clocks, under its limit of 150 ps) and copied them to leaf clusters, and the
+copies took 142 more balancing buffers. The limit of 40% needs the network
+above the group gates to fall by about 2.5 mW at a quarter of the rate, which
+needs the root gate to close between requests, or the delay and balancing
+buffers to sit below the group gates. The tables above are those of drc_1.
 
 Static IR drop
 --------------

@@ -429,6 +429,16 @@ full_2 give sign-off's figures on the extracted layout.
      - 0
      - 1 marker (sign-off)
      - 33,984 um2 of cells after global routing
+   * - `drc_1 <drc_1.rst>`_
+     - 7112208 (DRC repair stage) on full_11's build; sign-off of a41b1da, then of 070a915
+     - full_11's patch database, one clock net rerouted (0 routing violations), GDS and sign-off: SIGNOFF FAIL on the stale DRC pending row alone, then SIGNOFF PASS with the row removed
+     - 60,413 placed at sign-off
+     - +1.0 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +1.1 (sign-off, FF); 0 slew pins over 320 ps
+     - 0
+     - 0 markers in 120 windows (sign-off), and in two more draws
+     - 9,554 um2 of standard cells at sign-off
 
 Records of checks on the layout of full_2 that are not flow runs:
 
