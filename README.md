@@ -6,7 +6,7 @@
 
 Sign-off passes: `signoff run signoff/llc_bank.toml --record` of 070a915 ended `SIGNOFF PASS llc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` ([drc_1](runs/drc_1.rst)). `signoff run --release` has not been run. Two targets of the requirements that sign-off does not measure are **not met**, and the project's own steps fail on them: standard-cell power at a quarter of the request rate is 52.52% of full load against 40%, and the timing model of `scan_out[0]` lies 16.5 ps from the block's own timing at SS against 5 ps. Both have rows in `signoff/pending`.
 
-The current RTL is that of 33fdb80. Its layout is run [full_11](runs/full_11.rst) (`make synth floorplan place cts grt route eco patch final gds` of 33fdb80 from an empty `build/`) with the DRC repair stage of run [drc_1](runs/drc_1.rst) on top: `make drc-fix final gds` of 7112208 on full_11's build rerouted the one clock net at full_11's only sign-off failure, a V1.S.2 marker. `make signoff SIGNOFF_RUN_ARGS=--record` of a41b1da then ran on that build (its flow step found every stage up to date): sign-off failed only on the pending row of that marker, which no longer had a marker under it, and the project's steps ran; with the row removed, the sign-off run above passed. Sign-off's DRC deck runs on 120 of the die's 600 windows of 10 um a draw; draws with `--seed 2` and `--seed 3` (`--only drc`) passed too. No figure in the table comes from a run before full_11.
+The current RTL is that of 33fdb80. Its layout is run [full_11](runs/full_11.rst) (`make synth floorplan place cts grt route eco patch final gds` of 33fdb80 from an empty `build/`) with the DRC repair stage of run [drc_1](runs/drc_1.rst) on top: `make drc-fix final gds` of 7112208 on full_11's build rerouted the one clock net at full_11's only sign-off failure, a V1.S.2 marker. `make signoff SIGNOFF_RUN_ARGS=--record` of a41b1da then ran on that build (its flow step found every stage up to date): sign-off failed only on the pending row of that marker, which no longer had a marker under it, and the project's steps ran; with the row removed, the sign-off run above passed. Sign-off's DRC deck runs on 120 of the die's 600 windows of 10 um a draw; draws with `--seed 2` and `--seed 3` (`--only drc`) passed too.
 
 Every figure in the table comes from drc_1: sign-off of 070a915, and the project's steps of `make signoff` of a41b1da, on the same build, unless it names another run.
 
