@@ -150,7 +150,8 @@ was run once on a deliberately bad input to see it fail.
        ``flow/drc_markers.txt``, the routed cut at the marker is found, its
        net rerouted with the cut layer blocked there, and the stage fails
        when a marker has no routed cut within 0.05 um, when a rerouted cut
-       stands on a blockage, or when routing leaves violations
+       stands on a blockage, or when routing leaves violations; with no
+       marker listed it passes the database through (seen on an empty list)
      - a marker list with one V1.S.2 marker at (10.0, 10.0), where no V1 of
        a net lies (stops before routing)
    * - ``scripts/power_tables.py``
