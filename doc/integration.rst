@@ -78,7 +78,9 @@ model with the block at each corner: every port within 5 ps but
 the model's setup slack the larger; its last buffer drives 324 um of Manhattan
 distance to the pin. A chip should take that port's timing from the block's
 netlist and SPEF, or allow at least 18.2 ps less setup slack on it than the
-model gives.
+model gives. The same port reaches 384.7 ps of slew at SS with a load of
+5 fF, over the specification's 320 ps; a chip should load it lightly and
+repeat it near the pin.
 
 Views
 -----

@@ -185,3 +185,15 @@ fault at each. The model's setup slack at that port is the larger one at
 every corner. The port's net runs from ``scan_out_buffer_0`` (BUFx4f) at
 (96.9, 22.4) um to the pin on the west edge at y = 249.6 um, 324 um of
 Manhattan distance, read on the final database.
+
+In the same timing setup as the views check's block session at SS (the
+views' netlist, sign-off's extraction, the model constraints without port
+budgets), a one-off session reported the path to ``scan_out[0]``: the last
+chain flop, ``u_core.u_victim_buffer.b_data_q[199]``, drives
+``scan_out_buffer_0`` (13.6 fF, 175.4 ps of slew), which drives 47.0 fF, and
+the wire to the pin adds 124.0 ps, with 399.5 ps of slew at the pin. With the
+derates of the constraints left in, ``get_property slew_max`` on every output
+port gives 384.7 ps for ``scan_out[0]`` and under 320 ps for the other 1,126
+(``scan_out[1]`` 307.9 ps, whose buffer also sits far from its pin). Sign-off's
+``electrical`` check judges cell pins (worst ``place14219/A``, 317.1 ps) and
+passes.

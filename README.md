@@ -4,7 +4,7 @@
 
 ![llc_bank after routing, the ECO stage and the patch stage, run full_11; the DRC repair stage of run drc_1 then rerouted one clock net, which does not show at this scale](runs/full_11.png)
 
-Sign-off passes: `signoff run signoff/llc_bank.toml --record` of 070a915 ended `SIGNOFF PASS llc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` ([drc_1](runs/drc_1.rst)). `signoff run --release` has not been run. Two targets of the requirements that sign-off does not measure are **not met**, and the project's own steps fail on them: standard-cell power at a quarter of the request rate is 52.52% of full load against 40%, and the timing model of `scan_out[0]` lies 16.5 ps from the block's own timing at SS against 5 ps. Both have rows in `signoff/pending`.
+Sign-off passes: `signoff run signoff/llc_bank.toml --record` of 070a915 ended `SIGNOFF PASS llc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` ([drc_1](runs/drc_1.rst)). `signoff run --release` has not been run. Three targets of the requirements are **not met** where sign-off does not judge them: standard-cell power at a quarter of the request rate is 52.52% of full load against 40%, and the timing model of `scan_out[0]` lies 16.5 ps from the block's own timing at SS against 5 ps, on both of which the project's own steps fail; and the output port `scan_out[0]` has 384.7 ps of slew at SS against 320 ps, which sign-off's `electrical` check, judging cell pins only, does not see and which a timing session of the views found. Each has a row in `signoff/pending`.
 
 The current RTL is that of 33fdb80. Its layout is run [full_11](runs/full_11.rst) (`make synth floorplan place cts grt route eco patch final gds` of 33fdb80 from an empty `build/`) with the DRC repair stage of run [drc_1](runs/drc_1.rst) on top: `make drc-fix final gds` of 7112208 on full_11's build rerouted the one clock net at full_11's only sign-off failure, a V1.S.2 marker. `make signoff SIGNOFF_RUN_ARGS=--record` of a41b1da then ran on that build (its flow step found every stage up to date): sign-off failed only on the pending row of that marker, which no longer had a marker under it, and the project's steps ran; with the row removed, the sign-off run above passed. Sign-off's DRC deck runs on 120 of the die's 600 windows of 10 um a draw; draws with `--seed 2` and `--seed 3` (`--only drc`) passed too.
 
@@ -16,7 +16,7 @@ Every figure in the table comes from drc_1: sign-off of 070a915, and the project
 | hit latency, no contention | at most 7 cycles | 5 | sign-off `bench` of drc_1 |
 | setup, all modes, SS | slack at least 0 | +1.0 ps at SS (`u_core_reset.sync_q` into tag macro 2's write data), +98.2 ps at TT, +149.4 ps at FF, 88,228 timed endpoints | sign-off `slack` of drc_1 |
 | hold, SS and FF | slack at least 0 | +1.1 ps at FF, +16.1 ps at SS (+13.7 ps at TT) | sign-off `slack` of drc_1 |
-| slew | at most 320 ps | pass at every corner | sign-off `electrical` of drc_1 |
+| slew | at most 320 ps | pass at every corner on cell pins (worst 317.1 ps at SS); **the output port `scan_out[0]` reaches 384.7 ps at SS**, which sign-off's check does not judge (every other of the 1,127 output ports is under 320 ps) | sign-off `electrical` of drc_1; a timing session on the views of drc_1 |
 | clock tree: port registers from the mean, clock-pin slew | 50 ps at every corner, 60 ps at TT | 45.6 ps (the worst corner); clock-pin slew 51.1 ps at TT | sign-off `clocks` of drc_1 |
 | static IR drop per rail | at most 2.4% at the workload's power | 2.01% (14.1 mV) at 81.03 mW | sign-off `ir` and `power` of drc_1 |
 | static IR drop at three loads | at most 2.4% | 1.53% full (workload), 1.14% quarter, 0.45% idle (worst rail); 2.01% with sign-off's inputs | `make ir-loads` in drc_1 |
@@ -49,6 +49,7 @@ Closed: the specification, the interface and the reviews; the Murphi models; the
 Open, each with its row in `signoff/pending`:
 
 - Standard-cell power at a quarter of the request rate is 52.52% of full load against 40% (full_10 51.72%, release_1 49.74%; the attempts at it are recorded in [eco_3](runs/eco_3.rst) and [power_1](runs/power_1.rst)). The clock network between the root gate and the group gates draws 3.81 mW at full load and 3.83 mW at a quarter of the rate, since the root gate stays open at that rate. `make root-network` puts 243 clock gates below the root gate against 153 in full_10: the tree stage judged the monitor's 14 trace row gates and 8 sequencer gates tight (132 to 147 ps of enable slack with ideal clocks, under its 150 ps limit) and copied them to leaf clusters, which took 142 more balancing buffers; the tree builder's 167 BUFx12 delay buffers draw the largest share (1.39 mW at a quarter). A new tree stage has not been run.
+- The output port `scan_out[0]` has 384.7 ps of slew at SS with the constraints' 5 fF load (limit 320 ps), read by `get_property slew_max` in a timing session of the views' netlist and sign-off's extraction; sign-off's `electrical` check lists cell pins only and passes. Same cause as the next item.
 - The timing model puts `scan_out[0]` 16.5 ps from the block's own timing at SS, 18.2 ps at FF and 17.6 ps at TT (tolerance 5 ps; 17.0 ps at SS in full_10); every other port compared lies within 5 ps. The chain's last buffer, `scan_out_buffer_0`, sits at (96.9, 22.4) um, 324 um of Manhattan distance from the pin on the west edge at y = 249.6 um; no repeater near the pin has been tried.
 
 ## RTL freeze
@@ -60,6 +61,7 @@ The RTL was frozen at a9b45c9. Every change since then gives its reason, a repor
 - The patch stage's detailed routing works the whole die in each pass although only about 70 nets lack wires (18.1 min, 33.2 GB in full_10; 64.1 min in patch_1), and it computes pin access only for the pins of nets without wires, so it stops with DRT-1231 when it rips up a kept net at another pin; the make rule then strips the named pins' nets and routes again, at most four times (in full_10 two scan enable nets, three attempts). The patch stage repairs no setup. Its clock changes are judged on estimated wires for every net that they touch, on which a whole clock net's delay moves by more than the change itself.
 - The DRC repair stage's marker list (`flow/drc_markers.txt`) belongs to one layout: a layout built from other inputs has markers of its own, and a listed marker with no routed cut near it stops the stage, so the list is emptied and written anew from that layout's sign-off. The stage handles a cut that lands on a cell pin with a shape on the layer above, or a cut on no pin; it was written for, and has run on, one V1.S.2 marker. Its detailed routing works the whole die for the few nets that it strips (23.9 min, 36.0 GB for one net in drc_1).
 - Sign-off's DRC deck runs on 120 of the die's 600 windows of 10 um a draw. drc_1 ran three draws (the default seed, 2 and 3); how many windows the three share has not been counted, so part of the die has not been checked by the deck.
+- The slew of output ports is not judged by sign-off's `electrical` check, and the project has no script that checks it; the figure for `scan_out[0]` comes from a one-off timing session (the block's timing, as `make views-check` sets it up, with `get_property slew_max` on every output port).
 - The setup slack at SS is +1.0 ps (`u_core_reset.sync_q` into tag macro 2's write data), at the limit.
 - The ECO stage's Vt-swap pass (`flow/eco_swap.tcl`) compares slacks that `get_property` reports in ps with floors written in seconds (6e-12), and passes a target in seconds to `find_timing_paths -slack_max`, which reads ps; so its hold floor and setup target act as 0 ps instead of 6 and 5 ps (found while writing the patch stage, which uses ps). Mending it changes the ECO stage's inputs and reruns that stage, which has not been done.
 
