@@ -49,7 +49,7 @@ Closed: the specification, the interface and the reviews; the Murphi models; the
 Open, each with its row in `signoff/pending`:
 
 - Standard-cell power at a quarter of the request rate is 52.52% of full load against 40% (full_10 51.72%, release_1 49.74%; the attempts at it are recorded in [eco_3](runs/eco_3.rst) and [power_1](runs/power_1.rst)). The clock network between the root gate and the group gates draws 3.81 mW at full load and 3.83 mW at a quarter of the rate, since the root gate stays open at that rate. `make root-network` puts 243 clock gates below the root gate against 153 in full_10: the tree stage judged the monitor's 14 trace row gates and 8 sequencer gates tight (132 to 147 ps of enable slack with ideal clocks, under its 150 ps limit) and copied them to leaf clusters, which took 142 more balancing buffers; the tree builder's 167 BUFx12 delay buffers draw the largest share (1.39 mW at a quarter). A new tree stage has not been run.
-- The output port `scan_out[0]` has 384.7 ps of slew at SS with the constraints' 5 fF load (limit 320 ps), read by `get_property slew_max` in a timing session of the views' netlist and sign-off's extraction; sign-off's `electrical` check lists cell pins only and passes. Same cause as the next item.
+- The output port `scan_out[0]` has 384.7 ps of slew at SS with the constraints' 5 fF load (limit 320 ps), read by `get_property slew_max` in a timing session of the views' netlist and sign-off's extraction; sign-off's `electrical` check lists cell pins only and passes. The port's last buffer drives 47 fF over 324 um to the pin (124 ps of wire delay); the timing model's gap in the next item lies on the same wire, but that the wire causes it has not been shown.
 - The timing model puts `scan_out[0]` 16.5 ps from the block's own timing at SS, 18.2 ps at FF and 17.6 ps at TT (tolerance 5 ps; 17.0 ps at SS in full_10); every other port compared lies within 5 ps. The chain's last buffer, `scan_out_buffer_0`, sits at (96.9, 22.4) um, 324 um of Manhattan distance from the pin on the west edge at y = 249.6 um; no repeater near the pin has been tried.
 
 ## RTL freeze
