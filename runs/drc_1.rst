@@ -110,6 +110,13 @@ drc --seed 2`` and ``--seed 3`` of 070a915 with their own ``--out``, each
 passed on 120 windows (``SIGNOFF PARTIAL``, drc 3 of 3 items). How many
 windows the three draws share was not counted.
 
+``signoff run signoff/llc_bank.toml --release`` of 11e04b0, in the second
+clone with its own ``--out``, from 01:08 to 01:57 UTC on 2026-12-25::
+
+    SIGNOFF PASS llc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``record`` check passed 20 of 20 items against ``runs/signoff.csv``.
+
 Project steps
 -------------
 

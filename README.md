@@ -4,7 +4,7 @@
 
 ![llc_bank after routing, the ECO stage and the patch stage, run full_11; the DRC repair stage of run drc_1 then rerouted one clock net, which does not show at this scale](runs/full_11.png)
 
-Sign-off passes: `signoff run signoff/llc_bank.toml --record` of 070a915 ended `SIGNOFF PASS llc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` ([drc_1](runs/drc_1.rst)). `signoff run --release` has not been run. Three targets of the requirements are **not met** where sign-off does not judge them: standard-cell power at a quarter of the request rate is 52.52% of full load against 40%, and the timing model of `scan_out[0]` lies 16.5 ps from the block's own timing at SS against 5 ps, on both of which the project's own steps fail; and the output port `scan_out[0]` has 384.7 ps of slew at SS against 320 ps, which sign-off's `electrical` check, judging cell pins only, does not see and which a timing session of the views found. Each has a row in `signoff/pending`.
+Sign-off passes: `signoff run signoff/llc_bank.toml --record` of 070a915 ended `SIGNOFF PASS llc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` ([drc_1](runs/drc_1.rst)). `signoff run signoff/llc_bank.toml --release` of 11e04b0 on the same build (own `--out`, from 01:08 to 01:57 UTC on 2026-12-25) ended `SIGNOFF PASS llc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, its `record` check comparing 20 figures with `runs/signoff.csv`; the commits after 11e04b0 change documents and `signoff/pending` only. Three targets of the requirements are **not met** where sign-off does not judge them: standard-cell power at a quarter of the request rate is 52.52% of full load against 40%, and the timing model of `scan_out[0]` lies 16.5 ps from the block's own timing at SS against 5 ps, on both of which the project's own steps fail; and the output port `scan_out[0]` has 384.7 ps of slew at SS against 320 ps, which sign-off's `electrical` check, judging cell pins only, does not see and which a timing session of the views found. Each has a row in `signoff/pending`.
 
 The current RTL is that of 33fdb80. Its layout is run [full_11](runs/full_11.rst) (`make synth floorplan place cts grt route eco patch final gds` of 33fdb80 from an empty `build/`) with the DRC repair stage of run [drc_1](runs/drc_1.rst) on top: `make drc-fix final gds` of 7112208 on full_11's build rerouted the one clock net at full_11's only sign-off failure, a V1.S.2 marker. `make signoff SIGNOFF_RUN_ARGS=--record` of a41b1da then ran on that build (its flow step found every stage up to date): sign-off failed only on the pending row of that marker, which no longer had a marker under it, and the project's steps ran; with the row removed, the sign-off run above passed. Sign-off's DRC deck runs on 120 of the die's 600 windows of 10 um a draw; draws with `--seed 2` and `--seed 3` (`--only drc`) passed too.
 
